@@ -38,6 +38,8 @@ module fsc_phase
   logic reload_carry_unused;
   logic reload;
   logic full_step;
+  logic [PHASE_BITS:0] step_phase;
+  logic [PHASE_BITS:0] limit_phase;
   logic [PHASE_BITS:0] next_phase;
   logic [LINE_NUMBER_BITS-1:0] next_line;
   logic [PHASE_BITS-1:0] scale_operand;
@@ -80,7 +82,10 @@ module fsc_phase
   // limit from the next edge on.
   assign reload = !run_q || encoder_edge;
   assign full_step = !spare[PHASE_BITS];
-  assign next_phase = {1'b0, position[PHASE_BITS-1:0]} + {1'b0, full_step ? active_increment : headroom};
+  // Both sums are formed and full_step, a flop, picks one after the adders.
+  assign step_phase = {1'b0, position[PHASE_BITS-1:0]} + {1'b0, active_increment};
+  assign limit_phase = {1'b0, position[PHASE_BITS-1:0]} + {1'b0, headroom};
+  assign next_phase = full_step ? step_phase : limit_phase;
   // pick the next line by the phase carry, so the increment runs beside the adder
   assign line_plus_one = line_number + 1'b1;
   assign next_line = next_phase[PHASE_BITS] ? line_plus_one : line_number;

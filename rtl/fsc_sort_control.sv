@@ -85,6 +85,12 @@ module fsc_sort_control
   logic [9:0] partial;
   logic [8:0] remainder;
 
+  logic [NUM_ROWS-1:0][19:0] row_config_l;
+  logic config_change;
+  logic ready_now;
+  logic ready_q;
+  logic stale_q;
+  logic [LINE_NUMBER_BITS-1:0] last_line;
   logic [NUM_ROWS-1:0][3:0] row_delay;
   logic [NUM_ROWS-1:0][FINE_BITS-1:0] config_base;
   logic [LINE_NUMBER_BITS-1:0] line_distance;
@@ -116,25 +122,62 @@ module fsc_sort_control
   assign skip = tick && (tick_line == target_line);
   assign line_distance = lines_complete - target_line;
 
+  // Keep a local copy of the row settings, so that the delay clamp, the
+  // presence test and the sampled base start from flops beside this unit
+  // rather than from the register file.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_config_l <= '0;
+    end else begin
+      row_config_l <= row_config;
+    end
+  end
+
+  assign config_change = (row_config != row_config_l);
+
   // Test for a blank row against the count of lines sorted or skipped since
   // reset rather than the line number, so the wrap of the 16-bit line number
   // never blanks a row.
   for (genvar r = 0; r < NUM_ROWS; r++) begin : g_row
     logic [3:0] requested_delay;
 
-    assign requested_delay = row_config[r][19:16];
+    assign requested_delay = row_config_l[r][19:16];
     assign row_delay[r] = (requested_delay > 4'(MAX_ROW_DELAY)) ? 4'(MAX_ROW_DELAY) : requested_delay;
-    assign config_base[r] = row_config[r][FINE_BITS-1:0];
+    assign config_base[r] = row_config_l[r][FINE_BITS-1:0];
     assign blank[r] = lines_started < row_delay[r];
     assign line_present[r] = $signed(line_distance) > -$signed(LINE_NUMBER_BITS'(row_delay[r]));
+  end
+
+  // Every row's line is present, or the row is still blank. The test takes a
+  // subtraction and a compare, so it is registered. The registered result is
+  // stale for one cycle after the target line, the count of lines started or
+  // the local row settings change, and a sort does not start then. The count
+  // of complete lines only grows, so a result that was true stays true. The
+  // line before the target is kept in a register of its own for the same
+  // reason.
+  assign ready_now = &(blank | line_present);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      stale_q <= 1'b1;
+      last_line <= '1;
+    end else begin
+      ready_q <= ready_now;
+      stale_q <= start || skip || config_change;
+      if (start || skip) begin
+        last_line <= target_line;
+      end
+    end
   end
 
   assign start = (state == IDLE)
               && run
               && (&lane_free)
               && !division_busy
-              && (&(blank | line_present))
-              && (tick_line == target_line - 1'b1);
+              && ready_q
+              && !stale_q
+              && (tick_line == last_line);
 
   always_comb begin
     target_next = target_line;
@@ -375,5 +418,10 @@ module fsc_sort_control
 
   // line word arrives with the cycle that loads it
   line_word_on_time: assert property (@(posedge clk) !s2_load || read_valid);
+
+  // a sort starts only with every row's line present or the row blank, as
+  // tested on this cycle's values, and on the tick of the line before it
+  start_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    !start || (ready_now && (tick_line == target_line - 1'b1)));
 
 endmodule
