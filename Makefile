@@ -189,3 +189,4 @@ include flow/checks.mk
 clean:
 	rm -rf $(WORK)/results/ihp-sg13g2/fsc_chip/$(VARIANT) $(WORK)/logs/ihp-sg13g2/fsc_chip/$(VARIANT) \
 	  $(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT) $(WORK)/objects/ihp-sg13g2/fsc_chip/$(VARIANT) $(STAMPS)
+include flow/handoff.mk

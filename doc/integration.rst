@@ -12,38 +12,74 @@ specification.
 Hand-off views
 --------------
 
-The Makefile builds every view from one clean checkout. Parasitics and
-timing models come from the routed database of that build.
+Run ``make handoff`` from a clean checkout. It runs the flow through
+``finish`` and writes every view into ``build/flow/handoff/``. The GDS and
+the netlist are the flow's own files, and every other view is written from
+the final database, ``6_final.odb``. A view is written again only when the
+content of its inputs changes, and the target fails if any view is missing
+or empty. ``manifest.sha256`` lists each file with its SHA-256, so you can
+check a copy with ``sha256sum -c manifest.sha256``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
      - use
-   * - GDS
+   * - ``fsc_chip.gds``
      - final layout with seal ring, fill on every layer and decap, and an
        empty ``fsc_pmon`` cell at ``u_core.u_pmon``
      - tape-out, after the monitor's layout is merged
-   * - LEF
-     - abstract of the die: outline and pad openings
+   * - ``fsc_chip.v``
+     - the final Verilog netlist with pad, macro and monitor instances
+     - gate-level simulation with the macro and monitor models
+   * - ``fsc_chip_lvs.v``
+     - the same netlist with supply connections, the I/O filler and corner
+       cells, and an empty module ``fsc_pmon``; fill cells and bond pads,
+       which hold no device, are left out
+     - LVS
+   * - ``fsc_chip.lef``
+     - abstract of the die: outline, the 88 bond pads on TopMetal2 as pins,
+       and every metal layer blocked over the die
      - package and assembly
-   * - Liberty
+   * - ``fsc_chip_slow_1p08V_125C.lib``, ``fsc_chip_typ_1p20V_25C.lib``,
+       ``fsc_chip_fast_1p32V_m40C.lib``
      - timing model of ``fsc_chip`` at the slow (1.08 V, 125 C), typical
        (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
      - board timing against the port budgets
-   * - netlist
-     - the final Verilog netlist with pad, macro and monitor instances
-     - LVS, gate-level simulation with the macro and monitor models
-   * - SPEF
+   * - ``fsc_chip_slow_1p08V_125C.spef``, ``fsc_chip_typ_1p20V_25C.spef``,
+       ``fsc_chip_fast_1p32V_m40C.spef``
      - extracted parasitics for each corner
      - repeating the sign-off timing
-   * - SDC
-     - constraints for the modes ``func``, ``shift`` and ``mbist``
+   * - ``fsc_chip_func.sdc``, ``fsc_chip_shift.sdc``, ``fsc_chip_mbist.sdc``
+     - constraints for the modes ``func``, ``shift`` and ``mbist``, as the
+       final layout is timed
      - repeating the sign-off timing, tester set-up
+   * - ``fsc_chip_pads.csv``
+     - every pad with its port, side, cell and the centre of its bond pad
+       in um from the die's south-west corner
+     - bonding diagram, package
 
 The SRAM macros have no -40 C Liberty in the kit, so the fast corner uses
 their 1.32 V, -55 C files.
+
+Each timing model is written from the ``func`` constraints in a session that
+loads only its own corner. The constraints' board driver (``sg13g2_buf_4``)
+is left out, because the model would otherwise count its delay into every
+arc from a clock port, so set your board's drivers and loads where you use
+the model. The models have no arcs for ``head_clk`` and ``head_data``. Their
+clock is divided inside the die, and the model writer relates outputs only to
+clocks on ports. Time the head link by its rule at the pads (interface
+document, section Port timing), which the sign-off timing checks.
+
+The kit's extraction rules are nominal. The typical SPEF is the extraction
+itself, and the slow and fast ones scale its capacitance by 1.12 and 0.88, as
+the sign-off timing does. The resistance is the same at every corner.
+
+The SDC files are written by the timer with all three corners and their
+parasitics loaded. Every clock is propagated, and each port budget names the
+register nearest the mean clock arrival at every corner as its reference
+pin, so the files source nothing else.
 
 Pad list
 --------

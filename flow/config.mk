@@ -74,11 +74,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
-# clock tree
-# The kit's fanout limit of 8 holds for clock nets too, at the leaves and at the root.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# clock tree, whose builder arguments the Makefile passes as CTS_ARGS
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -2,14 +2,16 @@
 include = "signoff/fsc_chip.limits.toml"
 design = "design.json"
 
-# The layout is the final one; CI judges macros and supplies on 2_floorplan (-D layout=2_floorplan).
+# The layout is the final one of the base flow. CI judges macros and supplies on 2_floorplan
+# (-D layout=2_floorplan), and -D variant=NAME reads another flow variant.
 [vars]
 layout = "6_final"
+variant = "base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/fsc_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/fsc_chip/base/$layout.odb"
-gds = "build/flow/results/ihp-sg13g2/fsc_chip/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/fsc_chip/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/fsc_chip/$variant/$layout.odb"
+gds = "build/flow/results/ihp-sg13g2/fsc_chip/$variant/6_final.gds"
 
 # kit corners, with the I/O cells' Liberty beside the standard cells
 [[corner]]

@@ -42,7 +42,8 @@ fault-planting self-test, and `signoff run --early` on the placed database.
 `HOME` it took 10 minutes (commit b0f40cc).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
-(GDS), `report-place`, `picture`, and `make signoff`, which rebuilds every
+(GDS), `report-place`, `picture`, `handoff` (the views that the integration
+notes list under "Hand-off views"), and `make signoff`, which rebuilds every
 stage from a clean checkout and runs the full sign-off. Each flow stage reruns
 only when the content of its inputs changes.
 
