@@ -178,9 +178,12 @@ picture: place route
 
 # Everything from a clean checkout: the full sign-off, then the project's own checks,
 # which read the sign-off's IR currents. Both run even when the first fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: finish check-floorplan
 	@status=0; \
-	signoff run signoff/fsc_chip.toml || status=1; \
+	signoff run signoff/fsc_chip.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
