@@ -183,7 +183,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: finish check-floorplan
 	@status=0; \
-	signoff run signoff/fsc_chip.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fsc_chip.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
