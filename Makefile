@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route finish signoff early ci ci-flow \
+.PHONY: all synth floorplan global-place place cts global-route route eco finish signoff early ci ci-flow \
   check-floorplan check-floorplan-selftest check-floorplan-run check-floorplan-selftest-run \
   report-place picture clean
 
@@ -82,6 +82,20 @@ global-route: cts
 route: global-route
 	$(call stage,route,$(RESULTS)/5_1_grt.odb $(SETTINGS) flow/decap.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
 
+# Timing ECO on the routed design. Setup, hold and the electrical limits are read from
+# the extracted wires at both corners, and only where they fail is the design repaired
+# and routed again. The stage writes 5_route.odb in place of the route stage's copy, so
+# the route stage's stamp is one of its inputs.
+ECO_RC_SCALE = slow $(HANDOFF_SCALE_slow_1p08V_125C) fast $(HANDOFF_SCALE_fast_1p32V_m40C)
+ECO_RUN = RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+  ECO_ODB_IN=$(RESULTS)/5_3_fillcell.odb ECO_SDC_IN=$(RESULTS)/5_route.sdc \
+  ECO_ODB_OUT=$(RESULTS)/5_route.odb ECO_SDC_OUT=$(RESULTS)/5_route.sdc \
+  ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco ECO_RC_SCALE="$(ECO_RC_SCALE)"
+ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/decap.tcl flow/fastroute.tcl
+
+eco: route
+	$(call stage,eco,$(STAMPS)/route $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_SCRIPTS),run,$(RESULTS)/5_route.odb,$(ECO_RUN))
+
 # The process monitor is a black box with no layout, so its cell stays empty in the GDS.
 # The platform sets GDS_ALLOW_EMPTY itself, so it goes on the command line.
 GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|fsc_pmon
@@ -90,8 +104,12 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 DIE_SIZE := $(shell awk '/^export DIE_AREA/ {print $$6, $$7}' flow/config.mk)
 SEAL_AND_FILL := flow/seal_and_fill.sh $(RESULTS)/6_final.gds $(DIE_SIZE) $(RESULTS)/6_final.def
 
-finish: route
-	$(call stage,finish,$(RESULTS)/5_route.odb $(SETTINGS) flow/seal_and_fill.sh flow/fill_keepout.py flow/fill_active.py,do-finish do-gds,$(RESULTS)/6_final.gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)',$(SEAL_AND_FILL))
+# The grid mend edits 6_final.odb and 6_final.def in place before the GDS is streamed.
+GRID_MEND := GRID_ODB=$(RESULTS)/6_final.odb GRID_DEF=$(RESULTS)/6_final.def $(OPENROAD) flow/grid_eco.tcl
+FINISH_SCRIPTS := flow/grid_eco.tcl flow/seal_and_fill.sh flow/fill_keepout.py flow/fill_active.py
+
+finish: eco
+	$(call stage,finish,$(RESULTS)/5_route.odb $(SETTINGS) views/fsc_pmon.lef $(FINISH_SCRIPTS),do-finish,$(RESULTS)/6_final.gds,,$(GRID_MEND); $(ORFS) GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" do-gds; $(SEAL_AND_FILL))
 
 # floorplan and scan targets on the placed design
 CHECK_ODB ?= $(RESULTS)/3_place.odb

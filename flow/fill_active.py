@@ -15,8 +15,8 @@ GATPOLY_FOOTPRINT = (0.0, -1.0, 5.0, 2.4)
 GATPOLY_ROW_STEP = (10.0, 0.0)
 GATPOLY_COLUMN_STEP = (5.0, 2.5)
 
-# Distance kept from every placed cell, pad and macro outline: above the largest spacing
-# from fill to devices (1.5 um to a PWell block, AFil.i).
+# Distance kept from every placed cell, pad and macro outline and from the seal ring:
+# above the largest spacing from fill to devices (1.5 um to a PWell block, AFil.i).
 CELL_MARGIN = 1.5
 
 
@@ -34,15 +34,16 @@ def main():
     dbu = layout.dbu
     print(f"fill_active: reading {gds}, top cell {top.name}")
 
-    # Fill inside the seal ring, away from every cell and from the no-fill areas.
+    # Fill inside the seal ring, away from every cell and from the no-fill areas. The
+    # ring's own Activ, pSD and contacts count as devices, so it keeps the same margin.
     seal = db.Region(top.begin_shapes_rec(layout.layer(39, 0))).merged()
-    region = seal.holes()
+    margin = int(round(CELL_MARGIN / dbu))
+    region = seal.holes() - seal.sized(margin)
     outlines = db.Region()
     for instance in top.each_inst():
         box = instance.bbox()
         if not box.empty() and not layout.cell(instance.cell_index).name.startswith("sealring"):
             outlines.insert(box)
-    margin = int(round(CELL_MARGIN / dbu))
     region -= outlines.sized(margin)
     for nofill in ((1, 23), (5, 23)):
         region -= db.Region(top.begin_shapes_rec(layout.layer(*nofill)))
@@ -56,11 +57,14 @@ def main():
         ("sg13g2_gatpoly_fill", (5, 22), GATPOLY_TILE, GATPOLY_FOOTPRINT, GATPOLY_ROW_STEP, GATPOLY_COLUMN_STEP),
     ):
         cell = fill_cell(layout, name, layer, tile)
-        before = top.child_instances()
         top.fill_region(region, cell.cell_index(), db.Box(*to_dbu(footprint)),
                         db.Vector(*to_dbu(row)), db.Vector(*to_dbu(column)), db.Point(0, 0),
                         None, db.Vector(0, 0), None)
-        print(f"fill_active: {top.child_instances() - before} {name} tiles")
+
+        # Count tiles, not instances: fill_region places whole arrays.
+        tiles = sum(instance.cell_inst.size() for instance in top.each_inst()
+                    if instance.cell_index == cell.cell_index())
+        print(f"fill_active: {tiles} {name} tiles")
 
     layout.write(gds)
     print(f"fill_active: wrote {gds}")

@@ -22,11 +22,14 @@ filled=${gds%.gds}_filled.gds
 echo "seal_and_fill: seal ring of $die_width x $die_height um"
 klayout -n sg13g2 -zz -r "$kit/tech/scripts/sealring.py" \
   -rd width="$die_height" -rd height="$die_width" -rd input="$gds" -rd output="$sealed"
+echo "seal_and_fill: seal ring done at $SECONDS s"
 
-# Keep the fill off the monitor's 350 x 350 um square
-box=$(awk '/- u_core.u_pmon fsc_pmon/ {x = $7 / 1000; y = $8 / 1000; print x, y, x + 350, y + 350}' "$def")
-if [[ -z $box ]]; then
-  echo "seal_and_fill: no u_core.u_pmon in $def"
+# Keep the fill off the monitor
+size=$(awk '/^MACRO fsc_pmon/ {found = 1} found && $1 == "SIZE" {print $2, $4; exit}' views/fsc_pmon.lef)
+box=$(awk -v size="$size" '/- u_core.u_pmon fsc_pmon/ {
+  split(size, edge, " "); x = $7 / 1000; y = $8 / 1000; print x, y, x + edge[1], y + edge[2]}' "$def")
+if [[ -z $size || -z $box ]]; then
+  echo "seal_and_fill: no size for fsc_pmon in views/fsc_pmon.lef or no u_core.u_pmon in $def"
   exit 1
 fi
 ${PYTHON_EXE:-python3} flow/fill_keepout.py "$sealed" $box
@@ -36,8 +39,10 @@ ${PYTHON_EXE:-python3} flow/fill_keepout.py "$sealed" $box
 # so it fills the metals only.
 echo "seal_and_fill: Activ and GatPoly fill between the cells"
 ${PYTHON_EXE:-python3} flow/fill_active.py "$sealed"
+echo "seal_and_fill: Activ and GatPoly fill done at $SECONDS s"
 echo "seal_and_fill: kit fill on Metal1 to Metal5 and the top metals"
 klayout -n sg13g2 -zz -r "$kit/tech/scripts/filler.py" -rd no_activ -rd output_file="$filled" "$sealed"
+echo "seal_and_fill: kit fill done at $SECONDS s"
 
 mv "$filled" "$gds"
 rm -f "$sealed"

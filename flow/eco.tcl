@@ -1,0 +1,148 @@
+# Timing ECO on the routed design
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source flow/eco_util.tcl
+
+# Check the inputs
+foreach name {ECO_ODB_IN ECO_SDC_IN ECO_ODB_OUT ECO_SDC_OUT ECO_WORK FSC_SDC RCX_RULES} {
+  if {![env_var_exists_and_non_empty $name]} {
+    error "eco: $name is not set"
+  }
+}
+foreach name {ECO_ODB_IN ECO_SDC_IN FSC_SDC RCX_RULES} {
+  if {![file readable $::env($name)]} {
+    error "eco: $name $::env($name) cannot be read"
+  }
+}
+file mkdir $::env(ECO_WORK)
+set eco_start [clock seconds]
+
+# Read the routed design
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_ODB_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+eco_check_routed
+eco_step "read $::env(ECO_ODB_IN)"
+
+# Time the extracted design
+# The constraints are read again once the parasitics are in, since their port budgets
+# follow the clock arrivals. A set_load that comes after a SPEF is timed wrongly until
+# the SPEF is read again, so it is read a second time.
+define_process_corner -ext_model_index 0 X
+set spefs [eco_extract before]
+eco_read_spefs $spefs
+set ::clock_tree_built 1
+source $::env(FSC_SDC)
+set_propagated_clock [all_clocks]
+eco_read_spefs $spefs
+eco_step "extracted and constrained"
+set before [eco_report_slack before]
+set electrical_before [eco_report_electrical before]
+
+# Copy the design unchanged when it meets timing and the electrical rules
+if {![eco_fails $before] && [tcl::mathop::+ {*}$electrical_before] == 0} {
+  puts "eco: setup, hold, slew, capacitance and fanout met at every corner, $::env(ECO_ODB_IN) copied unchanged"
+  eco_copy ECO_ODB_IN ECO_ODB_OUT
+  eco_copy ECO_SDC_IN ECO_SDC_OUT
+  eco_step "done"
+  exit
+}
+
+# Take the fill out
+# Decap and fill go back in ahead of detailed routing, as in the route stage, so
+# every free site is open to the repair and to legalization.
+set fillers [eco_count_fillers]
+remove_fillers
+puts "eco: $fillers decap and fill cells removed"
+set placement_before [eco_placement]
+set nets_before [eco_net_pins]
+
+# Repair slew, capacitance and fanout, then setup, then hold
+eco_repair repair_design_helper
+eco_repair repair_timing_helper -setup
+eco_repair repair_timing_helper -hold
+eco_step "repaired"
+
+# Mend hold endpoints that repair left
+# repair_timing -hold can end with a few endpoints still short (RSZ-0064). Each of
+# those gets a delay cell ahead of it when its setup slack can pay for one.
+eco_mend_hold
+eco_step "hold endpoints mended"
+
+# Legalize the new and resized cells
+# The incremental global route opens only now, since a buffer that the repair removes
+# merges two nets, and the router then stopped on the merged routes (GRT-0703).
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+set locked [eco_lock_unchanged $placement_before]
+puts "eco: [llength $locked] unchanged cells locked"
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_step "legalized"
+
+# Route the changed nets globally
+# Taking a pin off a net and back marks the net for the incremental global route,
+# which did not see the repair.
+set changed [eco_changed_nets $nets_before]
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "eco: [llength $changed] nets with changed pins, their wires removed"
+log_cmd global_route -end_incremental -verbose
+eco_step "global route"
+
+eco_clear_extended_wires
+
+# Put decap and fill back
+source $::env(PRE_DETAIL_ROUTE_TCL)
+eco_step "decap placed"
+
+# Route in detail, then repair antennas
+set violations [eco_detailed_route]
+eco_step "detailed route"
+set antennas [eco_repair_antennas]
+set violations [drt::detailed_route_num_drvs]
+eco_step "antennas repaired"
+
+# Fill what routing left and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+eco_check_routed
+eco_step "filled"
+
+# Time the repaired design
+set spefs [eco_extract after]
+eco_read_spefs $spefs
+set after [eco_report_slack after]
+eco_report_change $before $after
+set electrical_after [eco_report_electrical after]
+puts "eco: slew, capacitance and fanout violations [join $electrical_before /] before, [join $electrical_after /] after"
+if {[eco_fails $after]} {
+  puts "eco: setup or hold still fails at some corner after the ECO"
+} else {
+  puts "eco: setup and hold met at every corner after the ECO"
+}
+puts "eco: $violations routing violations and $antennas antenna violations after detailed route"
+
+# Write the result, or keep it aside when routing is not clean
+# Antenna violations that the repair leaves are reported, and judged at sign-off.
+if {$violations > 0} {
+  set failed [file rootname $::env(ECO_ODB_OUT)]-failed.odb
+  write_db $failed
+  error "eco: detailed route ended with $violations violations, design written to $failed"
+}
+write_db $::env(ECO_ODB_OUT)
+eco_copy ECO_SDC_IN ECO_SDC_OUT
+eco_step "written $::env(ECO_ODB_OUT)"

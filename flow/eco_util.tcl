@@ -1,0 +1,325 @@
+# Procedures of the timing ECO
+
+# Print a step with the time since the start
+proc eco_step {message} {
+  puts [format "eco: %s (%d s)" $message [expr {[clock seconds] - $::eco_start}]]
+}
+
+# Copy an input to its output, unless both name the same file
+proc eco_copy {from to} {
+  if {[file normalize $::env($from)] ne [file normalize $::env($to)]} {
+    file copy -force $::env($from) $::env($to)
+  }
+}
+
+# Stop unless every signal net has its detailed route
+proc eco_check_routed {} {
+  set nets 0
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    incr nets
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  puts "eco: [expr {$nets - [llength $unrouted]}] of $nets signal nets have detailed routes"
+  if {[llength $unrouted] > 0} {
+    error "eco: [llength $unrouted] nets have no detailed route, among them [lrange $unrouted 0 4]"
+  }
+}
+
+# Extract the wires and write a SPEF for each corner
+# The kit's extraction rules are nominal. The slow and fast corners take the
+# capacitance spread of sign-off, from ECO_RC_SCALE (corner and factor pairs).
+proc eco_extract {label} {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spefs {}
+  foreach corner $::env(CORNERS) {
+    set scale ""
+    if {[dict exists $::env(ECO_RC_SCALE) $corner]} {
+      set scale [dict get $::env(ECO_RC_SCALE) $corner]
+    }
+    if {![string is double -strict $scale]} {
+      error "eco: ECO_RC_SCALE has no factor for corner $corner"
+    }
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    set file $::env(ECO_WORK)/eco_${label}_$corner.spef
+    write_spef $file
+    set sum {/^\*C_UNIT/ {unit = $3} /^\*D_NET/ {nets++; total += $3} END {print nets + 0, total + 0, unit}}
+    lassign [exec awk $sum $file] nets total unit
+    if {$nets == 0 || $total <= 0} {
+      error "eco: $file holds no extracted capacitance"
+    }
+    puts [format "eco: %s %s, capacitance x %.2f, %d nets, %.1f %s in all" $label $corner $scale $nets $total $unit]
+    lappend spefs $corner $file
+  }
+  return $spefs
+}
+
+proc eco_read_spefs {spefs} {
+  foreach {corner file} $spefs {
+    log_cmd read_spef -corner $corner $file
+  }
+}
+
+# Report worst and total negative slack for setup and hold at each corner
+proc eco_report_slack {label} {
+  set result {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach check {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $check]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]
+    }
+    puts "eco: $label $corner setup WNS [eco_ns [lindex $figures 0]] TNS [eco_ns [lindex $figures 1]]\
+      hold WNS [eco_ns [lindex $figures 2]] TNS [eco_ns [lindex $figures 3]] ns"
+    dict set result $corner $figures
+  }
+  return $result
+}
+
+# Format a slack, which is infinite where no path is constrained
+proc eco_ns {value} {
+  if {abs($value) > 1e6} {
+    return "none"
+  }
+  return [format %.3f $value]
+}
+
+# Tell whether setup or hold fails at some corner
+proc eco_fails {slack} {
+  dict for {corner figures} $slack {
+    lassign $figures setup_wns setup_tns hold_wns hold_tns
+    if {$setup_wns < 0.0 || $hold_wns < 0.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Print the figures before and after side by side
+proc eco_report_change {before after} {
+  puts [format "eco: %-6s %-10s %10s %10s" corner figure before after]
+  dict for {corner figures} $before {
+    foreach name {"setup WNS" "setup TNS" "hold WNS" "hold TNS"} value $figures new [dict get $after $corner] {
+      puts [format "eco: %-6s %-10s %10s %10s" $corner $name [eco_ns $value] [eco_ns $new]]
+    }
+  }
+}
+
+proc eco_count_fillers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Master, origin and orientation of every instance, by name
+proc eco_inst_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_placement {} {
+  set placement [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placement [$inst getName] [eco_inst_place $inst]
+  }
+  return $placement
+}
+
+# Pins of every signal net, each with its instance's placement
+proc eco_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members [list [$inst getName] [[$iterm getMTerm] getName] {*}[eco_inst_place $inst]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend members [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+
+proc eco_changed_nets {pins_before} {
+  set changed {}
+  dict for {name members} [eco_net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $members} {
+      lappend changed [[ord::get_db_block] findNet $name]
+    }
+  }
+  return $changed
+}
+
+# Lock every placed cell that the repair left as it was
+proc eco_lock_unchanged {placement} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placement $name]
+        || [dict get $placement $name] ne [eco_inst_place $inst]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+# Repair on the extracted parasitics
+# repair_timing makes a routed design take its global routes as the parasitics
+# source, and then stopped with RSZ-0074 on a net whose stored guides did not reach
+# all its pins, with or without rebuffering. Told that the design is not routed, it
+# keeps the extracted parasitics of every net it leaves alone and estimates the nets
+# it changes from placement.
+proc eco_repair {args} {
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+  est::set_parasitics_src placement
+  try {
+    {*}$args
+  } finally {
+    rename design_is_routed ""
+    rename eco_design_is_routed design_is_routed
+  }
+}
+
+# Count slew, capacitance and fanout violations over both corners
+# The pins are listed in a report beside the SPEF files. The report goes first,
+# since the fanout count alone stopped openroad (SIGSEGV in CheckFanouts).
+proc eco_report_electrical {label} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_WORK)/eco_${label}_electrical.rpt
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  puts "eco: $label [lindex $counts 0] slew, [lindex $counts 1] capacitance and [lindex $counts 2] fanout\
+    violations, listed in $::env(ECO_WORK)/eco_${label}_electrical.rpt"
+  return $counts
+}
+
+# Put a delay cell ahead of each register pin that still misses hold
+# The delay cell costs about 1 ns at the slow corner, so a pin needs 1.5 ns of setup
+# slack to take one. The endpoints are collected first, since a later slack query
+# clears the paths that find_timing_paths returned.
+proc eco_mend_hold {} {
+  set delay_cell sg13g2_dlygate4sd3_1
+  set setup_needed 1.5
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    dict set endpoints [get_full_name $pin] [list $pin [get_property $path slack]]
+  }
+  set mended 0
+  set left 0
+  dict for {name entry} $endpoints {
+    lassign $entry pin slack
+    set setup [get_property $pin slack_max]
+    if {[get_property $pin is_port] || $setup < $setup_needed} {
+      puts [format "eco: hold %.3f ns at %s left, setup slack %.3f ns" $slack $name $setup]
+      incr left
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pin \
+      -buffer_name eco_hold_delay$mended -net_name eco_hold_delayed$mended
+    incr mended
+  }
+  puts "eco: [dict size $endpoints] hold endpoints below 0 ns after repair, $mended given a $delay_cell, $left left"
+}
+
+# Remove the wires that the detailed router cannot read back
+# The router reads a turn whose next point has a wire extension as one diagonal
+# segment, and then stops with DRT-1010 on a net that the repair did not touch. Such
+# extensions stand at off-grid pins (SRAM pins, pads), so every net with one is
+# routed again from its guides.
+proc eco_clear_extended_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        odb::dbWire_destroy $wire
+        incr cleared
+        break
+      }
+    }
+  }
+  puts "eco: wires of $cleared nets with extended points removed"
+}
+
+# Repair antennas and route again until none is left
+# Each round takes the decap and fill out so that the diodes find room, and puts
+# them back ahead of the route, as the route stage does.
+proc eco_repair_antennas {} {
+  set rounds 5
+  if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set rounds $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+  }
+  set report $::env(ECO_WORK)/eco_antennas.rpt
+  set violations [check_antennas -report_file $report]
+  puts "eco: $violations nets break the antenna rules after detailed route"
+  for {set round 1} {$violations > 0 && $round <= $rounds} {incr round} {
+    remove_fillers
+    repair_antennas
+    source $::env(PRE_DETAIL_ROUTE_TCL)
+    eco_clear_extended_wires
+    set drvs [eco_detailed_route]
+    set violations [check_antennas -report_file $report]
+    puts "eco: antenna round $round, $violations nets break the antenna rules, $drvs routing violations"
+  }
+  return $violations
+}
+
+# Route in detail, and again, up to twice, after a stop on a pin without access
+# A detailed route on a routed design can stop with DRT-1231 on nets that the
+# repair did not touch. Their wires are removed and the route is run again.
+proc eco_detailed_route {} {
+  set arguments [list -output_drc $::env(ECO_WORK)/eco_drc.rpt \
+    -output_maze $::env(ECO_WORK)/eco_maze.log -verbose 1]
+  if {[env_var_exists_and_non_empty ECO_DROUTE_END_ITER]} {
+    lappend arguments -droute_end_iter $::env(ECO_DROUTE_END_ITER)
+  }
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set status [catch {log_cmd detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$status} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error "eco: detailed route stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: detailed route stopped at pin $pin, which has no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: DRT-1231 at $pin, wires of [$net getName] removed"
+    }
+  }
+  return [drt::detailed_route_num_drvs]
+}
