@@ -79,8 +79,14 @@ cts: place
 global-route: cts
 	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS),do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1)
 
+# Detailed routing takes most of the flow's time and scales with threads, so it has a
+# thread count of its own. Antennas are repaired in the ECO stage, with the decap taken
+# out first: the router's own repair after routing found no free site for its diodes
+# among the decap and stopped (DPL-0036).
+ROUTE_THREADS ?= 12
+
 route: global-route
-	$(call stage,route,$(RESULTS)/5_1_grt.odb $(SETTINGS) flow/decap.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb)
+	$(call stage,route,$(RESULTS)/5_1_grt.odb $(SETTINGS) flow/decap.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb,NUM_CORES=$(ROUTE_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 
 # Timing ECO on the routed design. Setup, hold and the electrical limits are read from
 # the extracted wires at both corners, and only where they fail is the design repaired

@@ -40,9 +40,13 @@ eco_step "extracted and constrained"
 set before [eco_report_slack before]
 set electrical_before [eco_report_electrical before]
 
-# Copy the design unchanged when it meets timing and the electrical rules
-if {![eco_fails $before] && [tcl::mathop::+ {*}$electrical_before] == 0} {
-  puts "eco: setup, hold, slew, capacitance and fanout met at every corner, $::env(ECO_ODB_IN) copied unchanged"
+# Count antenna violations
+set antennas_before [check_antennas]
+puts "eco: $antennas_before nets break the antenna rules before the ECO"
+
+# Copy the design unchanged when it meets timing, the electrical rules and the antenna rules
+if {![eco_fails $before] && [tcl::mathop::+ {*}$electrical_before] == 0 && $antennas_before == 0} {
+  puts "eco: setup, hold, slew, capacitance, fanout and antennas met at every corner, $::env(ECO_ODB_IN) copied unchanged"
   eco_copy ECO_ODB_IN ECO_ODB_OUT
   eco_copy ECO_SDC_IN ECO_SDC_OUT
   eco_step "done"
