@@ -200,6 +200,73 @@ foreach clock_name {clk_core img_clk} {
   puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $moved clock gates moved up"
 }
 
+# Delay early leaf pins
+# The tree builder hangs the SRAM clock pins on its macro tree, which it balances to the
+# clock gates' CLK pins rather than to the registers, so the SRAMs took the clock up to
+# 0.6 ns before the median register. The ungated image_in registers likewise led the
+# gated FIFO rows by 0.5 ns, and the lane fill counters behind their gates trailed the
+# bulk of clk_core by up to 0.4 ns. Every leaf net whose own register and macro pins
+# all arrive more than 0.05 ns before the clock's median gets an sg13g2_buf_2 on those
+# pins, and the median is taken again after each of at most eight passes. The median
+# therefore climbs towards the late gated branches, and the early nets follow it (about
+# 1,300 buffers on clk_core, which uses all eight passes, and up to eight in a row ahead
+# of an SRAM). The SRAM read paths lose the delay that their clock pins gain.
+proc early_leaf_nets {clock_name margin} {
+  set clock [get_clocks $clock_name]
+  set pins [all_registers -rise_clock $clock -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    }
+  }
+  set arrivals {}
+  set groups [dict create]
+  foreach pin $pins {
+    if {$clock_name ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    dict lappend groups [get_full_name $net] [list $arrival $pin]
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set early [dict create]
+  dict for {net members} $groups {
+    set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
+    if {$latest < $median - $margin} {
+      dict set early $net [lmap member $members {lindex $member 1}]
+    }
+  }
+  return [list $median $early]
+}
+
+estimate_parasitics -placement
+foreach clock_name {clk_core img_clk} {
+  set inserted 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    lassign [early_leaf_nets $clock_name 0.05] median early
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {net pins} $early {
+      set name "${net}_delay$pass"
+      insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $pins -buffer_name $name -net_name $name
+      incr inserted
+    }
+    estimate_parasitics -placement
+  }
+  puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $inserted leaf delay buffers"
+}
+
 # Report the tree
 estimate_parasitics -placement
 report_clock_skew
