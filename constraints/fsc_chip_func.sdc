@@ -48,32 +48,27 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # image interface
 set image_inputs [get_ports {img_valid img_sol img_data[*]}]
-set image_clock [at_mean_arrival img_clk]
-set_input_delay {*}$image_clock -max 4.5 $image_inputs
-set_input_delay {*}$image_clock -min 1.0 $image_inputs
-set_output_delay {*}$image_clock -max 2.0 [get_ports img_ready]
-set_output_delay {*}$image_clock -min 0.0 [get_ports img_ready]
+set_input_delay -clock img_clk -max 4.5 $image_inputs
+set_input_delay -clock img_clk -min 1.0 $image_inputs
+set_output_delay -clock img_clk -max 2.0 [get_ports img_ready]
+set_output_delay -clock img_clk -min 0.0 [get_ports img_ready]
 
 # head link, timed against its forwarded clock
 set_output_delay -clock head_clk -max 7.5 [get_ports {head_data[*]}]
 set_output_delay -clock head_clk -min 0.0 [get_ports {head_data[*]}]
 
 # register ring
-set ring_clock [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_clock -max 20.0 [get_ports {ring_fin ring_sin}]
-set_input_delay {*}$ring_clock -min 0.0 [get_ports {ring_fin ring_sin}]
-set_output_delay {*}$ring_clock -max 22.5 [get_ports {ring_fout ring_sout}]
-set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_fout ring_sout}]
+set_input_delay -clock ring_clk -max 20.0 [get_ports {ring_fin ring_sin}]
+set_input_delay -clock ring_clk -min 0.0 [get_ports {ring_fin ring_sin}]
+set_output_delay -clock ring_clk -max 22.5 [get_ports {ring_fout ring_sout}]
+set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_fout ring_sout}]
 
 # test access port; tdo leaves on the falling edge and the tester samples it on the next rising edge
-set test_clock [at_mean_arrival tck]
-set_input_delay {*}$test_clock -max 15.0 [get_ports {tms tdi}]
-set_input_delay {*}$test_clock -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$test_clock -max 15.0 [get_ports tdo]
-set_output_delay {*}$test_clock -min 0.0 [get_ports tdo]
+set_input_delay -clock tck -max 15.0 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 15.0 [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 source constraints/fsc_chip_async.sdc

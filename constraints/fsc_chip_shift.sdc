@@ -41,40 +41,34 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-
 # scan chains 0 to 5 on clk_core, in on img_data[5:0] and out on head_data[5:0]
-set core_clock [at_mean_arrival clk_core]
 set core_scan_in [get_ports {img_data[0] img_data[1] img_data[2] img_data[3] img_data[4] img_data[5]}]
-set_input_delay {*}$core_clock -max 10.0 $core_scan_in
-set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_input_delay -clock clk_core -max 10.0 $core_scan_in
+set_input_delay -clock clk_core -min 0.0 $core_scan_in
 set core_outputs {}
 foreach bit {0 1 2 3 4 5 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31} {
   lappend core_outputs [get_ports "head_data\[$bit\]"]
 }
-set_output_delay {*}$core_clock -max 10.0 $core_outputs
-set_output_delay {*}$core_clock -min 0.0 $core_outputs
+set_output_delay -clock clk_core -max 10.0 $core_outputs
+set_output_delay -clock clk_core -min 0.0 $core_outputs
 
 # scan chain 6 on img_clk, with the other image pads
-set image_clock [at_mean_arrival img_clk]
 set image_inputs [get_ports {img_data[6] img_data[8] img_data[9] img_data[10] img_data[11] img_data[12] img_data[13] img_data[14] img_data[15] img_valid img_sol}]
-set_input_delay {*}$image_clock -max 10.0 $image_inputs
-set_input_delay {*}$image_clock -min 0.0 $image_inputs
-set_output_delay {*}$image_clock -max 10.0 [get_ports {head_data[6] img_ready}]
-set_output_delay {*}$image_clock -min 0.0 [get_ports {head_data[6] img_ready}]
+set_input_delay -clock img_clk -max 10.0 $image_inputs
+set_input_delay -clock img_clk -min 0.0 $image_inputs
+set_output_delay -clock img_clk -max 10.0 [get_ports {head_data[6] img_ready}]
+set_output_delay -clock img_clk -min 0.0 [get_ports {head_data[6] img_ready}]
 
 # scan chain 7 on ring_clk, with the ring pads
-set ring_clock [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_clock -max 10.0 [get_ports {img_data[7] ring_fin ring_sin}]
-set_input_delay {*}$ring_clock -min 0.0 [get_ports {img_data[7] ring_fin ring_sin}]
-set_output_delay {*}$ring_clock -max 10.0 [get_ports {head_data[7] ring_fout ring_sout}]
-set_output_delay {*}$ring_clock -min 0.0 [get_ports {head_data[7] ring_fout ring_sout}]
+set_input_delay -clock ring_clk -max 10.0 [get_ports {img_data[7] ring_fin ring_sin}]
+set_input_delay -clock ring_clk -min 0.0 [get_ports {img_data[7] ring_fin ring_sin}]
+set_output_delay -clock ring_clk -max 10.0 [get_ports {head_data[7] ring_fout ring_sout}]
+set_output_delay -clock ring_clk -min 0.0 [get_ports {head_data[7] ring_fout ring_sout}]
 
 # test access port
-set test_clock [at_mean_arrival tck]
-set_input_delay {*}$test_clock -max 10.0 [get_ports {tms tdi}]
-set_input_delay {*}$test_clock -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$test_clock -max 10.0 [get_ports tdo]
-set_output_delay {*}$test_clock -min 0.0 [get_ports tdo]
+set_input_delay -clock tck -max 10.0 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 10.0 [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 source constraints/fsc_chip_async.sdc

@@ -77,9 +77,8 @@ itself, and the slow and fast ones scale its capacitance by 1.12 and 0.88, as
 the sign-off timing does. The resistance is the same at every corner.
 
 The SDC files are written by the timer with all three corners and their
-parasitics loaded. Every clock is propagated, and each port budget names the
-register nearest the mean clock arrival at every corner as its reference
-pin, so the files source nothing else.
+parasitics loaded. Every clock is propagated, and each port budget counts
+from the clock edge at its pad, as the interface document states it.
 
 Pad list
 --------

@@ -26,13 +26,11 @@ eco_check_routed
 eco_step "read $::env(ECO_ODB_IN)"
 
 # Time the extracted design
-# The constraints are read again once the parasitics are in, since their port budgets
-# follow the clock arrivals. A set_load that comes after a SPEF is timed wrongly until
-# the SPEF is read again, so it is read a second time.
+# A set_load that comes after a SPEF is timed wrongly until the SPEF is read again, so
+# the parasitics are read a second time after the constraints.
 define_process_corner -ext_model_index 0 X
 set spefs [eco_extract before]
 eco_read_spefs $spefs
-set ::clock_tree_built 1
 source $::env(FSC_SDC)
 set_propagated_clock [all_clocks]
 eco_read_spefs $spefs

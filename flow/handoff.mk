@@ -15,8 +15,6 @@ HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_NETLIST ?= $(RESULTS)/6_final.v
 HANDOFF_TIMING_SDC ?= constraints/fsc_chip_func.sdc
 
-# The constraints source this file for their port budgets.
-HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
 # corners and modes
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -134,7 +132,7 @@ handoff-liberty: $(addprefix handoff-liberty-,$(HANDOFF_CORNERS))
 
 $(addprefix handoff-liberty-,$(HANDOFF_CORNERS)): handoff-liberty-%: handoff-spef
 	$(call handoff_view,liberty_$*,$(HANDOFF_ODB) $(HANDOFF)/fsc_chip_$*.spef flow/handoff_liberty.tcl flow/handoff_readback.tcl \
-	  $$(cat $(HANDOFF_WORK)/$*.libs) $(HANDOFF_TIMING_SDC) $(CONSTRAINTS) $(HANDOFF_SDC_HELPER),HANDOFF_ODB=$(HANDOFF_ODB) \
+	  $$(cat $(HANDOFF_WORK)/$*.libs) $(HANDOFF_TIMING_SDC) $(CONSTRAINTS),HANDOFF_ODB=$(HANDOFF_ODB) \
 	  HANDOFF_CORNER=$* HANDOFF_LIBS="$$(cat $(HANDOFF_WORK)/$*.libs)" HANDOFF_SPEF=$(HANDOFF)/fsc_chip_$*.spef \
 	  HANDOFF_SDC=$(HANDOFF_TIMING_SDC) HANDOFF_OUT=$(HANDOFF)/fsc_chip_$*.lib \
 	  $(HANDOFF_OPENROAD) flow/handoff_liberty.tcl && HANDOFF_CORNER=$* HANDOFF_OUT=$(HANDOFF)/fsc_chip_$*.lib \
@@ -148,7 +146,7 @@ handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_MODES))
 
 $(addprefix handoff-sdc-,$(HANDOFF_MODES)): handoff-sdc-%: handoff-spef
 	$(call handoff_view,sdc_$*,$(HANDOFF_ODB) $(HANDOFF_SPEF) flow/handoff_sdc.tcl \
-	  $(foreach corner,$(HANDOFF_CORNERS),$$(cat $(HANDOFF_WORK)/$(corner).libs)) $(CONSTRAINTS) $(HANDOFF_SDC_HELPER),HANDOFF_ODB=$(HANDOFF_ODB) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$$(cat $(HANDOFF_WORK)/$(corner).libs)) $(CONSTRAINTS),HANDOFF_ODB=$(HANDOFF_ODB) \
 	  HANDOFF_MODE=$* HANDOFF_CORNER_LIBS="$(HANDOFF_CORNER_LIBS)" HANDOFF_CORNER_SPEFS="$(HANDOFF_CORNER_SPEFS)" \
 	  HANDOFF_SDC=constraints/fsc_chip_$*.sdc HANDOFF_OUT=$(HANDOFF)/fsc_chip_$*.sdc \
 	  $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl,$(HANDOFF)/fsc_chip_$*.sdc)

@@ -10,7 +10,6 @@ puts "handoff liberty: $::env(HANDOFF_CORNER) corner, [llength $::env(HANDOFF_LI
 # Read the constraints without their board drivers, since the model writer would count
 # the clock ports' driver into every arc. The board's own drivers are set where the model
 # is used.
-set ::clock_tree_built 1
 rename set_driving_cell handoff_set_driving_cell
 proc set_driving_cell {args} {}
 source $::env(HANDOFF_SDC)

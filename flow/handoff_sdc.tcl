@@ -9,9 +9,6 @@ read_db $::env(HANDOFF_ODB)
 dict for {corner spef} $::env(HANDOFF_CORNER_SPEFS) { read_spef -corner $corner $spef }
 puts "handoff sdc: $::env(HANDOFF_MODE) mode at [join [dict keys $::env(HANDOFF_CORNER_LIBS)] {, }]"
 
-# The port budgets count from the register nearest the mean clock arrival at every loaded
-# corner, so the reference pins written below hold at each of them.
-set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }

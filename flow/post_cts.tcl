@@ -1,8 +1,6 @@
 # Clock tree completion and timing repair
 
-# Read the constraints again now that the tree is built, so that every port budget
-# counts from the registers' mean clock arrival.
-set ::clock_tree_built 1
+# Read the constraints again on the built tree
 source $::env(FSC_SDC)
 set_propagated_clock [all_clocks]
 

@@ -7,10 +7,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
-if {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)} {
-  set ::clock_tree_built 1
-}
 read_sdc $::env(REPORT_SDC)
+if {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 puts "report_timing: $::env(REPORT_ODB) with $::env(REPORT_SDC)"
