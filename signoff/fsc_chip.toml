@@ -97,7 +97,7 @@ reason = "TAP reset, asserted at once and released through the TAP's synchronize
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift mode every scanned register takes its reset straight from rst_n, which the tester holds high while the chains shift"
 
