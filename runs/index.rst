@@ -128,3 +128,57 @@ decided.
      - 16,383 after iteration 0, 3,545 after 1, 3,233 at 60% of 2
      -
      - r10
+   * - release run (clean clone of 246057a, RTL 9d5234d), placement
+     - placement
+     - -0.25
+     - -3.64
+     -
+     -
+     -
+     -
+     - r11
+   * - same, clock tree
+     - clock tree
+     - -0.23 (flow view)
+     - -4.90
+     - 77 hold buffers
+     -
+     -
+     - 909,753 (50.2%)
+     - r11
+   * - same, detailed route on 8 threads
+     - detailed route, failed in ORFS's antenna repair (DPL-0036)
+     -
+     -
+     -
+     - 0
+     - 0 after the last iteration
+     -
+     - r11
+   * - same, detailed route on 12 threads without the router's antenna repair
+     - detailed route
+     - -17.88 (extracted, sign-off)
+     - -392.3
+     - -0.16 (fast, sign-off)
+     - 0
+     - 0
+     -
+     - r11
+   * - same, ECO stage
+     - stopped in its detailed route
+     - -1.10 (repair's own estimate)
+     - -34.7
+     -
+     -
+     - 395,715 after iteration 0
+     -
+     - r11
+   * - same, finished without the ECO stage (variant ``noeco``)
+     - GDS with seal ring and fill
+     - -17.88 (sign-off)
+     - -392.3
+     - -0.16 (fast, sign-off)
+     - 0
+     - 0
+     - 50.26% utilization
+     - r11

@@ -11,7 +11,7 @@ memory BIST on the 12 SRAM macros.
 This repository is the implementation of the chip `fsc_chip` on IHP SG13G2:
 one flat level with its 88-pad ring, from RTL to a GDS with seal ring and fill.
 
-![placed layout](runs/fsc_chip_placed.png)
+![routed layout](runs/fsc_chip_routed.png)
 
 ## Documents
 
@@ -39,7 +39,7 @@ It runs the bench, the mutants and the lock and design checks through
 `signoff`, the flow through global placement, the floorplan check with its
 fault-planting self-test, and `signoff run --early` on the placed database.
 `.ci/run` installs what it needs and calls it; in a clean clone with an empty
-`HOME` it took 10 minutes (commit b0f40cc).
+`HOME` it took 10 minutes 49 seconds (commit 01b5a5a).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `picture`, `handoff` (the views that the integration
@@ -50,29 +50,41 @@ only when the content of its inputs changes.
 ## Targets and results
 
 The table holds the specification's targets against the latest measured
-figure, with the run that gave it. Runs named `bench`, `mutants` and `gatesim`
-are `signoff run` checks at the commit named; flow runs are described in
-`runs/`. Only a SIGNOFF PASS of the full `signoff run` signs the design off,
-and the design is **not signed off** yet.
+figure, with the run that gave it. Runs named after a sign-off check
+(`bench`, `mutants`, `gatesim` and so on) are `signoff run --only` at the
+commit named. Run r11 is the release run of `runs/r11_release_run.rst`: a
+clean clone of 246057a (RTL of 9d5234d) routed with no router violations, then
+finished without the ECO stage (flow variant `noeco`), with the constraints of
+that commit. Only a SIGNOFF PASS of the full `signoff run` signs the design
+off, and the design is **not signed off**: no full run has been made.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| cells | about 32,000 (sign-off bar 64,000) | 30,377 logic cells in the flow's synthesis; 32,131 counted by sign-off | r05; `signoff --only size` at b9ad638 | closed |
-| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | bench at 3e4f833 | closed |
-| testbench on RTL | every run passes | 9 of 9 runs | bench at 3e4f833 | closed |
-| mutants | 26 of 30 all, 14 of 20 control | 27 of 30, 17 of 20 | mutants at 3e4f833 | closed |
-| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | coverage at 3e4f833 | closed |
-| testbench on the synthesized netlist | every run passes | 9 of 9 runs | gatesim at b9ad638 | open: final netlist not yet run |
-| placed setup, func, slow corner | no worse than -0.43 ns | -0.25 ns | placement on the final outline, RTL 3e4f833 (`runs/index.rst`) | closed |
-| setup and hold, all modes and corners | no violation | after the clock tree, func at one corner with placement parasitics: setup -0.06 ns, hold -0.02 ns slow and -0.16 ns fast; global-route parasitics: setup -2.06 ns; routed figures not yet read | clock tree on the final outline (`runs/index.rst`) | open |
-| utilization | 53% | 50.03% after the clock tree (58.1% on the first outline) | `make check-clock-tree` on `4_cts.odb` of the final outline | open until measured after routing |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.848 ns and 2.900 ns, `img_clk` 0.633 ns and 2.245 ns (missed, in `signoff/pending`); `ring_clk` and `tck` insertion met | `make check-clock-tree` on `4_cts.odb` of the final outline | open |
-| spare cells | about 1% of cell area, within 150 um of every flop | 840 cells in 109 groups, 1.14% of the cell area; farthest flop 121.7 um | `make check-spare-cells` on `4_cts.odb` of the final outline | closed before routing; recheck on the final database |
-| static IR drop | at most 1.6% at the workload's power | not run yet | | open |
-| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | not run yet | | open |
-| DRC, LVS, antennas | clean, without waivers | not run yet | | open |
-| scan shift through every chain | every chain flushes | all eight chains flush (1,162, 1,147 x 4, 1,146, 1,189 and 340 flops) | `make check-scan-shift` on the netlist of `4_cts.odb` of the final outline | open until run on the final netlist |
-| no unknown control output after reset | none | none unknown | `make check-reset-unknowns` on the netlist of `4_cts.odb` of the final outline | open until run on the final netlist |
+| cells | about 32,000 (sign-off bar 64,000) | 32,481 in the synthesized netlist | `size`, r11 | closed |
+| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench` at 9d5234d | closed |
+| testbench on RTL | every run passes | 9 of 9 runs | `bench` at 9d5234d | closed |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | `mutants` at 9d5234d | closed |
+| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage` at 9d5234d | closed |
+| testbench on the synthesized and final netlists | every run passes, BIST on all 12 macros included | 18 of 18 items | `gatesim`, r11 | closed for the r11 netlist |
+| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r11 | closed for the r11 netlist |
+| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items after the shift-mode reset entry dropped `ring_rst_n`, which has no crossing there | `crossings`, r11 | closed |
+| placed setup, func, slow corner | no worse than -0.43 ns | -0.25 ns | r11 placement | closed |
+| setup and hold, all modes and corners | no violation | setup -17.882 ns at slow in func and mbist (`row_config_q[19]` to `u_sort_control.stale_q`, behind an 8.9 ns slew), 389 endpoints; hold -0.161 ns at fast (19 endpoints, scan inputs of `u_lane0.prefix_index`) | `slack`, r11 before any routed repair | open |
+| slew, capacitance, fanout | Liberty's limits | 360 pins over the slew limit and 124 over capacitance at slow | `electrical`, r11 | open |
+| port budgets against the pads | the interface's budgets, pin edge | fail in all modes with the constraints of r11; pass in all modes with those of 01b5a5a, which show input hold misses (worst -1.07 ns in func at `ring_fin`, -1.27 ns in shift at `img_data[2]`) and `img_ready` setup -0.20 ns | `sdc`, `slack`, r11 layout | open: the flow has not yet run with the new constraints |
+| clock pin slew | 150 ps at typical | 197.5 ps at one pin of `u_line_buffer1` | `clocks`, r11 | open |
+| utilization | 53% | 50.26% | `make check-clock-tree`, r11 final database | closed |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.607 ns and 1.610 ns, `img_clk` 0.472 ns and 1.457 ns (routed, extracted); the tree of 542bd93 reads 0.236 ns and 0.141 ns skew with placement parasitics, not yet routed | `make check-clock-tree`, r11 final database | skew open, insertion closed |
+| spare cells | about 1% of cell area, within 150 um of every flop | 808 cells in 101 groups, 1.09% of the cell area; farthest flop 126.9 um | `make check-spare-cells`, r11 final database | closed |
+| scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r11 final netlist | closed |
+| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r11 final netlist | closed |
+| antennas | none | 13 nets over the ratio (up to 261 against 200) | `antenna`, r11 | open: repaired in the ECO stage, which did not complete |
+| routing | no open, short or rule marker; signals on Metal1 to Metal5 | rules and opens pass; one VDD to VSS short on TopMetal2 at the west VDD pad strap; the 70 signal ports count as above Metal5 because they are the bond pads (no signal wire above Metal5) | `routing`, r11 | open |
+| LVS | clean | 24 of 25 items; the one VDD to VSS short | `lvs`, r11 | open |
+| DRC | clean, without waivers | did not finish in the session; its density deck found 23 metal fill windows under 25% (Metal2 to Metal5), and the wells and four extra decks found nothing | `drc`, r11, unfinished | open |
+| static IR drop | at most 1.6% at the workload's power | 0.26% on VDD and 0.21% on VSS at 50.3 mW (typical corner) | `power`, `ir`, r11 | closed for r11, with the VDD to VSS short still in the layout |
+| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | at most 4.3% of that limit (a TopVia1 cut) | `make check-supply-em`, r11 | closed for r11 |
+| hand-off views | every view of the integration notes | `make handoff` exists; not yet run on a final database | | open |
 
 ## Design choices
 
@@ -84,13 +96,21 @@ the pad ring needs; its clock tree read 58.1% utilization, so the die is now
 
 ## State
 
-The RTL is not frozen yet. The run on the final outline (RTL of commit
-3e4f833, record r10) passed placement, the clock tree and global route with no
-overflow, and was ended in its third detailed-routing iteration (3,233 router
-violations), so there is no routed database or GDS yet. Its global-route
-parasitics read setup at -2.06 ns on paths from `u_registers.row_config_q`
-through `u_sort_control`, which the extracted timing has still to confirm. No
-full `signoff run` has been made on a GDS. Misses of the project's own checks
-stand in `signoff/pending` with their figures. The hand-off views that the
-integration notes list (LEF, Liberty, SPEF, SDC, pad list) have no Makefile
-target yet.
+The RTL is frozen at commit 9d5234d. After it, each RTL change names the
+report, review finding or failing test that calls for it. The routed timing
+calls for none so far: its worst paths come from unrepaired wires after
+routing (slew up to 8.9 ns) and from pads.
+
+The release run r11 went from a clean clone to a routed database with no
+router violations, but its ECO stage diverged in detailed routing (395,715
+router markers after its first iteration) and was stopped, so no repaired
+database exists and `make signoff` has not completed. The sign-off checks
+were run one group at a time on the layout finished without the ECO stage:
+the figures above, with the misses in `signoff/pending`. The DRC check
+did not finish within the session.
+
+After the run, two flow changes landed that no layout has taken yet: port
+budgets counted from the clock pads (01b5a5a) and the delayed early clock leaf
+nets (542bd93). The constraints are inputs of every stage, so the next `make
+signoff` starts from synthesis. Its detailed routing takes about an hour on
+12 threads, and its ECO stage must be mended first (see the run record).
