@@ -14,11 +14,13 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core ring in the 40 um band between the pads and the core, VDD outside, on the two
-# top metals. flow/pdn_pads.tcl joins it to the core supply pads after pdngen.
+# Core ring in the 40 um band between the pads and the core, on the two top metals.
+# pdngen lays the first net named by -starts_with innermost, so VSS goes first to put
+# VDD outside. Each VDD pad strap then ends on the outer ring without crossing VSS.
+# flow/pdn_pads.tcl joins the ring to the core supply pads after pdngen.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {12.0 12.0} -spacings {4.0 4.0} \
-  -core_offsets {6.0 6.0} -starts_with POWER
+  -core_offsets {6.0 6.0} -starts_with GROUND
 
 # Cell rails on Metal1, joined straight up to vertical TopMetal1 straps, which cross
 # horizontal TopMetal2 straps.

@@ -67,34 +67,117 @@ proc pin_depth {inst pin layer} {
   return [list $near $far]
 }
 
-# Fill a rectangle with TopVia2 cuts.
-proc add_vias {swire via x1 y1 x2 y2} {
+source flow/grid_util.tcl
+
+# Collect the shapes of the supply nets outside the core, by net: metal boxes as
+# {layer x1 y1 x2 y2} and TopVia2 cuts as {x1 y1 x2 y2}.
+proc supply_shapes {block core cut_layer} {
+  set shapes [dict create]
+  set cuts [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set name [$net getName]
+    dict set shapes $name {}
+    dict set cuts $name {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
+            [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} continue
+        if {[$box isVia]} {
+          foreach cut [cut_boxes $box $cut_layer] {
+            dict lappend cuts $name $cut
+          }
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        foreach layer $layers {
+          dict lappend shapes $name [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return [list $shapes $cuts]
+}
+
+# Tell whether a rectangle on a layer comes within a clearance of another net's shapes.
+proc blocked {shapes net layer rect clearance} {
+  dict for {name boxes} $shapes {
+    if {$name eq $net} continue
+    foreach box $boxes {
+      if {[lindex $box 0] ne $layer} continue
+      if {[closer $rect [lrange $box 1 4] $clearance]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Fill a rectangle with TopVia2 cuts, leaving out those that would crowd one of the
+# net's own via arrays.
+proc add_vias {swire via x1 y1 x2 y2 own_cuts cut_layer cut_spacing} {
   set pitch 1960
   set margin 1000
   set count 0
+  set skipped 0
   for {set x [expr {$x1 + $margin}]} {$x <= $x2 - $margin} {incr x $pitch} {
     for {set y [expr {$y1 + $margin}]} {$y <= $y2 - $margin} {incr y $pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
-      incr count
+      set box [odb::dbSBox_create $swire $via $x $y STRIPE]
+      set crowded 0
+      foreach cut [cut_boxes $box $cut_layer] {
+        foreach other $own_cuts {
+          if {[closer $cut $other $cut_spacing]} {
+            set crowded 1
+            break
+          }
+        }
+        if {$crowded} break
+      }
+      if {$crowded} {
+        odb::dbSBox_destroy $box
+        incr skipped
+      } else {
+        incr count
+      }
     }
   }
   if {$count == 0} {
     error "no room for a via in $x1 $y1 $x2 $y2"
   }
+  return $skipped
 }
 
+set cut_layer [$tech findLayer TopVia2]
+set cut_spacing [$cut_layer getSpacing]
+lassign [supply_shapes $block $core $cut_layer] shapes cuts
+
+# Keep each strap 3 um clear of the other supply's stripes and rings. A strap may move
+# up to 20 um along the pad edge, which keeps it on the pad's supply bus.
+set clearance [expr {3 * $dbu}]
+set shift_limit [expr {20 * $dbu}]
+set shift_step [expr {$dbu / 2}]
+
 set straps 0
+set moved 0
+set skipped 0
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd { set net [$block findNet VDD]; set pin vdd }
     sg13g2_IOPadVss { set net [$block findNet VSS]; set pin vss }
     default { continue }
   }
+  set name [$net getName]
   set side [pad_side $inst $core]
   set box [$inst getBBox]
   lassign [ring_segment $net $side $core] rx1 ry1 rx2 ry2
-  set swire [odb::dbSWire_create $net ROUTED]
 
+  # Lay out the strap and its cut areas before the shift
+  set cut_areas {}
   if {$side in {north south}} {
     set layer [expr {$pin eq "vdd" ? "TopMetal2" : "TopMetal1"}]
     lassign [pin_depth $inst $pin $layer] near far
@@ -108,12 +191,13 @@ foreach inst [$block getInsts] {
       set y1 [expr {[$box yMax] - $far}]
       set y2 $ry2
     }
-    odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
     if {$layer eq "TopMetal1"} {
-      add_vias $swire $via $x1 $ry1 $x2 $ry2
+      lappend cut_areas [list $x1 $ry1 $x2 $ry2]
     }
+    set axis x
   } else {
     set pin_layer [expr {$pin eq "vdd" ? "TopMetal2" : "TopMetal1"}]
+    set layer TopMetal2
     lassign [pin_depth $inst $pin $pin_layer] near far
     set centre [expr {([$box yMin] + [$box yMax]) / 2}]
     set y1 [expr {$centre - $strap_width / 2}]
@@ -129,12 +213,52 @@ foreach inst [$block getInsts] {
       set pin_x1 [expr {[$box xMin] + $near}]
       set pin_x2 $x2
     }
-    odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x1 $y1 $x2 $y2 STRIPE
-    add_vias $swire $via $rx1 $y1 $rx2 $y2
+    lappend cut_areas [list $rx1 $y1 $rx2 $y2]
     if {$pin_layer eq "TopMetal1"} {
-      add_vias $swire $via $pin_x1 $y1 $pin_x2 $y2
+      lappend cut_areas [list $pin_x1 $y1 $pin_x2 $y2]
     }
+    set axis y
+  }
+
+  # Move the strap along the pad edge until it clears the other supply
+  # A core stripe of the other net runs out to its own ring across the band between
+  # the pads and the core, and a strap over it shorts the two supplies.
+  set shift ""
+  for {set step 0} {$step <= $shift_limit} {incr step $shift_step} {
+    foreach candidate [lsort -unique [list $step [expr {-$step}]]] {
+      set rect [expr {$axis eq "x" ? [list [expr {$x1 + $candidate}] $y1 [expr {$x2 + $candidate}] $y2]
+                                   : [list $x1 [expr {$y1 + $candidate}] $x2 [expr {$y2 + $candidate}]]}]
+      if {![blocked $shapes $name $layer $rect $clearance]} {
+        set shift $candidate
+        break
+      }
+    }
+    if {$shift ne ""} break
+  }
+  if {$shift eq ""} {
+    error "pdn: no strap position for [$inst getName] clears the other supply"
+  }
+  if {$shift != 0} {
+    puts [format "pdn: strap of %s moved %.1f um along the pad edge" [$inst getName] [expr {double($shift) / $dbu}]]
+    incr moved
+  }
+
+  # Draw the strap and its cuts
+  lassign $rect x1 y1 x2 y2
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
+  dict lappend shapes $name [list $layer $x1 $y1 $x2 $y2]
+  foreach area $cut_areas {
+    lassign $area ax1 ay1 ax2 ay2
+    if {$axis eq "x"} {
+      set ax1 [expr {$ax1 + $shift}]
+      set ax2 [expr {$ax2 + $shift}]
+    } else {
+      set ay1 [expr {$ay1 + $shift}]
+      set ay2 [expr {$ay2 + $shift}]
+    }
+    incr skipped [add_vias $swire $via $ax1 $ay1 $ax2 $ay2 [dict get $cuts $name] $cut_layer $cut_spacing]
   }
   incr straps
 }
-puts "pdn: $straps core supply pads joined to the core ring"
+puts "pdn: $straps core supply pads joined to the core ring, $moved straps moved, $skipped strap cuts left out beside the ring's own arrays"
