@@ -50,7 +50,7 @@ synth:
 	$(call stage,synth,design.json $(RTL) $(SETTINGS) $(PMON_VIEWS) flow/scan_replace.tcl,do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb,,$(SCAN_SWAP))
 
 FLOORPLAN_SCRIPTS := flow/plan.tcl flow/pad_ring.tcl flow/make_tracks.tcl flow/fastroute.tcl \
-  flow/macro_place.tcl flow/cut_rows.tcl flow/pdn.tcl flow/pdn_pads.tcl
+  flow/macro_place.tcl flow/cut_rows.tcl flow/pdn.tcl flow/pdn_pads.tcl flow/grid_util.tcl
 
 floorplan: synth
 	$(call stage,floorplan,$(RESULTS)/1_synth.odb $(SETTINGS) $(PMON_VIEWS) $(FLOORPLAN_SCRIPTS),do-floorplan,$(RESULTS)/2_floorplan.odb)
@@ -70,14 +70,16 @@ CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4
 
 cts: place
-	$(call stage,cts,$(RESULTS)/3_place.odb $(SETTINGS) flow/post_cts.tcl flow/repair.tcl,do-cts,$(RESULTS)/4_cts.odb,CTS_ARGS="$(CTS_ARGS)")
+	$(call stage,cts,$(RESULTS)/3_place.odb $(SETTINGS) flow/post_cts.tcl flow/repair.tcl flow/input_hold.tcl,do-cts,$(RESULTS)/4_cts.odb,CTS_ARGS="$(CTS_ARGS)")
 
-# No timing repair at global route: its incremental reroute of the repaired nets left
-# 1-track overflows in gcells of no capacity, where the first routing had none, and the
-# global-route parasitics read setup 2 ns worse than the tree's estimate. Timing is
-# repaired after the tree and judged on the extracted routed design.
+# ORFS's own repair at global route reroutes the repaired nets incrementally, which left
+# 1-track overflows in gcells of no capacity where the first routing had none. The flow
+# repairs instead in flow/grt_repair.tcl, with the global-route parasitics, and routes the
+# whole design again.
+GRT_REPAIR := $(ORFS) RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
+
 global-route: cts
-	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS),do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1)
+	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS) flow/grt_repair.tcl flow/fastroute.tcl,do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1,$(GRT_REPAIR))
 
 # Detailed routing takes most of the flow's time and scales with threads, so it has a
 # thread count of its own. Antennas are repaired in the ECO stage, with the decap taken
@@ -112,7 +114,7 @@ SEAL_AND_FILL := flow/seal_and_fill.sh $(RESULTS)/6_final.gds $(DIE_SIZE) $(RESU
 
 # The grid mend edits 6_final.odb and 6_final.def in place before the GDS is streamed.
 GRID_MEND := GRID_ODB=$(RESULTS)/6_final.odb GRID_DEF=$(RESULTS)/6_final.def $(OPENROAD) flow/grid_eco.tcl
-FINISH_SCRIPTS := flow/grid_eco.tcl flow/seal_and_fill.sh flow/fill_keepout.py flow/fill_active.py
+FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flow/fill_keepout.py flow/fill_active.py
 
 finish: eco
 	$(call stage,finish,$(RESULTS)/5_route.odb $(SETTINGS) views/fsc_pmon.lef $(FINISH_SCRIPTS),do-finish,$(RESULTS)/6_final.gds,,$(GRID_MEND); $(ORFS) GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" do-gds; $(SEAL_AND_FILL))

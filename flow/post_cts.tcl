@@ -270,6 +270,10 @@ estimate_parasitics -placement
 report_clock_skew
 report_check_types -max_fanout -violators
 
+# Delay the input pads that miss hold
+source flow/input_hold.tcl
+delay_input_hold 0.05 sg13g2_dlygate4sd3_1 0.6 4
+
 # Repair setup and then hold
 source flow/repair.tcl
 repair_setup_in_two_passes

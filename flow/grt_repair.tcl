@@ -1,0 +1,54 @@
+# Timing repair on global-route parasitics
+
+# Read and route the design again
+# ORFS's own repair at this step reroutes the repaired nets incrementally, which left
+# overflow in gcells of no capacity, and run as its POST_GLOBAL_ROUTE_TCL the same repair
+# stopped with EST-0104. This session reads ORFS's result, repairs it, and routes the
+# whole design again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+source $::env(FASTROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+source $::env(FSC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+estimate_parasitics -global_routing
+puts "grt_repair: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Repair slew, capacitance and fanout, then setup
+# Hold is left to the tree stage before and the ECO after: its repair here took 14
+# minutes on the global-route parasitics for 53 buffers.
+repair_design_helper
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+
+# Route the repaired netlist again
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Repair antennas on the new routes
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# Report the repaired timing
+estimate_parasitics -global_routing
+puts "grt_repair: after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Write the repaired database in place of ORFS's
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
