@@ -835,8 +835,10 @@ cells within the 53% target.
 Power grid
 ----------
 
-The core ring runs on TopMetal1 and TopMetal2 in the 40 um band and is fed
-only by the 5 VDD and 5 VSS core pads. Straps cross the core on TopMetal1
+The core ring runs on TopMetal1 and TopMetal2 in the 40 um band, VDD outside
+VSS, and is fed only by the 5 VDD and 5 VSS core pads. Each pad reaches the
+ring through a 20 um strap, which is moved along its pad, by up to 20 um, until
+it keeps 3 um from the other supply's ring and stripes. Straps cross the core on TopMetal1
 (vertical, its preferred direction in the technology LEF) and TopMetal2
 (horizontal). Standard-cell rails are Metal1, joined to TopMetal1. Each SRAM
 gets Metal5 straps across its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins,

@@ -25,10 +25,11 @@ proc pin_slack {pin kind} {
 # there raises the pad's slew, so a port budget that arrives before a late clock leaf
 # stays short by up to 1.3 ns. Each such net gets a chain of delay cells ahead of the
 # loads that miss, one cell at a time, while those loads keep the setup slack that the
-# next cell costs.
-proc delay_input_hold {margin cell cell_delay max_cells} {
+# next cell costs. The parasitics are refreshed by the command given after each cell.
+proc delay_input_hold {margin cell cell_delay max_cells {refresh {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   set inserted 0
+  set checked 0
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -39,14 +40,21 @@ proc delay_input_hold {margin cell cell_delay max_cells} {
     if {[get_name $port] in $clock_ports} {
       continue
     }
-    set pad [$block findInst "u_pad_[get_name $port]"]
-    if {$pad eq "NULL"} {
+    set bterm [$block findBTerm [get_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       continue
     }
-    set output [$pad findITerm p2c]
+    set output NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+      set output [[$iterm getInst] findITerm p2c]
+      if {$output ne "NULL"} {
+        break
+      }
+    }
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
+    incr checked
     set net [$output getNet]
     set loads {}
     foreach iterm [$net getITerms] {
@@ -78,7 +86,7 @@ proc delay_input_hold {margin cell cell_delay max_cells} {
       set loads $short
       incr chain
       incr inserted
-      estimate_parasitics -placement
+      {*}$refresh
     }
     if {$chain > 0} {
       lassign [pin_slacks $loads] hold setup
@@ -86,5 +94,5 @@ proc delay_input_hold {margin cell cell_delay max_cells} {
         [get_name $port] $chain [llength $loads] $hold $setup]
     }
   }
-  puts "input_hold: $inserted delay cells behind input pads"
+  puts "input_hold: $checked input pads checked, $inserted delay cells behind them"
 }
