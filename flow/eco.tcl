@@ -28,8 +28,7 @@ eco_step "read $::env(ECO_ODB_IN)"
 # Time the extracted design
 # A set_load that comes after a SPEF is timed wrongly until the SPEF is read again, so
 # the parasitics are read a second time after the constraints.
-define_process_corner -ext_model_index 0 X
-set spefs [eco_extract before]
+set spefs [eco_extract before $::env(ECO_ODB_IN)]
 eco_read_spefs $spefs
 source $::env(FSC_SDC)
 set_propagated_clock [all_clocks]
@@ -73,10 +72,6 @@ eco_mend_hold
 eco_step "hold endpoints mended"
 
 # Legalize the new and resized cells
-# The incremental global route opens only now, since a buffer that the repair removes
-# merges two nets, and the router then stopped on the merged routes (GRT-0703).
-source $::env(FASTROUTE_TCL)
-log_cmd global_route -start_incremental
 set locked [eco_lock_unchanged $placement_before]
 puts "eco: [llength $locked] unchanged cells locked"
 log_cmd detailed_placement
@@ -86,25 +81,25 @@ foreach inst $locked {
 check_placement -verbose
 eco_step "legalized"
 
-# Route the changed nets globally
-# Taking a pin off a net and back marks the net for the incremental global route,
-# which did not see the repair.
+# Remove the wires of the changed nets
 set changed [eco_changed_nets $nets_before]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
 puts "eco: [llength $changed] nets with changed pins, their wires removed"
-log_cmd global_route -end_incremental -verbose
-eco_step "global route"
-
 eco_clear_extended_wires
+
+# Route globally every net without a wire
+# global_route passes over the nets that keep their detailed routes, so it routes
+# exactly the nets whose wires were removed and gives each of them new guides. An
+# incremental global route after the repair rerouted only the nets whose cells then
+# moved, and left the repair's new nets without guides.
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -verbose
+eco_check_guided
+eco_step "global route"
 
 # Put decap and fill back
 source $::env(PRE_DETAIL_ROUTE_TCL)
@@ -124,8 +119,16 @@ check_placement
 eco_check_routed
 eco_step "filled"
 
+# Write the result, or keep it aside when routing is not clean
+set result $::env(ECO_ODB_OUT)
+if {$violations > 0} {
+  set result [file rootname $::env(ECO_ODB_OUT)]-failed.odb
+}
+write_db $result
+eco_step "written $result"
+
 # Time the repaired design
-set spefs [eco_extract after]
+set spefs [eco_extract after $result]
 eco_read_spefs $spefs
 set after [eco_report_slack after]
 eco_report_change $before $after
@@ -138,13 +141,10 @@ if {[eco_fails $after]} {
 }
 puts "eco: $violations routing violations and $antennas antenna violations after detailed route"
 
-# Write the result, or keep it aside when routing is not clean
+# Stop on routing violations
 # Antenna violations that the repair leaves are reported, and judged at sign-off.
 if {$violations > 0} {
-  set failed [file rootname $::env(ECO_ODB_OUT)]-failed.odb
-  write_db $failed
-  error "eco: detailed route ended with $violations violations, design written to $failed"
+  error "eco: detailed route ended with $violations violations, design written to $result"
 }
-write_db $::env(ECO_ODB_OUT)
 eco_copy ECO_SDC_IN ECO_SDC_OUT
-eco_step "written $::env(ECO_ODB_OUT)"
+eco_step "done"

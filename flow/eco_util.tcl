@@ -31,11 +31,36 @@ proc eco_check_routed {} {
   }
 }
 
-# Extract the wires and write a SPEF for each corner
-# The kit's extraction rules are nominal. The slow and fast corners take the
-# capacitance spread of sign-off, from ECO_RC_SCALE (corner and factor pairs).
-proc eco_extract {label} {
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Stop unless every signal net has a detailed route or guides to route it from
+proc eco_check_guided {} {
+  set bare {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      lappend bare [$net getName]
+    }
+  }
+  if {[llength $bare] > 0} {
+    error "eco: [llength $bare] nets have neither a detailed route nor guides, among them [lrange $bare 0 4]"
+  }
+  puts "eco: every signal net has a detailed route or guides"
+}
+
+# Extract the wires of a database file and write a SPEF for each corner
+# Extraction rewrites every wire of the design it reads: paths are joined again and
+# the detailed router's patch shapes are dropped. Routed again after that, the design
+# showed about 400,000 markers on nets that no repair touched, so extraction runs in
+# a separate openroad on a database file, never on the design being mended. The kit's
+# extraction rules are nominal. The slow and fast corners take the capacitance spread
+# of sign-off, from ECO_RC_SCALE (corner and factor pairs).
+proc eco_extract {label odb} {
+  set script $::env(ECO_WORK)/eco_extract_$label.tcl
+  set channel [open $script w]
+  puts $channel "read_db [list $odb]"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file [list $::env(RCX_RULES)]"
   set spefs {}
   foreach corner $::env(CORNERS) {
     set scale ""
@@ -43,20 +68,38 @@ proc eco_extract {label} {
       set scale [dict get $::env(ECO_RC_SCALE) $corner]
     }
     if {![string is double -strict $scale]} {
+      close $channel
       error "eco: ECO_RC_SCALE has no factor for corner $corner"
     }
-    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     set file $::env(ECO_WORK)/eco_${label}_$corner.spef
-    write_spef $file
+    puts $channel "adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale"
+    puts $channel "write_spef [list $file]"
+    file delete $file
+    lappend spefs $corner $file $scale
+  }
+  close $channel
+
+  puts "eco: extracting $odb in a separate openroad"
+  set openroad openroad
+  if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  exec $openroad -no_init -no_splash -threads 1 -exit $script >@ stdout 2>@ stderr
+
+  set result {}
+  foreach {corner file scale} $spefs {
+    if {![file readable $file]} {
+      error "eco: extraction wrote no $file"
+    }
     set sum {/^\*C_UNIT/ {unit = $3} /^\*D_NET/ {nets++; total += $3} END {print nets + 0, total + 0, unit}}
     lassign [exec awk $sum $file] nets total unit
     if {$nets == 0 || $total <= 0} {
       error "eco: $file holds no extracted capacitance"
     }
     puts [format "eco: %s %s, capacitance x %.2f, %d nets, %.1f %s in all" $label $corner $scale $nets $total $unit]
-    lappend spefs $corner $file
+    lappend result $corner $file
   }
-  return $spefs
+  return $result
 }
 
 proc eco_read_spefs {spefs} {
@@ -241,11 +284,11 @@ proc eco_mend_hold {} {
   puts "eco: [dict size $endpoints] hold endpoints below 0 ns after repair, $mended given a $delay_cell, $left left"
 }
 
-# Remove the wires that the detailed router cannot read back
+# Remove the wires with extended points
 # The router reads a turn whose next point has a wire extension as one diagonal
-# segment, and then stops with DRT-1010 on a net that the repair did not touch. Such
-# extensions stand at off-grid pins (SRAM pins, pads), so every net with one is
-# routed again from its guides.
+# segment, and stops with DRT-1010. That was seen on wires that extraction had joined
+# again, and is not ruled out for the router's own wires, so every net with such a
+# point (at SRAM pins and pads) is routed again.
 proc eco_clear_extended_wires {} {
   set decoder [odb::dbWireDecoder]
   set cleared 0
