@@ -99,7 +99,7 @@ ECO_RUN = RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
   ECO_ODB_IN=$(RESULTS)/5_3_fillcell.odb ECO_SDC_IN=$(RESULTS)/5_route.sdc \
   ECO_ODB_OUT=$(RESULTS)/5_route.odb ECO_SDC_OUT=$(RESULTS)/5_route.sdc \
   ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco ECO_RC_SCALE="$(ECO_RC_SCALE)"
-ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/decap.tcl flow/fastroute.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/input_hold.tcl flow/decap.tcl flow/fastroute.tcl
 
 eco: route
 	$(call stage,eco,$(STAMPS)/route $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_SCRIPTS),run,$(RESULTS)/5_route.odb,$(ECO_RUN))
@@ -114,7 +114,8 @@ SEAL_AND_FILL := flow/seal_and_fill.sh $(RESULTS)/6_final.gds $(DIE_SIZE) $(RESU
 
 # The grid mend edits 6_final.odb and 6_final.def in place before the GDS is streamed.
 GRID_MEND := GRID_ODB=$(RESULTS)/6_final.odb GRID_DEF=$(RESULTS)/6_final.def $(OPENROAD) flow/grid_eco.tcl
-FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flow/fill_keepout.py flow/fill_active.py
+FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flow/fill_keepout.py flow/fill_active.py \
+  flow/fill_metal.py
 
 finish: eco
 	$(call stage,finish,$(RESULTS)/5_route.odb $(SETTINGS) views/fsc_pmon.lef $(FINISH_SCRIPTS),do-finish,$(RESULTS)/6_final.gds,,$(GRID_MEND); $(ORFS) GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" do-gds; $(SEAL_AND_FILL))

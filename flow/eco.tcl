@@ -65,6 +65,12 @@ eco_repair repair_timing_helper -setup
 eco_repair repair_timing_helper -hold
 eco_step "repaired"
 
+# Delay the input pads that still miss hold
+# Each new cell's net is timed without wire until the ECO's extraction after routing.
+source flow/input_hold.tcl
+eco_repair delay_input_hold 0.05 sg13g2_dlygate4sd3_1 0.6 4 {}
+eco_step "input pads delayed"
+
 # Mend hold endpoints that repair left
 # repair_timing -hold can end with a few endpoints still short (RSZ-0064). Each of
 # those gets a delay cell ahead of it when its setup slack can pay for one.
