@@ -40,9 +40,9 @@ ${PYTHON_EXE:-python3} flow/fill_keepout.py "$sealed" $box
 echo "seal_and_fill: Activ and GatPoly fill between the cells"
 ${PYTHON_EXE:-python3} flow/fill_active.py "$sealed"
 echo "seal_and_fill: Activ and GatPoly fill done at $SECONDS s"
-echo "seal_and_fill: kit fill on Metal1 to Metal5 and the top metals"
-klayout -n sg13g2 -zz -r "$kit/tech/scripts/filler.py" -rd no_activ -rd output_file="$filled" "$sealed"
-echo "seal_and_fill: kit fill done at $SECONDS s"
+echo "seal_and_fill: metal fill on Metal1 to Metal5 and the top metals"
+klayout -n sg13g2 -zz -r flow/fill_metal.py -rd distances=0.5,0.8,1.0,1.0 -rd output_file="$filled" "$sealed"
+echo "seal_and_fill: metal fill done at $SECONDS s"
 
 mv "$filled" "$gds"
 rm -f "$sealed"
