@@ -1,10 +1,10 @@
 """Metal fill with a closer tile distance than the kit's default."""
 # Usage: klayout -n sg13g2 -zz -r flow/fill_metal.py -rd distances=M2,M3,M4,M5 -rd output_file=OUT IN
 # The kit's Metal fill macro takes its tile distances from a dialog, which batch mode
-# never shows, and its defaults of 1.5 to 2.0 um left the routed core below the 25%
-# window density on Metal2 to Metal5 (23 windows at 17.5 to 24.5%). A run-time copy of the macro with the distances
-# given here (um, Metal2 to Metal5) fills the metals, and the kit's TopMetal macro runs
-# unchanged.
+# never shows, and its defaults of 1.5 to 2.0 um left 23 windows of the routed core
+# below the 25% density on Metal2 to Metal5. A run-time copy of the macro with the
+# distances given here (um, Metal2 to Metal5) fills the metals, and the kit's TopMetal
+# macro runs unchanged.
 # pylint: disable=import-error,undefined-variable
 import os
 import pathlib
