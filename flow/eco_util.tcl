@@ -309,13 +309,15 @@ proc eco_clear_extended_wires {} {
   puts "eco: wires of $cleared nets with extended points removed"
 }
 
-# Repair antennas and route again until none is left
+# Repair antennas and route again, for at most ECO_ANTENNA_ROUNDS rounds
 # Each round takes the decap and fill out so that the diodes find room, and puts
-# them back ahead of the route, as the route stage does.
+# them back ahead of the route, as the route stage does. A round is a whole detailed
+# route, about 20 minutes, and the global-route stage has already put in the diodes
+# for most nets, so two rounds are run unless the variable says otherwise.
 proc eco_repair_antennas {} {
-  set rounds 5
-  if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set rounds $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+  set rounds 2
+  if {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS]} {
+    set rounds $::env(ECO_ANTENNA_ROUNDS)
   }
   set report $::env(ECO_WORK)/eco_antennas.rpt
   set violations [check_antennas -report_file $report]
