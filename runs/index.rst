@@ -182,3 +182,30 @@ decided.
      - 0
      - 50.26% utilization
      - r11
+   * - release r12: pad straps clear of the other supply, repair at global route
+     - global route
+     - -2.21 (global-route parasitics)
+     - -102.0
+     - -2.52 (flow view)
+     - 0
+     -
+     -
+     - r12
+   * - same, detailed route on 12 threads
+     - detailed route
+     - -6.07 (ECO's extraction)
+     - -302.5
+     - -2.09 (fast, flow view)
+     - 0
+     - 0 after the last iteration
+     -
+     - r12
+   * - same, mended ECO stage with two antenna rounds
+     - routed and repaired
+     - -5.64 (ECO's extraction)
+     - -159.8
+     - -0.87 (fast, flow view)
+     - 0
+     - 0; 1 antenna net
+     -
+     - r12

@@ -1,0 +1,147 @@
+Release run with the mended ECO
+===============================
+
+This run took a clean clone of commit f6bd04d through ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` in a build folder of its own, starting
+from synthesis. Later commits were pulled into the clone before the stages
+that they change had started: the ECO (1d3780c, dd3d4e5, cb1509c) and the
+metal fill (91f74cd, 1cc12ca) during detailed routing. One pulled change
+belongs to a stage that had already run: c7fe3d9 rewrote the pad lookup of
+``flow/input_hold.tcl``, which the tree stage had run at f6bd04d and so
+delayed only the six pads whose cell names equal their port names.
+
+Synthesis to global route
+-------------------------
+
+Synthesis to the end of the tree took 27 minutes, and global route with its
+new repair 22 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS, slow (ns)
+     - other
+   * - placement, after repair
+     - -0.25 / -3.64
+     -
+   * - clock tree, after the post-tree script and repair
+     - -0.26 / -6.75 (flow view, both corners in one session)
+     - 19 input-pad delay cells on six pads, 110 hold buffers; hold -2.36
+       ns at the head link, the flow view's corner mixing on
+       ``head_clk_div`` (4.64 ns of latency at the fast corner)
+   * - global route, before the repair
+     - -6.80 / -232.0 (global-route parasitics)
+     - overflow 0, usage 15.35%
+   * - global route, after ``flow/grt_repair.tcl``
+     - -2.21 / -102.0
+     - 96 + 269 buffers, 326 resized; second route: overflow 0, usage
+       15.46%; 0 antenna violations
+
+The floorplan's grid script moved three VSS straps (by 11, -3 and 5 um) off
+the VDD stripes, and left out 54 strap cuts beside the ring's own arrays.
+
+Detailed route
+--------------
+
+The route ran on 12 threads and reached no violations in 57 minutes
+(``[INFO DRT-0267] cpu time = 09:18:02, elapsed time = 00:56:38``):
+17,423 markers after iteration 0, 3,560 after the first, 3,251 after the
+second, and 8, 4, 4 and 0 at the end.
+
+ECO stage
+---------
+
+The extracted timing of the routed design, in the ECO's separate extraction::
+
+  eco: before slow setup WNS -6.067 TNS -302.536 hold WNS -0.318 TNS -2.013 ns
+  eco: before fast setup WNS 3.489 TNS 0.000 hold WNS -2.093 TNS -121.712 ns
+  eco: before 215 slew, 122 capacitance and 7 fanout violations
+  eco: 17 nets break the antenna rules before the ECO
+
+The setup figure is 3.9 ns worse than the global route's estimate: after
+routing, seven nets came out with 5.3 to 5.6 ns of slew against the 2.51 ns
+limit (``_39651_/Y``, ``_39467_/Y``, ``_24158_/Y``). The repair inserted
+24 buffers for slew and capacitance, 333 for setup (its estimate ended at
+-2.297 ns on ``u_phase.release_fine[13]``) and 155 hold buffers. No input
+pad missed hold. 79 hold endpoints stayed below 0 ns, all on the head link's
+``head_data`` registers, which the flow's two-corner view times with the slow
+latency of ``head_clk_div`` at the fast corner. 1,266 nets lost their wires
+and 1,823 more were cleared for extended points; the detailed route read
+7,883 markers after iteration 0.
+7,883 markers after iteration 0, 1,594 and 1,583 after the next two, and 0
+at the end, in 59 minutes.
+
+The route left 63 nets over the antenna ratio (17 before the ECO). The first
+antenna round put in 87 diodes and routed again to 0 markers, leaving 5
+nets; the second left 1. Each round rerouted about 1,800 nets whose wires
+the stage clears for extended points, and took 35 to 40 minutes, so the
+stage ran 2 hours 33 minutes in all (``eco: done (9166 s)``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ECO's extraction)
+     - before
+     - after
+   * - slow setup WNS / TNS (ns)
+     - -6.067 / -302.5
+     - -5.639 / -159.8
+   * - slow hold WNS / TNS (ns)
+     - -0.318 / -2.01
+     - -0.167 / -0.39
+   * - fast hold WNS / TNS (ns)
+     - -2.093 / -121.7
+     - -0.868 / -42.5
+   * - slew / capacitance / fanout violations
+     - 215 / 122 / 7
+     - 108 / 79 / 9
+   * - router markers, antenna nets
+     - 0, 17
+     - 0, 1
+
+The worst paths after the ECO, read with the ECO's SPEF at the slow corner
+in an STA session of its own:
+
+- ``u_registers.row_config_q[18]`` to ``u_sort_control.stale_q``, -5.639 ns.
+  Three single-fanout nets of 0.25 pF each are driven by an
+  ``sg13g2_sdfrbpq_2``, an ``sg13g2_nand4_1`` (4.34 ns slew, 3.39 ns delay)
+  and an ``sg13g2_nand3_1`` (3.35 ns slew, 2.64 ns). The comparison of the
+  row settings with the sort control's copy spans the die, and the repairs
+  on estimated parasitics did not buffer these wires. This is the path that
+  failed r11 (``row_config_q[19]``, 8.9 ns slew).
+- ``u_encoder.edge_forward`` to ``u_phase.spare[1]``, -3.473 ns, through a
+  chain of 47 ``rebuffer`` ``sg13g2_buf_1`` cells, which the setup repair at
+  global route or in the ECO strung on the path. The two-pass setup repair that removes such
+  chains runs only at placement and after the tree, not in
+  ``flow/grt_repair.tcl`` or the ECO.
+- The reset recovery into ``u_head_link.head_data`` and ``slot_pair``,
+  -1.29 ns: the hold repair put ``sg13g2_dlygate4sd3_1`` cells on the reset
+  fanout (``hold12958``, 1.48 ns) for fast-corner hold misses that exist only
+  in the flow's two-corner view of ``head_clk_div``.
+
+Finish
+------
+
+ORFS's finish step estimated a worst IR drop of 3.81% with its own feed
+model (not the sign-off's pads). The grid mend found nothing to do
+(``grid_eco: VDD has 60 strap cuts, 0 of them too near another via array``,
+and none for VSS), where it had removed 36 cuts and bridged a gap in r11.
+
+Layout
+------
+
+``runs/fsc_chip_routed.png`` and ``runs/fsc_chip_placed.png`` are drawn from
+this run's routed and placed databases. The logic sits in the upper and
+middle core around the SRAMs, and rows in the south-west and along the east
+edge stay nearly empty, so nets between distant units, such as the register
+file and the sort control, cross long stretches of the core.
+
+Not run in this record
+----------------------
+
+- The sign-off: ``make signoff`` goes on to ``signoff run`` and the
+  project's checks once the finish stage has written the GDS. Its figures
+  are added to this record when it ends.
+- ``make handoff``. In this clone it would rerun the stages whose inputs
+  changed with the pulled commits, so it waits for a build at one commit.

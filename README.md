@@ -39,7 +39,8 @@ It runs the bench, the mutants and the lock and design checks through
 `signoff`, the flow through global placement, the floorplan check with its
 fault-planting self-test, and `signoff run --early` on the placed database.
 `.ci/run` installs what it needs and calls it; in a clean clone with an empty
-`HOME` it took 10 minutes 49 seconds (commit 01b5a5a).
+`HOME` it took 13 minutes 32 seconds at commit cb1509c, on 4 flow threads
+beside a detailed route (10 minutes 49 seconds at 01b5a5a on 8 threads).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `picture`, `handoff` (the views that the integration
@@ -52,11 +53,13 @@ only when the content of its inputs changes.
 The table holds the specification's targets against the latest measured
 figure, with the run that gave it. Runs named after a sign-off check
 (`bench`, `mutants`, `gatesim` and so on) are `signoff run --only` at the
-commit named. Run r11 is the release run of `runs/r11_release_run.rst`: a
-clean clone of 246057a (RTL of 9d5234d) routed with no router violations, then
-finished without the ECO stage (flow variant `noeco`), with the constraints of
-that commit. Only a SIGNOFF PASS of the full `signoff run` signs the design
-off, and the design is **not signed off**: no full run has been made.
+commit named. Run r11 (`runs/r11_release_run.rst`) routed a clean clone of
+246057a and was finished without an ECO; its sign-off ran one group at a
+time. Run r12 (`runs/r12_release_run.rst`) is `make signoff` from a clean
+clone of f6bd04d with the mended ECO; where a row names r12's ECO, the figure
+is the flow's own two-corner view of the ECO's extraction, not the sign-off.
+Only a SIGNOFF PASS of the full `signoff run` signs the design off, and the
+design is **not signed off**.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -69,19 +72,19 @@ off, and the design is **not signed off**: no full run has been made.
 | equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r11 | closed for the r11 netlist |
 | clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items after the shift-mode reset entry dropped `ring_rst_n`, which has no crossing there | `crossings`, r11 | closed |
 | placed setup, func, slow corner | no worse than -0.43 ns | -0.25 ns | r11 placement | closed |
-| setup and hold, all modes and corners | no violation | setup -17.882 ns at slow in func and mbist (`row_config_q[19]` to `u_sort_control.stale_q`, behind an 8.9 ns slew), 389 endpoints; hold -0.161 ns at fast (19 endpoints, scan inputs of `u_lane0.prefix_index`) | `slack`, r11 before any routed repair | open |
-| slew, capacitance, fanout | Liberty's limits | 360 pins over the slew limit and 124 over capacitance at slow | `electrical`, r11 | open |
-| port budgets against the pads | the interface's budgets, pin edge | fail in all modes with the constraints of r11; pass in all modes with those of 01b5a5a, which show input hold misses (worst -1.07 ns in func at `ring_fin`, -1.27 ns in shift at `img_data[2]`) and `img_ready` setup -0.20 ns | `sdc`, `slack`, r11 layout | open: the flow has not yet run with the new constraints |
+| setup and hold, all modes and corners | no violation | r12 after the ECO: setup -5.639 ns at slow (TNS -159.8; `row_config_q[18]` to `u_sort_control.stale_q` through three 0.25 pF wires driven by X1 cells), hold -0.868 ns at fast (head link, corner mixing of the flow view); r11 sign-off: setup -17.882 ns, hold -0.161 ns | r12 ECO; `slack`, r11 | open |
+| slew, capacitance, fanout | Liberty's limits | r12 after the ECO: 108 slew, 79 capacitance and 9 fanout violations at slow, the output pads' 1.2 ns pad-pin limit among them; r11 sign-off: 360 slew and 124 capacitance pins | r12 ECO; `electrical`, r11 | open |
+| port budgets against the pads | the interface's budgets, pin edge | pass in all modes with the constraints of 01b5a5a on the r11 layout; r12 chains delay cells behind input pads that miss hold (19 after the tree, none left to add in the ECO) | `sdc`, r11 layout; r12 | open until r12's sign-off |
 | clock pin slew | 150 ps at typical | 197.5 ps at one pin of `u_line_buffer1` | `clocks`, r11 | open |
 | utilization | 53% | 50.26% | `make check-clock-tree`, r11 final database | closed |
 | clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.607 ns and 1.610 ns, `img_clk` 0.472 ns and 1.457 ns (routed, extracted); the tree of 542bd93 reads 0.236 ns and 0.141 ns skew with placement parasitics, not yet routed | `make check-clock-tree`, r11 final database | skew open, insertion closed |
 | spare cells | about 1% of cell area, within 150 um of every flop | 808 cells in 101 groups, 1.09% of the cell area; farthest flop 126.9 um | `make check-spare-cells`, r11 final database | closed |
 | scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r11 final netlist | closed |
 | no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r11 final netlist | closed |
-| antennas | none | 13 nets over the ratio (up to 261 against 200) | `antenna`, r11 | open: repaired in the ECO stage, which did not complete |
-| routing | no open, short or rule marker; signals on Metal1 to Metal5 | rules and opens pass; one VDD to VSS short on TopMetal2 at the west VDD pad strap; the 70 signal ports count as above Metal5 because they are the bond pads (no signal wire above Metal5) | `routing`, r11 | open |
-| LVS | clean | 24 of 25 items; the one VDD to VSS short | `lvs`, r11 | open |
-| DRC | clean, without waivers | did not finish in the session; its density deck found 23 metal fill windows under 25% (Metal2 to Metal5), and the wells and four extra decks found nothing | `drc`, r11, unfinished | open |
+| antennas | none | r12 after the ECO: 1 net by the router's check (63 after its route, two repair rounds); r11 sign-off: 13 nets | r12 ECO; `antenna`, r11 | open |
+| routing | no open, short or rule marker; signals on Metal1 to Metal5 | r11: one VDD to VSS short (five strap overlaps, one short to the check); r12's final database has no VDD to VSS overlap among its TopMetal1 and TopMetal2 supply wires (a database query outside the sign-off) and the ECO's route ended with 0 markers; the 70 signal ports count as above Metal5 because they are the bond pads | `routing`, r11; r12 | open until r12's sign-off |
+| LVS | clean | r11: 24 of 25 items, the VDD to VSS short that r12's floorplan removes | `lvs`, r11 | open until r12's sign-off |
+| DRC | clean, without waivers | r11: unfinished; its density deck found 23 metal fill windows under 25%. With the closer metal fill tiles of 91f74cd the kit's density deck finds none on the r11 GDS (run outside the sign-off) | `drc`, r11, unfinished | open |
 | static IR drop | at most 1.6% at the workload's power | 0.26% on VDD and 0.21% on VSS at 50.3 mW (typical corner) | `power`, `ir`, r11 | closed for r11, with the VDD to VSS short still in the layout |
 | supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | at most 4.3% of that limit (a TopVia1 cut) | `make check-supply-em`, r11 | closed for r11 |
 | hand-off views | every view of the integration notes | `make handoff` exists; not yet run on a final database | | open |
@@ -97,20 +100,28 @@ the pad ring needs; its clock tree read 58.1% utilization, so the die is now
 ## State
 
 The RTL is frozen at commit 9d5234d. After it, each RTL change names the
-report, review finding or failing test that calls for it. The routed timing
-calls for none so far: its worst paths come from unrepaired wires after
-routing (slew up to 8.9 ns) and from pads.
+report, review finding or failing test that calls for it. None has been made.
 
-The release run r11 went from a clean clone to a routed database with no
-router violations, but its ECO stage diverged in detailed routing (395,715
-router markers after its first iteration) and was stopped, so no repaired
-database exists and `make signoff` has not completed. The sign-off checks
-were run one group at a time on the layout finished without the ECO stage:
-the figures above, with the misses in `signoff/pending`. The DRC check
-did not finish within the session.
+Release run r12 (`runs/r12_release_run.rst`) is `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` from a clean clone of f6bd04d, with the
+ECO and metal fill commits pulled in before those stages ran. It routed with
+no violations in 57 minutes, and its ECO stage, mended since r11, repaired
+the routed design and routed it again with no violations. The sign-off
+figures in the table above are still those of r11 where the row names r11,
+since r12's full `signoff run` had not finished when these figures were
+written.
 
-After the run, two flow changes landed that no layout has taken yet: port
-budgets counted from the clock pads (01b5a5a) and the delayed early clock leaf
-nets (542bd93). The constraints are inputs of every stage, so the next `make
-signoff` starts from synthesis. Its detailed routing takes about an hour on
-12 threads, and its ECO stage must be mended first (see the run record).
+The flow changes that r12 is the first to carry:
+
+- the core ring puts VDD outside and moves each pad strap clear of the other
+  supply, which removes the five VDD to VSS overlaps of r11 (none in r12's
+  final database, by a query of its supply wires outside the sign-off);
+- `flow/grt_repair.tcl` repairs slew and setup on the global-route parasitics
+  and routes the design again (-6.80 to -2.21 ns at global route in r12);
+- `flow/input_hold.tcl` chains delay cells behind input pads that miss hold,
+  after the tree and again in the ECO;
+- the ECO extracts in a separate openroad, since extraction rewrote the
+  routed wires of the design it read and the ECO's route then diverged;
+- the metal fill uses closer tiles than the kit's defaults, which on the r11
+  GDS leaves no window under the 25% density (23 before), read with the
+  kit's density deck outside the sign-off.
