@@ -72,7 +72,7 @@ foreach net [[ord::get_db_block] getNets] {
       set y [expr {$y + $load_y}]
     }
     set location [list [expr {$x / [llength $members] / $dbu}] [expr {$y / [llength $members] / $dbu}]]
-    set name "[$net getName]_split$group"
+    set name "clock_split_[$net getId]_$group"
     insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins -location $location \
       -buffer_name $name -net_name $name
   }
@@ -255,8 +255,11 @@ foreach clock_name {clk_core img_clk} {
     if {[dict size $early] == 0} {
       break
     }
+    # Name the new nets afresh: a name built on the leaf net's own, such as
+    # clknet_4_8__leaf_u_core.u_lane0.g_drain\[3\].group_clock_delay0, kept its
+    # escaped brackets, and sign-off matched none of 919 such nets in the SPEF.
     dict for {net pins} $early {
-      set name "${net}_delay$pass"
+      set name "leaf_delay_${clock_name}_${pass}_$inserted"
       insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $pins -buffer_name $name -net_name $name
       incr inserted
     }
