@@ -137,11 +137,51 @@ middle core around the SRAMs, and rows in the south-west and along the east
 edge stay nearly empty, so nets between distant units, such as the register
 file and the sort control, cross long stretches of the core.
 
+Sign-off
+--------
+
+``make signoff`` started ``signoff run`` on the finished layout at about
+12:30. The lines below are its own, as each check ended; the record takes
+the rest when the run ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, placement, bench, crossings, equiv,
+       corners, coverage, grid, constrained, exceptions, sdc, macros, gatesim
+     - pass (bench 15 of 15, gatesim 18 of 18, crossings 17 of 17, sdc 35
+       of 35, grid 11 of 11)
+   * - clocks
+     - 42 of 43; the one miss is the pending row itself, since no clock pin
+       is over its slew limit any more
+   * - slack
+     - 49 of 63: setup -5.640 ns at slow in func and mbist (``stale_q``, 83
+       endpoints); recovery -0.430 ns at the head link's reset pins; hold
+       -0.184 ns in shift at ``img_data[1]``; output hold -0.113 ns at
+       ``head_data[12]`` (fast); register hold -0.008 ns
+   * - electrical
+     - 71 pins over the slew limit and 41 over capacitance at slow, worst
+       4.37 ns on the ``stale_q`` path and 390 fF
+   * - antenna
+     - 1 net, ``net4393`` into ``A_BIST_ADDR[2]`` of an SRAM, ratio 625
+   * - parasitics
+     - 919 nets with no or partial parasitics at every corner
+   * - power, ir
+     - did not run: ``the parasitics do not fit the layout (net
+       clknet_4_8__leaf_u_core.u_lane0.g_drain\[3\].group_clock_delay07242_delay48074
+       not found)``
+
+The parasitics, power and IR results share one cause. The tree's leaf delay
+buffers (542bd93) took the leaf net's name with its escaped brackets, for the
+cell and the new net, and the sign-off's SPEF does not match such names. The
+naming is changed for the next layout (fdc23ed).
+
 Not run in this record
 ----------------------
 
-- The sign-off: ``make signoff`` goes on to ``signoff run`` and the
-  project's checks once the finish stage has written the GDS. Its figures
-  are added to this record when it ends.
+- The rest of the sign-off (mutants, rtl, routing, LVS, DRC and the last
+  checks) and the project's own checks, which ``make signoff`` runs after it.
 - ``make handoff``. In this clone it would rerun the stages whose inputs
   changed with the pulled commits, so it waits for a build at one commit.

@@ -68,24 +68,24 @@ design is **not signed off**.
 | testbench on RTL | every run passes | 9 of 9 runs | `bench` at 9d5234d | closed |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | `mutants` at 9d5234d | closed |
 | coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage` at 9d5234d | closed |
-| testbench on the synthesized and final netlists | every run passes, BIST on all 12 macros included | 18 of 18 items | `gatesim`, r11 | closed for the r11 netlist |
-| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r11 | closed for the r11 netlist |
+| testbench on the synthesized and final netlists | every run passes, BIST on all 12 macros included | 18 of 18 items | `gatesim`, r12 | closed for the r12 netlist |
+| equivalence and RTL match of the final netlist | proved | equiv 6 of 6 items (r12); rtl 6 of 6 (r11) | `equiv`, r12; `rtl`, r11 | closed for equiv on r12 |
 | clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items after the shift-mode reset entry dropped `ring_rst_n`, which has no crossing there | `crossings`, r11 | closed |
 | placed setup, func, slow corner | no worse than -0.43 ns | -0.25 ns | r11 placement | closed |
-| setup and hold, all modes and corners | no violation | r12 after the ECO: setup -5.639 ns at slow (TNS -159.8; `row_config_q[18]` to `u_sort_control.stale_q` through three 0.25 pF wires driven by X1 cells), hold -0.868 ns at fast (head link, corner mixing of the flow view); r11 sign-off: setup -17.882 ns, hold -0.161 ns | r12 ECO; `slack`, r11 | open |
-| slew, capacitance, fanout | Liberty's limits | r12 after the ECO: 108 slew, 79 capacitance and 9 fanout violations at slow, the output pads' 1.2 ns pad-pin limit among them; r11 sign-off: 360 slew and 124 capacitance pins | r12 ECO; `electrical`, r11 | open |
-| port budgets against the pads | the interface's budgets, pin edge | pass in all modes with the constraints of 01b5a5a on the r11 layout; r12 chains delay cells behind input pads that miss hold (19 after the tree, none left to add in the ECO) | `sdc`, r11 layout; r12 | open until r12's sign-off |
-| clock pin slew | 150 ps at typical | 197.5 ps at one pin of `u_line_buffer1` | `clocks`, r11 | open |
+| setup and hold, all modes and corners | no violation | setup -5.640 ns at slow in func and mbist (`row_config_q[18]` to `u_sort_control.stale_q` through three 0.25 pF wires driven by X1 cells, 83 endpoints); recovery -0.430 ns at the head link's reset pins; hold -0.184 ns in shift at `img_data[1]`, -0.113 ns output hold at `head_data[12]`, -0.008 ns at a register | `slack`, r12 | open |
+| slew, capacitance, fanout | Liberty's limits | 71 pins over the slew limit and 41 over capacitance at slow (worst 4.37 ns and 390 fF) | `electrical`, r12 | open |
+| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items; input hold behind the pads is met in func, and misses by 0.184 ns in shift at `img_data[1]` | `sdc`, `slack`, r12 | open |
+| clock pin slew | 150 ps at typical | no pin over | `clocks`, r12 | closed |
 | utilization | 53% | 50.26% | `make check-clock-tree`, r11 final database | closed |
 | clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.607 ns and 1.610 ns, `img_clk` 0.472 ns and 1.457 ns (routed, extracted); the tree of 542bd93 reads 0.236 ns and 0.141 ns skew with placement parasitics, not yet routed | `make check-clock-tree`, r11 final database | skew open, insertion closed |
 | spare cells | about 1% of cell area, within 150 um of every flop | 808 cells in 101 groups, 1.09% of the cell area; farthest flop 126.9 um | `make check-spare-cells`, r11 final database | closed |
 | scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r11 final netlist | closed |
 | no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r11 final netlist | closed |
-| antennas | none | r12 after the ECO: 1 net by the router's check (63 after its route, two repair rounds); r11 sign-off: 13 nets | r12 ECO; `antenna`, r11 | open |
+| antennas | none | 1 net (`net4393` into an SRAM's `A_BIST_ADDR[2]`, ratio 625 against 200) | `antenna`, r12 | open |
 | routing | no open, short or rule marker; signals on Metal1 to Metal5 | r11: one VDD to VSS short (five strap overlaps, one short to the check); r12's final database has no VDD to VSS overlap among its TopMetal1 and TopMetal2 supply wires (a database query outside the sign-off) and the ECO's route ended with 0 markers; the 70 signal ports count as above Metal5 because they are the bond pads | `routing`, r11; r12 | open until r12's sign-off |
 | LVS | clean | r11: 24 of 25 items, the VDD to VSS short that r12's floorplan removes | `lvs`, r11 | open until r12's sign-off |
 | DRC | clean, without waivers | r11: unfinished; its density deck found 23 metal fill windows under 25%. With the closer metal fill tiles of 91f74cd the kit's density deck finds none on the r11 GDS (run outside the sign-off) | `drc`, r11, unfinished | open |
-| static IR drop | at most 1.6% at the workload's power | 0.26% on VDD and 0.21% on VSS at 50.3 mW (typical corner) | `power`, `ir`, r11 | closed for r11, with the VDD to VSS short still in the layout |
+| static IR drop | at most 1.6% at the workload's power | r11: 0.26% on VDD and 0.21% on VSS at 50.3 mW (typical corner); r12's check did not run (parasitics do not fit the layout) | `power`, `ir`, r11; r12 | open for r12 |
 | supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | at most 4.3% of that limit (a TopVia1 cut) | `make check-supply-em`, r11 | closed for r11 |
 | hand-off views | every view of the integration notes | `make handoff` exists; not yet run on a final database | | open |
 
@@ -106,10 +106,13 @@ Release run r12 (`runs/r12_release_run.rst`) is `make signoff
 SIGNOFF_FLAGS=--record THREADS=8` from a clean clone of f6bd04d, with the
 ECO and metal fill commits pulled in before those stages ran. It routed with
 no violations in 57 minutes, and its ECO stage, mended since r11, repaired
-the routed design and routed it again with no violations. The sign-off
-figures in the table above are still those of r11 where the row names r11,
-since r12's full `signoff run` had not finished when these figures were
-written.
+the routed design and routed it again with no violations. Its `signoff
+run` was still running when these figures were written. The rows that name
+r12's sign-off come from the checks that had ended, and the rows that name
+r11 wait for the rest (routing, LVS, DRC). The tree's leaf delay buffers of
+r12 carry names that the sign-off's SPEF does not match, which fails the
+parasitics check and stops power and IR; flow/post_cts.tcl names them afresh
+for the next layout.
 
 The flow changes that r12 is the first to carry:
 
