@@ -168,6 +168,13 @@ the rest when the run ends.
      - 1 net, ``net4393`` into ``A_BIST_ADDR[2]`` of an SRAM, ratio 625
    * - parasitics
      - 919 nets with no or partial parasitics at every corner
+   * - routing
+     - 5 of 7: rules, opens and shorts pass, and r11's VDD to VSS short is
+       gone; ``top_layer`` counts the 70 bond-pad ports on TopMetal2, and the
+       other miss is the pending row of the old short, which no longer fails
+       (2,413 s)
+   * - lvs
+     - 25 of 26; the one miss is the pending row of the old short (2,483 s)
    * - power, ir
      - did not run: ``the parasitics do not fit the layout (net
        clknet_4_8__leaf_u_core.u_lane0.g_drain\[3\].group_clock_delay07242_delay48074
@@ -181,7 +188,7 @@ naming is changed for the next layout (fdc23ed).
 Not run in this record
 ----------------------
 
-- The rest of the sign-off (mutants, rtl, routing, LVS, DRC and the last
-  checks) and the project's own checks, which ``make signoff`` runs after it.
+- The rest of the sign-off (mutants, rtl, DRC and the last checks) and the
+  project's own checks, which ``make signoff`` runs after it.
 - ``make handoff``. In this clone it would rerun the stages whose inputs
   changed with the pulled commits, so it waits for a build at one commit.

@@ -82,8 +82,8 @@ design is **not signed off**.
 | scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r11 final netlist | closed |
 | no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r11 final netlist | closed |
 | antennas | none | 1 net (`net4393` into an SRAM's `A_BIST_ADDR[2]`, ratio 625 against 200) | `antenna`, r12 | open |
-| routing | no open, short or rule marker; signals on Metal1 to Metal5 | r11: one VDD to VSS short (five strap overlaps, one short to the check); r12's final database has no VDD to VSS overlap among its TopMetal1 and TopMetal2 supply wires (a database query outside the sign-off) and the ECO's route ended with 0 markers; the 70 signal ports count as above Metal5 because they are the bond pads | `routing`, r11; r12 | open until r12's sign-off |
-| LVS | clean | r11: 24 of 25 items, the VDD to VSS short that r12's floorplan removes | `lvs`, r11 | open until r12's sign-off |
+| routing | no open, short or rule marker; signals on Metal1 to Metal5 | rules, opens and shorts pass (r11's VDD to VSS short is gone); only `top_layer` fails, on the 70 signal ports, which are the bond pads on TopMetal2 (no signal wire above Metal5) | `routing`, r12 | open: the limit misstates the requirement for a padded die (signoff/pending) |
+| LVS | clean | every item passes; the check's only miss is the pending row of r11's short, which no longer fails | `lvs`, r12 | closed |
 | DRC | clean, without waivers | r11: unfinished; its density deck found 23 metal fill windows under 25%. With the closer metal fill tiles of 91f74cd the kit's density deck finds none on the r11 GDS (run outside the sign-off) | `drc`, r11, unfinished | open |
 | static IR drop | at most 1.6% at the workload's power | r11: 0.26% on VDD and 0.21% on VSS at 50.3 mW (typical corner); r12's check did not run (parasitics do not fit the layout) | `power`, `ir`, r11; r12 | open for r12 |
 | supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | at most 4.3% of that limit (a TopVia1 cut) | `make check-supply-em`, r11 | closed for r11 |
@@ -109,7 +109,7 @@ no violations in 57 minutes, and its ECO stage, mended since r11, repaired
 the routed design and routed it again with no violations. Its `signoff
 run` was still running when these figures were written. The rows that name
 r12's sign-off come from the checks that had ended, and the rows that name
-r11 wait for the rest (routing, LVS, DRC). The tree's leaf delay buffers of
+r11 wait for the rest (DRC and the project's own checks). The tree's leaf delay buffers of
 r12 carry names that the sign-off's SPEF does not match, which fails the
 parasitics check and stops power and IR; flow/post_cts.tcl names them afresh
 for the next layout.
