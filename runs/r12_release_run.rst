@@ -175,6 +175,15 @@ the rest when the run ends.
        (2,413 s)
    * - lvs
      - 25 of 26; the one miss is the pending row of the old short (2,483 s)
+   * - rtl, mutants
+     - pass (mutants 27 of 30 and 17 of 20, the same six survivors)
+   * - drc
+     - density, front, wells and five extra decks: no marker, so r11's 23
+       density windows are gone. Back deck: 1,040 markers of the recommended
+       rule Pad.fR (``Min. recommended M2 exit length is 7.0 um``; 573 on
+       Metal2, 88 on each of Metal3 to TopMetal1, 115 on TopMetal2) at the
+       pad ring. The largest extra deck (one thread, flat) was still
+       running when this record was written
    * - power, ir
      - did not run: ``the parasitics do not fit the layout (net
        clknet_4_8__leaf_u_core.u_lane0.g_drain\[3\].group_clock_delay07242_delay48074
@@ -185,10 +194,39 @@ buffers (542bd93) took the leaf net's name with its escaped brackets, for the
 cell and the new net, and the sign-off's SPEF does not match such names. The
 naming is changed for the next layout (fdc23ed).
 
+Own checks
+----------
+
+The project's checks ran on r12's final database and netlist from the
+development build (``make -k checks CHECK_STAGE= FINAL_ODB=... FINAL_NETLIST=...``),
+beside the sign-off, in 2 minutes 44 seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - pass; chains of 1,179, 1,164 x 4, 1,159, 1,189 and 340 flops
+   * - reset unknowns
+     - pass
+   * - clock tree
+     - utilization 50.89%; ``clk_core`` skew 0.654 ns fails (SRAM clock
+       pins from 1.116 ns at ``u_tables.u_offset`` to 1.771 ns at
+       ``u_lane1.u_event1``), ``img_clk`` skew 0.098 ns, every insertion
+       delay met (``clk_core`` 1.771 ns, ``img_clk`` 1.473 ns)
+   * - supply EM
+     - cannot run: ``no current files match .../ir/*.current.csv``, since
+       the sign-off's IR check stopped
+   * - spare cells
+     - pass; 808 cells in 101 groups, 1.06% of the cell area, farthest flop
+       126.9 um
+
 Not run in this record
 ----------------------
 
-- The rest of the sign-off (mutants, rtl, DRC and the last checks) and the
-  project's own checks, which ``make signoff`` runs after it.
+- The end of the sign-off run (the last DRC deck, the checks after it and
+  the run's record in ``runs/signoff.csv``), and the project's checks that
+  ``make signoff`` runs after it.
 - ``make handoff``. In this clone it would rerun the stages whose inputs
   changed with the pulled commits, so it waits for a build at one commit.

@@ -66,27 +66,27 @@ design is **not signed off**.
 | cells | about 32,000 (sign-off bar 64,000) | 32,481 in the synthesized netlist | `size`, r11 | closed |
 | throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench` at 9d5234d | closed |
 | testbench on RTL | every run passes | 9 of 9 runs | `bench` at 9d5234d | closed |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | `mutants` at 9d5234d | closed |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | `mutants`, r12 run | closed |
 | coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage` at 9d5234d | closed |
 | testbench on the synthesized and final netlists | every run passes, BIST on all 12 macros included | 18 of 18 items | `gatesim`, r12 | closed for the r12 netlist |
-| equivalence and RTL match of the final netlist | proved | equiv 6 of 6 items (r12); rtl 6 of 6 (r11) | `equiv`, r12; `rtl`, r11 | closed for equiv on r12 |
-| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items after the shift-mode reset entry dropped `ring_rst_n`, which has no crossing there | `crossings`, r11 | closed |
-| placed setup, func, slow corner | no worse than -0.43 ns | -0.25 ns | r11 placement | closed |
+| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r12 | closed for the r12 netlist |
+| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r12 | closed |
+| placed setup, func, slow corner | no worse than -0.43 ns | -0.25 ns | r12 placement | closed |
 | setup and hold, all modes and corners | no violation | setup -5.640 ns at slow in func and mbist (`row_config_q[18]` to `u_sort_control.stale_q` through three 0.25 pF wires driven by X1 cells, 83 endpoints); recovery -0.430 ns at the head link's reset pins; hold -0.184 ns in shift at `img_data[1]`, -0.113 ns output hold at `head_data[12]`, -0.008 ns at a register | `slack`, r12 | open |
 | slew, capacitance, fanout | Liberty's limits | 71 pins over the slew limit and 41 over capacitance at slow (worst 4.37 ns and 390 fF) | `electrical`, r12 | open |
 | port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items; input hold behind the pads is met in func, and misses by 0.184 ns in shift at `img_data[1]` | `sdc`, `slack`, r12 | open |
 | clock pin slew | 150 ps at typical | no pin over | `clocks`, r12 | closed |
-| utilization | 53% | 50.26% | `make check-clock-tree`, r11 final database | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.607 ns and 1.610 ns, `img_clk` 0.472 ns and 1.457 ns (routed, extracted); the tree of 542bd93 reads 0.236 ns and 0.141 ns skew with placement parasitics, not yet routed | `make check-clock-tree`, r11 final database | skew open, insertion closed |
-| spare cells | about 1% of cell area, within 150 um of every flop | 808 cells in 101 groups, 1.09% of the cell area; farthest flop 126.9 um | `make check-spare-cells`, r11 final database | closed |
-| scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r11 final netlist | closed |
-| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r11 final netlist | closed |
+| utilization | 53% | 50.89% | `make check-clock-tree`, r12 final database | closed |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.654 ns (between SRAM clock pins) and 1.771 ns, `img_clk` 0.098 ns and 1.473 ns (routed, extracted) | `make check-clock-tree`, r12 final database | `clk_core` skew open, the rest closed |
+| spare cells | about 1% of cell area, within 150 um of every flop | 808 cells in 101 groups, 1.06% of the cell area; farthest flop 126.9 um | `make check-spare-cells`, r12 final database | closed |
+| scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r12 final netlist | closed |
+| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r12 final netlist | closed |
 | antennas | none | 1 net (`net4393` into an SRAM's `A_BIST_ADDR[2]`, ratio 625 against 200) | `antenna`, r12 | open |
 | routing | no open, short or rule marker; signals on Metal1 to Metal5 | rules, opens and shorts pass (r11's VDD to VSS short is gone); only `top_layer` fails, on the 70 signal ports, which are the bond pads on TopMetal2 (no signal wire above Metal5) | `routing`, r12 | open: the limit misstates the requirement for a padded die (signoff/pending) |
 | LVS | clean | every item passes; the check's only miss is the pending row of r11's short, which no longer fails | `lvs`, r12 | closed |
-| DRC | clean, without waivers | r11: unfinished; its density deck found 23 metal fill windows under 25%. With the closer metal fill tiles of 91f74cd the kit's density deck finds none on the r11 GDS (run outside the sign-off) | `drc`, r11, unfinished | open |
+| DRC | clean, without waivers | density, front, wells and five extra decks find nothing (r11's 23 density windows are gone); the back deck finds 1,040 markers of the recommended rule Pad.fR (metal exit length at the pad openings); one extra deck had not ended when this row was written | `drc`, r12 | open |
 | static IR drop | at most 1.6% at the workload's power | r11: 0.26% on VDD and 0.21% on VSS at 50.3 mW (typical corner); r12's check did not run (parasitics do not fit the layout) | `power`, `ir`, r11; r12 | open for r12 |
-| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | at most 4.3% of that limit (a TopVia1 cut) | `make check-supply-em`, r11 | closed for r11 |
+| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | r11: at most 4.3% of that limit; cannot run on r12, whose IR check stopped | `make check-supply-em`, r11; r12 | open for r12 |
 | hand-off views | every view of the integration notes | `make handoff` exists; not yet run on a final database | | open |
 
 ## Design choices
@@ -107,12 +107,14 @@ SIGNOFF_FLAGS=--record THREADS=8` from a clean clone of f6bd04d, with the
 ECO and metal fill commits pulled in before those stages ran. It routed with
 no violations in 57 minutes, and its ECO stage, mended since r11, repaired
 the routed design and routed it again with no violations. Its `signoff
-run` was still running when these figures were written. The rows that name
-r12's sign-off come from the checks that had ended, and the rows that name
-r11 wait for the rest (DRC and the project's own checks). The tree's leaf delay buffers of
-r12 carry names that the sign-off's SPEF does not match, which fails the
-parasitics check and stops power and IR; flow/post_cts.tcl names them afresh
-for the next layout.
+run` was still running when these figures were written, with one DRC deck
+left, so the table takes r12's figures from the checks that had ended and
+the project's own checks, run on r12's final database outside `make
+signoff`. The tree's
+leaf delay buffers of r12 carry names that the sign-off's SPEF does not
+match, which fails the parasitics check and stops power, IR and with them
+the supply electromigration check; flow/post_cts.tcl names them afresh for
+the next layout.
 
 The flow changes that r12 is the first to carry:
 
