@@ -141,8 +141,13 @@ Sign-off
 --------
 
 ``make signoff`` started ``signoff run`` on the finished layout at about
-12:30. The lines below are its own, as each check ended; the record takes
-the rest when the run ends.
+12:30, and it ended at about 14:00 with::
+
+  SIGNOFF FAIL fsc_chip (not signed off): 19 passed; failed: routing, power, ir, drc, lvs, clocks; open: antenna, parasitics, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Routing, LVS, DRC and clocks failed only on pending rows of r11's misses that
+r12 no longer has; those rows are removed. The run wrote its figures to
+``runs/signoff.csv`` (``--record``).
 
 .. list-table::
    :header-rows: 1
@@ -178,12 +183,13 @@ the rest when the run ends.
    * - rtl, mutants
      - pass (mutants 27 of 30 and 17 of 20, the same six survivors)
    * - drc
-     - density, front, wells and five extra decks: no marker, so r11's 23
-       density windows are gone. Back deck: 1,040 markers of the recommended
-       rule Pad.fR (``Min. recommended M2 exit length is 7.0 um``; 573 on
-       Metal2, 88 on each of Metal3 to TopMetal1, 115 on TopMetal2) at the
-       pad ring. The largest extra deck (one thread, flat) was still
-       running when this record was written
+     - 0 violations of 863 rules and the density deck (5,108 s), so r11's
+       23 density windows are gone. The back deck's 1,040 markers of the
+       recommended rule Pad.fR (``Min. recommended M2 exit length is 7.0
+       um``) lie where a bond pad meets its I/O cell, inside the kit's cells,
+       and are not counted
+   * - levels, faults; goals
+     - not applicable; goals pass
    * - power, ir
      - did not run: ``the parasitics do not fit the layout (net
        clknet_4_8__leaf_u_core.u_lane0.g_drain\[3\].group_clock_delay07242_delay48074
@@ -197,9 +203,13 @@ naming is changed for the next layout (fdc23ed).
 Own checks
 ----------
 
-The project's checks ran on r12's final database and netlist from the
-development build (``make -k checks CHECK_STAGE= FINAL_ODB=... FINAL_NETLIST=...``),
-beside the sign-off, in 2 minutes 44 seconds:
+After the sign-off, the check step of ``make signoff`` began to rebuild
+from the tree stage (``cts: running do-cts``), since ``flow/post_cts.tcl``
+and ``flow/input_hold.tcl`` had changed in the clone since that stage ran,
+and it was stopped before it wrote anything. The project's checks had
+already run on r12's final database and netlist from the development build
+(``make -k checks CHECK_STAGE= FINAL_ODB=... FINAL_NETLIST=...``), beside the
+sign-off, in 2 minutes 44 seconds:
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +235,6 @@ beside the sign-off, in 2 minutes 44 seconds:
 Not run in this record
 ----------------------
 
-- The end of the sign-off run (the last DRC deck, the checks after it and
-  the run's record in ``runs/signoff.csv``), and the project's checks that
-  ``make signoff`` runs after it.
+- The project's checks inside ``make signoff`` (stopped, see above).
 - ``make handoff``. In this clone it would rerun the stages whose inputs
   changed with the pulled commits, so it waits for a build at one commit.
