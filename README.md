@@ -39,8 +39,8 @@ It runs the bench, the mutants and the lock and design checks through
 `signoff`, the flow through global placement, the floorplan check with its
 fault-planting self-test, and `signoff run --early` on the placed database.
 `.ci/run` installs what it needs and calls it; in a clean clone with an empty
-`HOME` it took 13 minutes 32 seconds at commit cb1509c, on 4 flow threads
-beside a detailed route (10 minutes 49 seconds at 01b5a5a on 8 threads).
+`HOME` it took 10 minutes 40 seconds at commit dbbf5b8, on 8 flow threads
+beside the end of a sign-off run.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `picture`, `handoff` (the views that the integration
