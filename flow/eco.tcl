@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source flow/eco_util.tcl
+source flow/repair.tcl
 
 # Check the inputs
 foreach name {ECO_ODB_IN ECO_SDC_IN ECO_ODB_OUT ECO_SDC_OUT ECO_WORK FSC_SDC RCX_RULES} {
@@ -62,7 +63,17 @@ set nets_before [eco_net_pins]
 # Repair slew, capacitance and fanout, then setup, then hold
 eco_repair repair_design_helper
 eco_repair repair_timing_helper -setup
-eco_repair repair_timing_helper -hold
+# The repair estimates the nets it changes from placement, and in r12 it strung 47
+# sg13g2_buf_1 rebuffer cells ahead of u_phase.spare[1], which sign-off then read at
+# -3.47 ns on the extracted wires. Chains of four or more are stripped and setup is
+# repaired again without new buffers.
+set chained [rebuffer_chains 4]
+puts "eco: [llength $chained] rebuffer cells in chains of four or more removed"
+if {[llength $chained] > 0} {
+  eco_repair remove_buffers {*}$chained
+}
+eco_repair repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
+eco_repair repair_hold_outside_head_reset repair_timing_helper -hold
 eco_step "repaired"
 
 # Delay the input pads that still miss hold
@@ -74,7 +85,7 @@ eco_step "input pads delayed"
 # Mend hold endpoints that repair left
 # repair_timing -hold can end with a few endpoints still short (RSZ-0064). Each of
 # those gets a delay cell ahead of it when its setup slack can pay for one.
-eco_mend_hold
+repair_hold_outside_head_reset eco_mend_hold
 eco_step "hold endpoints mended"
 
 # Legalize the new and resized cells

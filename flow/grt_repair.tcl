@@ -24,8 +24,8 @@ report_tns -digits 3
 # Hold is left to the tree stage before and the ECO after: its repair here took 14
 # minutes on the global-route parasitics for 53 buffers.
 repair_design_helper
-estimate_parasitics -global_routing
-repair_timing_helper -setup
+source flow/repair.tcl
+repair_setup_in_two_passes -global_routing
 
 # Legalize the new cells
 detailed_placement

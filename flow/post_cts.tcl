@@ -280,7 +280,7 @@ delay_input_hold 0.05 sg13g2_dlygate4sd3_1 0.6 4
 # Repair setup and then hold
 source flow/repair.tcl
 repair_setup_in_two_passes
-repair_timing_helper -hold
+repair_hold_outside_head_reset repair_timing_helper -hold
 
 # Legalize the new cells
 detailed_placement

@@ -50,15 +50,47 @@ proc rebuffer_chains {min_length} {
 # Repair setup, then strip rebuffer chains and repair again without new buffers.
 # repair_timing strings single-fanout rebuffer cells along side paths that later turn
 # critical (34 in a row ahead of u_phase.spare[5] at placement, 40 after the clock
-# tree). remove_buffers with no names strips every buffer, so it gets only a list.
-proc repair_setup_in_two_passes {} {
-  estimate_parasitics -placement
+# tree, and in r12 sign-off read -3.47 ns at u_phase.spare[1] behind 47 sg13g2_buf_1
+# left by the repair at global route). remove_buffers with no names strips every
+# buffer, so it gets only a list. The parasitics are estimated from placement, or from
+# the global routes with -global_routing.
+proc repair_setup_in_two_passes {{parasitics -placement}} {
+  estimate_parasitics $parasitics
   repair_timing_helper -setup
   set chained [rebuffer_chains 4]
   puts "repair: [llength $chained] rebuffer cells in chains of four or more removed"
   if {[llength $chained] > 0} {
     remove_buffers {*}$chained
   }
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
   repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
+}
+
+# Hold repair with the head link's reset pins left out
+# With both corners loaded in one session, the divided clock head_clk_div takes the slow
+# corner's latency up to its divider at the fast corner too. On r12's tree database this
+# view read removal misses of -1.07 to -1.60 ns at the reset pins of the 32 registers on
+# head_clk_div, and hold misses down to -2.36 ns at their data pins. With the fast corner
+# alone loaded, as sign-off times it, the reset pins had no miss and the data pins at most
+# -0.07 ns. The delay cells that repair put on the reset net for the false misses cost
+# 0.43 ns of recovery at sign-off in r12. So the reset pins are kept out of hold repair,
+# and sign-off judges them; the data pins stay in, since some of them do miss. The
+# exception is taken off again before the stage writes its SDC.
+proc head_clock_reset_pins {} {
+  set pins [all_registers -clock head_clk_div -async_pins]
+  if {[llength $pins] != 32} {
+    error "repair: [llength $pins] reset pins found on head_clk_div, 32 expected"
+  }
+  return $pins
+}
+
+proc repair_hold_outside_head_reset {args} {
+  set pins [head_clock_reset_pins]
+  set_false_path -hold -to $pins
+  puts "repair: hold repair leaves out the [llength $pins] reset pins on head_clk_div"
+  try {
+    {*}$args
+  } finally {
+    unset_path_exceptions -hold -to $pins
+  }
 }
