@@ -86,6 +86,7 @@ module fsc_sort_control
   logic [8:0] remainder;
 
   logic [NUM_ROWS-1:0][19:0] row_config_l;
+  logic [NUM_ROWS-1:0][19:0] row_config_used;
   logic config_change;
   logic ready_now;
   logic ready_q;
@@ -122,18 +123,24 @@ module fsc_sort_control
   assign skip = tick && (tick_line == target_line);
   assign line_distance = lines_complete - target_line;
 
-  // Keep a local copy of the row settings, so that the delay clamp, the
-  // presence test and the sampled base start from flops beside this unit
-  // rather than from the register file.
+  // Keep two local copies of the row settings, so that the delay clamp, the
+  // presence test, the sampled base and the change test start from flops
+  // beside this unit rather than from the register file. Comparing the
+  // register file's outputs here left wires across the die on the path into
+  // stale_q: the slack report of release run r12 reads -5.64 ns at the slow
+  // corner after routing, from row_config_q[18] through three 0.25 pF wires.
+  // So the change test compares the two copies, and the unit uses the second.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_config_l <= '0;
+      row_config_used <= '0;
     end else begin
       row_config_l <= row_config;
+      row_config_used <= row_config_l;
     end
   end
 
-  assign config_change = (row_config != row_config_l);
+  assign config_change = (row_config_l != row_config_used);
 
   // Test for a blank row against the count of lines sorted or skipped since
   // reset rather than the line number, so the wrap of the 16-bit line number
@@ -141,9 +148,9 @@ module fsc_sort_control
   for (genvar r = 0; r < NUM_ROWS; r++) begin : g_row
     logic [3:0] requested_delay;
 
-    assign requested_delay = row_config_l[r][19:16];
+    assign requested_delay = row_config_used[r][19:16];
     assign row_delay[r] = (requested_delay > 4'(MAX_ROW_DELAY)) ? 4'(MAX_ROW_DELAY) : requested_delay;
-    assign config_base[r] = row_config_l[r][FINE_BITS-1:0];
+    assign config_base[r] = row_config_used[r][FINE_BITS-1:0];
     assign blank[r] = lines_started < row_delay[r];
     assign line_present[r] = $signed(line_distance) > -$signed(LINE_NUMBER_BITS'(row_delay[r]));
   end
