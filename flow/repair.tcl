@@ -74,8 +74,11 @@ proc repair_setup_in_two_passes {{parasitics -placement}} {
 # alone loaded, as sign-off times it, the reset pins had no miss and the data pins at most
 # -0.07 ns. The delay cells that repair put on the reset net for the false misses cost
 # 0.43 ns of recovery at sign-off in r12. So the reset pins are kept out of hold repair,
-# and sign-off judges them; the data pins stay in, since some of them do miss. The
-# exception is taken off again before the stage writes its SDC.
+# and sign-off judges them. The data pins stay in, since some of them do miss, and the
+# two-corner view gives them far more delay than they need: run r14's tree stage put
+# 1,107 hold buffers in, mostly ahead of them, against 94 in r13's, where repair gave up
+# at -2.36 ns with the reset pins in. The exception is taken off again before the stage
+# writes its SDC.
 proc head_clock_reset_pins {} {
   set pins [all_registers -clock head_clk_div -async_pins]
   if {[llength $pins] != 32} {

@@ -209,3 +209,12 @@ decided.
      - 0; 1 antenna net
      -
      - r12
+   * - r14: second copy of the row settings, reset pins out of hold repair, chains stripped at global route (3 threads)
+     - global route
+     - -0.70 (global-route parasitics)
+     - -17.4
+     - -0.89 (fast, flow view, tree stage)
+     - 0
+     -
+     -
+     - r14

@@ -64,10 +64,10 @@ design is **not signed off**.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | cells | about 32,000 (sign-off bar 64,000) | 32,481 in the synthesized netlist | `size`, r12 | closed |
-| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench` at 9d5234d | closed |
-| testbench on RTL | every run passes | 9 of 9 runs | `bench` at 9d5234d | closed |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | `mutants`, r12 run | closed |
-| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage` at 9d5234d | closed |
+| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench` at 7cea7eb | closed |
+| testbench on RTL | every run passes | 9 of 9 runs | `bench` at 7cea7eb | closed |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); the same six survivors as in r12 | `mutants` at 7cea7eb | closed |
+| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage` at 7cea7eb | closed |
 | testbench on the synthesized and final netlists | every run passes, BIST on all 12 macros included | 18 of 18 items | `gatesim`, r12 | closed for the r12 netlist |
 | equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r12 | closed for the r12 netlist |
 | clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r12 | closed |
@@ -100,7 +100,13 @@ the pad ring needs; its clock tree read 58.1% utilization, so the die is now
 ## State
 
 The RTL is frozen at commit 9d5234d. After it, each RTL change names the
-report, review finding or failing test that calls for it. None has been made.
+report, review finding or failing test that calls for it. One has been made:
+7cea7eb gives the sort control a second local copy of the row settings and
+compares the two copies, for r12's slack report (-5.64 ns from the register
+file's `row_config_q[18]` into `stale_q`, through three 0.25 pF wires). A
+settings change now takes effect one cycle later. `signoff run --only
+design,bench,coverage,mutants` passes on it with the same six surviving
+mutants as r12.
 
 Release run r12 (`runs/r12_release_run.rst`) is `make signoff
 SIGNOFF_FLAGS=--record THREADS=8` from a clean clone of f6bd04d, with the
