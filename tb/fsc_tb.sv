@@ -53,6 +53,7 @@ module fsc_tb;
   real image_period = 10.0;
   real ring_period = 20.0;
   real tap_period = 50.0;
+  bit core_paused = 0;
 
   // Reset pads start high and fall at 1 ns, so that every asynchronous
   // reset sees an edge even where its clock is stopped during reset.
@@ -69,7 +70,11 @@ module fsc_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.51;
     if (test_name == "workload") ring_period = 50.0;
     fork
-      forever #(core_period / 2.0) clk_core = ~clk_core;
+      // a pause lets the high phase end and holds clk_core low
+      forever begin
+        #(core_period / 2.0);
+        if (!core_paused || clk_core) clk_core = ~clk_core;
+      end
       forever #(image_period / 2.0) img_clk = ~img_clk;
       forever #(ring_period / 2.0) ring_clk = ~ring_clk;
       forever #(tap_period / 2.0) tck = ~tck;
@@ -506,6 +511,26 @@ module fsc_tb;
     tap_instruction(BIST_STATUS);
     tap_scan(0, 32, 0, captured);
     value = captured[31:0];
+  endtask
+
+  // Hold clk_core low from before trst_n falls until four tck after it rises.
+  // The sequencer then sees the TAP's request to publish its status again
+  // only once the clock runs, so the request must wait for it.
+  task automatic trst_with_core_paused(logic [31:0] expected, string label);
+    logic [31:0] value;
+    @(negedge clk_core);
+    core_paused = 1;
+    trst_n = 0;
+    repeat (2) @(posedge tck);
+    #(5.0);
+    trst_n = 1;
+    tap_idle();
+    repeat (4) @(posedge tck);
+    core_paused = 0;
+    wait_cycles(300);
+    bist_status(value);
+    note($sformatf("%s: BIST_STATUS %h after trst_n with clk_core paused", label, value));
+    if (value != expected) fail($sformatf("%s: BIST_STATUS %h after trst_n with clk_core paused, expected %h", label, value, expected));
   endtask
 
   // Image feeder: offers queued words, one per cycle, while the host has them
@@ -1137,6 +1162,7 @@ module fsc_tb;
     end
     ready_watch = 0;
     if (value != 32'h0000_0001) fail($sformatf("BIST_STATUS is %h after a clean run, expected 00000001 (done, no fails)", value));
+    trst_with_core_paused(32'h0000_0001, "clean run");
     quiet = 0;
     expect_register(CONTROL, 0, "core after BIST");
 
@@ -1171,6 +1197,7 @@ module fsc_tb;
     note($sformatf("BIST_STATUS %h", value));
     if (value != {3'b000, 1'b1, 9'h0A5, 4'd3, 12'h008, 3'b001})
       fail($sformatf("BIST_STATUS is %h with a stuck cell in macro 3 at 0a5, expected %h", value, {3'b000, 1'b1, 9'h0A5, 4'd3, 12'h008, 3'b001}));
+    trst_with_core_paused(value, "stuck cell");
 
     note("rst_n alone after three start requests, then rst_n during a run");
     @(negedge clk_core);
