@@ -66,7 +66,7 @@ design is **not signed off**.
 | cells | about 32,000 (sign-off bar 64,000) | 32,481 in the synthesized netlist | `size`, r12 | closed |
 | throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench` at 7cea7eb | closed |
 | testbench on RTL | every run passes | 9 of 9 runs | `bench` at 7cea7eb | closed |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); the same six survivors as in r12 | `mutants` at 7cea7eb | closed |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%); five survivors, listed under "Surviving mutants and known weaknesses" | `mutants` at 028eb15 | closed |
 | coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage` at 7cea7eb | closed |
 | testbench on the synthesized and final netlists | every run passes, BIST on all 12 macros included | 18 of 18 items | `gatesim`, r12 | closed for the r12 netlist |
 | equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r12 | closed for the r12 netlist |
@@ -106,7 +106,7 @@ compares the two copies, for r12's slack report (-5.64 ns from the register
 file's `row_config_q[18]` into `stale_q`, through three 0.25 pF wires). A
 settings change now takes effect one cycle later. `signoff run --only
 design,bench,coverage,mutants` passes on it with the same six surviving
-mutants as r12.
+mutants as r12. A later bench check catches one of them (028eb15).
 
 Release run r12 (`runs/r12_release_run.rst`) is `make signoff
 SIGNOFF_FLAGS=--record THREADS=8` from a clean clone of f6bd04d, with the
@@ -139,3 +139,40 @@ The flow changes that r12 is the first to carry:
 - the metal fill uses closer tiles than the kit's defaults, which on the r11
   GDS leaves no window under the 25% density (23 before), read with the
   kit's density deck outside the sign-off.
+
+## Surviving mutants and known weaknesses
+
+The mutants check at 028eb15 leaves five survivors. Each was simulated
+against the unmutated design in all nine runs and in directed cases, and no
+check drawn from the specification or the interface fails it.
+
+| mutant | change | what differs at the pins |
+|---|---|---|
+| 17 | `u_clock_reset.fifo_read_release_q` stuck at 1 | only the timing of `img_ready` around resets (10 ns later after a core reset, 10 to 20 ns earlier after an image soft reset or `rst_n`), which the interface does not bound |
+| 19 | `u_core_active_sync.stage1` never reset | nothing: the image write side is released one `img_clk` cycle earlier after `rst_n`, and `img_ready` waits for the read side anyway (also 52 `rst_n` releases at chosen clock phases) |
+| 25 | bit 0 of the ring's patch status stuck at 0 | nothing while `clk_core` runs: only the answer to the stray request that `ring_rst_n` alone leaves behind changes, and it is gone before the ring can run a frame |
+| 92 | the image FIFO's `read_open` stuck at 1 in the error pipe | `IMAGE_ERRORS` counts an error transferred within one `img_clk` cycle of the cut-off before an image soft reset, which the design drops; the interface does not say which is right |
+| 94 | `u_mbist.bist_status_toggle` never reset | `BIST_STATUS` only while `rst_n` is held low, where the design itself reads 0 or the last status, depending on the handshake's state |
+
+Directed simulations outside the bench found these weaknesses. None has a
+test in the bench, and none is fixed:
+
+- A core soft reset while `img_clk` is stopped does not reset the image
+  write pointer, so after the release the core reads up to 31 old FIFO
+  entries again (`IMAGE_ERRORS` read 1 with no image word since the reset).
+  The interface does not say whether `img_clk` may stop. If it may, this is
+  a design fault, and the directed case fails on the design as it stands.
+- An image soft reset while `clk_core` is paused makes the next correctly
+  started line count as an image error.
+- `ring_rst_n` alone, after an odd number of core accesses, leaves the ring
+  to core toggle looking like a new request, which the core answers as an
+  unknown command. Nothing is written and no pin shows it while `clk_core`
+  runs, but the specification's Crossings section says that a reset must not
+  create a request. The reason of the `fsc_registers` coverage exclusion in
+  the locked sign-off configuration ("the core sees only known reads ...")
+  is therefore not exact: the bench's resets_side run reaches that answer
+  once.
+- `BIST_STATUS` is not defined while `rst_n` is held low.
+- The bench's new check pauses `clk_core` across a TAP reset. The interface
+  does not say whether `clk_core` may stop.
+
