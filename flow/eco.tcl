@@ -62,6 +62,7 @@ set nets_before [eco_net_pins]
 
 # Repair slew, capacitance and fanout, then setup, then hold
 eco_repair repair_design_helper
+eco_repair eco_buffer_long_nets sg13g2_buf_4
 eco_repair repair_timing_helper -setup
 # The repair estimates the nets it changes from placement, and in r12 it strung 47
 # sg13g2_buf_1 rebuffer cells ahead of u_phase.spare[1], which sign-off then read at

@@ -368,3 +368,80 @@ proc eco_detailed_route {} {
   }
   return [drt::detailed_route_num_drvs]
 }
+
+# Buffer the routed nets that repair left over the slew or capacitance limit
+# repair_design judges a net by its own estimate of the wire, so it leaves a routed net
+# whose extracted wire is longer: u_registers.late_drop_total[3] kept 0.386 pF against the
+# 0.3 pF limit through r12's ECO, though the timer read the SPEF's value. Each such net
+# that a standard cell drives, and that reaches no port, gets a buffer at the middle of
+# its loads, which then drives all of them.
+proc eco_buffer_long_nets {buffer_cell} {
+  set report $::env(ECO_WORK)/eco_long_nets.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0 || [lindex $fields 0] in {max Pin} || [string match --* [lindex $fields 0]]} {
+      continue
+    }
+    if {[llength $fields] != 5 || [lindex $fields 4] ne "(VIOLATED)"} {
+      close $stream
+      error "eco: cannot read '$line' in $report"
+    }
+    set name [lindex $fields 0]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      continue
+    }
+    # The report prints bus brackets bare, and the database keeps them escaped
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      close $stream
+      error "eco: no instance for $name in $report"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  close $stream
+
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffered 0
+  set skipped 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || $driver eq "" || [llength $loads] == 0
+        || ![string match sg13g2_* [[$driver getMaster] getName]] || [string match sg13g2_IOPad* [[$driver getMaster] getName]]} {
+      incr skipped
+      continue
+    }
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set x [expr {$x + [lindex [$iterm getAvgXY] 1]}]
+      set y [expr {$y + [lindex [$iterm getAvgXY] 2]}]
+    }
+    set location [list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]]
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins $pins -location $location \
+      -buffer_name eco_long_net$buffered -net_name eco_long_net$buffered
+    incr buffered
+  }
+  puts "eco: [dict size $nets] nets over the slew or capacitance limit after repair, $buffered given a $buffer_cell, $skipped left"
+}
