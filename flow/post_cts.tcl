@@ -268,6 +268,27 @@ foreach clock_name {clk_core img_clk} {
   puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $inserted leaf delay buffers"
 }
 
+# Drive the leaf pins from an sg13g2_buf_4
+# In r13 the sg13g2_buf_2 at the end of a leaf delay chain left 30 register clock pins
+# at up to 182 ps of slew at the typical corner, against the 150 ps limit.
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match leaf_delay_* [$inst getName]]} {
+    continue
+  }
+  set drives_leaf 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match leaf_delay_* [[$iterm getInst] getName]]} {
+      set drives_leaf 1
+    }
+  }
+  if {$drives_leaf} {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+    incr resized
+  }
+}
+puts "post_cts: $resized leaf delay buffers that drive leaf pins resized to sg13g2_buf_4"
+
 # Report the tree
 estimate_parasitics -placement
 report_clock_skew
