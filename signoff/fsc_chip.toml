@@ -70,7 +70,7 @@ reason = "the 10 pF board load is above the output pads' Liberty capacitance lim
 # pad's strap to the core ring, 8 um short of the strap's end on the pad's supply bus.
 [power]
 sources.VDD = [["TopMetal2", 1506.0, 2430.5], ["TopMetal2", 1723.0, 2430.5], ["TopMetal2", 1940.0, 2430.5], ["TopMetal2", 1002.0, 289.5], ["TopMetal2", 289.5, 1837.0]]
-sources.VSS = [["TopMetal1", 1614.0, 2412.0], ["TopMetal1", 1831.0, 2412.0], ["TopMetal1", 2048.0, 2412.0], ["TopMetal1", 1093.0, 308.0], ["TopMetal2", 308.0, 1923.0]]
+sources.VSS = [["TopMetal1", 1625.0, 2412.0], ["TopMetal1", 1831.0, 2412.0], ["TopMetal1", 2048.0, 2412.0], ["TopMetal1", 1093.0, 308.0], ["TopMetal2", 308.0, 1923.0]]
 
 # asynchronous inputs
 [[crossing]]
