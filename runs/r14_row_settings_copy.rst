@@ -74,6 +74,8 @@ Not run
 -------
 
 Detailed route, the ECO, the final database and the sign-off were not run
-on this variant. Whether ``stale_q`` meets setup after routing, and whether
+on this variant. A detailed route on 3 threads was started and stopped after
+two hours, still in its first iterations (17,755 markers after iteration 0),
+to leave the cores to r13's sign-off. Whether ``stale_q`` meets setup after routing, and whether
 the recovery miss at the head link's reset pins is gone, needs the next
 release run.
