@@ -74,6 +74,14 @@ if {[catch {
   set dbu [$block getDbUnitsPerMicron]
   set ::tile [expr {50 * $dbu}]
 
+  # Require a current file for every supply that has a grid
+  set judged [lmap file $current_files {lindex [split [file tail $file] .] 0}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} && [llength [$net getSWires]] > 0 && [$net getName] ni $judged} {
+      error "no current file for supply net [$net getName] among $::env(EM_CURRENTS)"
+    }
+  }
+
   foreach file $current_files {
     set net_name [lindex [split [file tail $file] .] 0]
     set net [$block findNet $net_name]
