@@ -218,3 +218,21 @@ decided.
      -
      -
      - r14
+   * - release r13 at a9bf6f3, one make, no commit pulled in
+     - global route
+     - -1.09 (global-route parasitics)
+     - -43.1
+     - -2.36 (fast, flow view, tree stage)
+     - 0
+     -
+     -
+     - r13
+   * - same, ECO with two antenna rounds
+     - routed and repaired
+     - -2.975 (ECO's extraction; sign-off -2.975)
+     - -94.5
+     - -0.82 (fast, flow view); sign-off -0.139 (shift)
+     - 0
+     - 0; 0 antenna nets; DRC 0 of 863 rules
+     -
+     - r13

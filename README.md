@@ -39,8 +39,8 @@ It runs the bench, the mutants and the lock and design checks through
 `signoff`, the flow through global placement, the floorplan check with its
 fault-planting self-test, and `signoff run --early` on the placed database.
 `.ci/run` installs what it needs and calls it; in a clean clone with an empty
-`HOME` it took 10 minutes 40 seconds at commit dbbf5b8, on 8 flow threads
-beside the end of a sign-off run.
+`HOME` it took 13 minutes 9 seconds at commit 6801be9, on 8 flow threads
+beside a release run's ECO.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `picture`, `handoff` (the views that the integration
@@ -53,41 +53,40 @@ only when the content of its inputs changes.
 The table holds the specification's targets against the latest measured
 figure, with the run that gave it. Runs named after a sign-off check
 (`bench`, `mutants`, `gatesim` and so on) are `signoff run --only` at the
-commit named. Run r11 (`runs/r11_release_run.rst`) routed a clean clone of
-246057a and was finished without an ECO; its sign-off ran one group at a
-time. Run r12 (`runs/r12_release_run.rst`) is `make signoff` from a clean
-clone of f6bd04d with the mended ECO; where a row names r12's ECO, the figure
-is the flow's own two-corner view of the ECO's extraction, not the sign-off.
-Only a SIGNOFF PASS of the full `signoff run` signs the design off, and the
-design is **not signed off**.
+commit named. Run r13 (`runs/r13_release_run.rst`) is `make signoff` from a
+clean clone of a9bf6f3, in one make with no commit pulled in; where a row
+names r13's ECO, the figure is the flow's own two-corner view of the ECO's
+extraction, not the sign-off. The commits after a9bf6f3 (listed under
+State) are not yet in a layout. Only a SIGNOFF PASS of the full `signoff
+run` signs the design off, and the design is **not signed off**.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| cells | about 32,000 (sign-off bar 64,000) | 32,481 in the synthesized netlist | `size`, r12 | closed |
-| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench` at 7cea7eb | closed |
-| testbench on RTL | every run passes | 9 of 9 runs | `bench` at 7cea7eb | closed |
+| cells | about 32,000 (sign-off bar 64,000) | 30,118 cells, buffers and ties aside (32,481 in the synthesized netlist) | `size`, r13 | closed |
+| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench` at 028eb15 | closed |
+| testbench on RTL | every run passes | 9 of 9 runs | `bench` at 028eb15 | closed |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%); five survivors, listed under "Surviving mutants and known weaknesses" | `mutants` at 028eb15 | closed |
-| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage` at 7cea7eb | closed |
-| testbench on the synthesized and final netlists | every run passes, BIST on all 12 macros included | 18 of 18 items | `gatesim`, r12 | closed for the r12 netlist |
-| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r12 | closed for the r12 netlist |
-| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r12 | closed |
-| placed setup, func, slow corner | no worse than -0.43 ns | -0.25 ns | r12 placement | closed |
-| setup and hold, all modes and corners | no violation | setup -5.640 ns at slow in func and mbist (`row_config_q[18]` to `u_sort_control.stale_q` through three 0.25 pF wires driven by X1 cells, 83 endpoints); recovery -0.430 ns at the head link's reset pins; hold -0.184 ns in shift at `img_data[1]`, -0.113 ns output hold at `head_data[12]`, -0.008 ns at a register | `slack`, r12 | open |
-| slew, capacitance, fanout | Liberty's limits | 71 pins over the slew limit and 41 over capacitance at slow (worst 4.37 ns and 390 fF) | `electrical`, r12 | open |
-| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items; input hold behind the pads is met in func, and misses by 0.184 ns in shift at `img_data[1]` | `sdc`, `slack`, r12 | open |
-| clock pin slew | 150 ps at typical | no pin over | `clocks`, r12 | closed |
-| utilization | 53% | 50.89% | `make check-clock-tree`, r12 final database | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.654 ns (between SRAM clock pins) and 1.771 ns, `img_clk` 0.098 ns and 1.473 ns (routed, extracted) | `make check-clock-tree`, r12 final database | `clk_core` skew open, the rest closed |
-| spare cells | about 1% of cell area, within 150 um of every flop | 808 cells in 101 groups, 1.06% of the cell area; farthest flop 126.9 um | `make check-spare-cells`, r12 final database | closed |
-| scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r12 final netlist | closed |
-| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r12 final netlist | closed |
-| antennas | none | 1 net (`net4393` into an SRAM's `A_BIST_ADDR[2]`, ratio 625 against 200) | `antenna`, r12 | open |
-| routing | no open, short or rule marker; signals on Metal1 to Metal5 | rules, opens and shorts pass (r11's VDD to VSS short is gone); only `top_layer` fails, on the 70 signal ports, which are the bond pads on TopMetal2 (no signal wire above Metal5) | `routing`, r12 | open: the limit misstates the requirement for a padded die (signoff/pending) |
-| LVS | clean | every item passes; the check's only miss is the pending row of r11's short, which no longer fails | `lvs`, r12 | closed |
-| DRC | clean, without waivers | 0 violations of 863 rules and the density deck (r11's 23 density windows are gone); 1,040 markers of the recommended rule Pad.fR lie where a bond pad meets its I/O cell, inside the kit's cells, and are not counted | `drc`, r12 | closed |
-| static IR drop | at most 1.6% at the workload's power | r11: 0.26% on VDD and 0.21% on VSS at 50.3 mW (typical corner); r12's check did not run (parasitics do not fit the layout) | `power`, `ir`, r11; r12 | open for r12 |
-| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | r11: at most 4.3% of that limit; cannot run on r12, whose IR check stopped | `make check-supply-em`, r11; r12 | open for r12 |
-| hand-off views | every view of the integration notes | `make handoff` exists; not yet run on a final database | | open |
+| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage` at 028eb15 | closed |
+| testbench on the synthesized and final netlists | every run passes, BIST on all 12 macros included | 18 of 18 items | `gatesim`, r13 | closed for the r13 netlist |
+| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r13 | closed for the r13 netlist |
+| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r13 | closed |
+| placed setup, func, slow corner | no worse than -0.43 ns | -0.25 ns | `placement`, r13 | closed |
+| setup and hold, all modes and corners | no violation | setup -2.975 ns at slow in func and mbist (`row_config_q[19]` to `u_sort_control.stale_q`, 53 endpoints); recovery -0.330 ns from `core_release_q` to 12 merge-queue reset pins (-0.266 ns from `rst_n` in shift); hold -0.016 ns from `u_mbist.address_pipe[5]` to the SRAMs' `A_BIST_ADDR[5]`; output hold -0.113 ns at `head_data[12]` (fast); shift hold -0.139 ns at `img_data[2]` | `slack`, r13 | open |
+| slew, capacitance, fanout | Liberty's limits | 69 pins over the slew limit and 38 over capacitance at slow (worst 4.69 ns at `u_lane2.b_sum[11]/D` and 383 fF at `u_sort_control.config_base[63]/Q`); fanout met | `electrical`, r13 | open |
+| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items; input hold behind the pads is met in func, and misses by 0.139 ns in shift at `img_data[2]` | `sdc`, `slack`, r13 | open |
+| clock pin slew | 150 ps at typical | 30 of 8,617 register clock pins over, worst 182.2 ps behind an `sg13g2_buf_2` leaf delay buffer (r12's SPEF missed these nets) | `clocks`, r13 | open |
+| utilization | 53% | 50.86% | `make check-clock-tree`, r13 final database | closed |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.655 ns (between SRAM clock pins) and 1.771 ns, `img_clk` 0.098 ns and 1.473 ns (routed, extracted) | `make check-clock-tree`, r13 final database | `clk_core` skew open, the rest closed |
+| spare cells | about 1% of cell area, within 150 um of every flop | 808 cells in 101 groups, 1.06% of the cell area; farthest flop 126.9 um | `make check-spare-cells`, r13 final database | closed |
+| scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r13 final netlist | closed |
+| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r13 final netlist | closed |
+| antennas | none | 0 nets over the ratio | `antenna`, r13 | closed |
+| routing | no open, short or rule marker; signals on Metal1 to Metal5 | rules, opens and shorts pass; only `top_layer` fails, on the 70 signal ports, which are the bond pads on TopMetal2 (no signal wire above Metal5) | `routing`, r13 | open: the limit misstates the requirement for a padded die (signoff/pending) |
+| LVS | clean | 25 of 25 items | `lvs`, r13 | closed |
+| DRC | clean, without waivers | 0 violations of 863 rules and the density deck; 1,040 markers of the recommended rule Pad.fR lie where a bond pad meets its I/O cell, inside the kit's cells, and are not counted | `drc`, r13 | closed |
+| static IR drop | at most 1.6% at the workload's power | 0.274% on VDD and 0.213% on VSS at 53.07 mW (typical corner); r13's own sign-off stopped on a VSS source point off its strap, corrected in c63b0ba | `power`, `ir` on r13's layout with c63b0ba's source points | closed |
+| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | at most 28.6% of that limit (a TopVia2 cut of the west VSS pad) | `make check-supply-em` on that IR run's currents | closed |
+| hand-off views | every view of the integration notes | 14 views (GDS, netlists, LEF abstract, pad list, SPEF and Liberty at three corners, SDC of three modes), each Liberty read back | `make handoff`, r13 final database | closed |
 
 ## Design choices
 
@@ -108,37 +107,43 @@ settings change now takes effect one cycle later. `signoff run --only
 design,bench,coverage,mutants` passes on it with the same six surviving
 mutants as r12. A later bench check catches one of them (028eb15).
 
-Release run r12 (`runs/r12_release_run.rst`) is `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` from a clean clone of f6bd04d, with the
-ECO and metal fill commits pulled in before those stages ran. It routed with
-no violations in 57 minutes, and its ECO stage, mended since r11, repaired
-the routed design and routed it again with no violations. Its full
-`signoff run` ended with SIGNOFF FAIL: 19 checks passed, routing, LVS, DRC
-and clocks failed only on pending rows of r11's misses that r12 no longer
-has (since removed), power and IR stopped, and antenna, parasitics, slack,
-electrical and routing's `top_layer` stayed on the pending list. Its figures
-are in `runs/signoff.csv`, which `signoff run --record` writes. The check
-step of `make signoff` then began to rebuild from the tree stage, whose
-script had changed since the clone, and was stopped; the project's own
-checks ran on r12's final database outside it. The tree's leaf delay buffers of r12 carry names that the sign-off's SPEF does not
-match, which fails the parasitics check and stops power, IR and with them
-the supply electromigration check; flow/post_cts.tcl names them afresh for
-the next layout.
+Release run r13 (`runs/r13_release_run.rst`) is `make signoff
+SIGNOFF_FLAGS=--record THREADS=12` from a clean clone of a9bf6f3, run in
+one make with no commit pulled in. It routed with no violations in 50
+minutes, and its ECO repaired and routed the design again with no
+violations and no antenna net, in 1 hour 58 minutes. Its full `signoff run`
+ended with SIGNOFF FAIL: 21 checks passed, `antenna`, `power`,
+`parasitics` and `clocks` failed, and `routing`, `ir`, `slack` and
+`electrical` stayed open. Its figures are in `runs/signoff.csv`, which
+`signoff run --record` writes.
 
-The flow changes that r12 is the first to carry:
+Three checks failed only on pending rows of r12's misses that r13 no longer
+has: `parasitics` (every net of the SPEF now matches), `antenna` and
+`power`. Those rows are removed. The IR check stopped because one VSS
+source point lay 1 um off its strap, which the grid change of b603e38 had
+moved. c63b0ba moves the point, and `signoff run --only parasitics,power,ir`
+on r13's layout with that point passes (0.274% and 0.213%).
 
-- the core ring puts VDD outside and moves each pad strap clear of the other
-  supply, which removes the five VDD to VSS overlaps of r11 (none in r12's
-  final database, by a query of its supply wires outside the sign-off);
-- `flow/grt_repair.tcl` repairs slew and setup on the global-route parasitics
-  and routes the design again (-6.80 to -2.21 ns at global route in r12);
-- `flow/input_hold.tcl` chains delay cells behind input pads that miss hold,
-  after the tree and again in the ECO;
-- the ECO extracts in a separate openroad, since extraction rewrote the
-  routed wires of the design it read and the ECO's route then diverged;
-- the metal fill uses closer tiles than the kit's defaults, which on the r11
-  GDS leaves no window under the 25% density (23 before), read with the
-  kit's density deck outside the sign-off.
+The changes after a9bf6f3 are not yet in a layout:
+
+- 7cea7eb gives the sort control a second copy of the row settings, for
+  the `stale_q` setup miss (r13: -2.975 ns). Run r14 took it to global
+  route, where setup after repair read -0.70 ns against r13's -1.09 ns.
+- 8b45c81 keeps the head link's reset pins out of the flow's hold repair,
+  whose two-corner view reads false removal misses there, and strips
+  rebuffer chains after setup repair at global route and in the ECO.
+- 6801be9 has the ECO buffer the routed nets that repair leaves over the
+  slew or capacitance limit. Its repair part was run on r12's pre-ECO
+  database only.
+- 460cf83 drives the clock leaf pins from an `sg13g2_buf_4`, for r13's 30
+  clock pins over 150 ps.
+- 028eb15 adds a bench check that catches one more mutant.
+- a920ef9 makes `check-supply-em` fail when a supply with a grid has no
+  current file; in r13's check step it had passed on VDD alone.
+
+Any make in a release clone must use the run's own `THREADS`, since each
+stage's hash includes the flow's thread count. A `make picture THREADS=2`
+during r13's sign-off started synthesis again (see the run record).
 
 ## Surviving mutants and known weaknesses
 
