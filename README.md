@@ -39,8 +39,8 @@ It runs the bench, the mutants and the lock and design checks through
 `signoff`, the flow through global placement, the floorplan check with its
 fault-planting self-test, and `signoff run --early` on the placed database.
 `.ci/run` installs what it needs and calls it; in a clean clone with an empty
-`HOME` it took 13 minutes 9 seconds at commit 6801be9, on 8 flow threads
-beside a release run's ECO.
+`HOME` it took 8 minutes 42 seconds at commit aa28d68, on 8 flow threads
+with the machine otherwise idle.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `picture`, `handoff` (the views that the integration
