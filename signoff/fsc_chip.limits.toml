@@ -9,8 +9,10 @@ cells = 64000
 # 2% at 1.25 times the full-coverage power; static drop is linear in current, so 1.6% at the workload's power
 ir_drop_pct = 1.6
 
+# The supply grid may use the top metals. Signals route on Metal1 to Metal5: the
+# bond pads are the die's ports on TopMetal2, so the goals below bound the signal
+# wire length on the two top metals instead of a top_layer, which counts ports.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -127,3 +129,18 @@ against = "pin"
 [[goal]]
 figure = "bench_line_cycles"
 max = 2304
+
+# no signal or clock wire on the grid's layers
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# outline at 53% utilization: cells, macros and the monitor keep-out of the
+# first full layout (1.95 mm2) over a 1,880 x 1,960 um core, with the pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 6970000

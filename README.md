@@ -81,7 +81,7 @@ run` signs the design off, and the design is **not signed off**.
 | scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r13 final netlist | closed |
 | no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r13 final netlist | closed |
 | antennas | none | 0 nets over the ratio | `antenna`, r13 | closed |
-| routing | no open, short or rule marker; signals on Metal1 to Metal5 | rules, opens and shorts pass; only `top_layer` fails, on the 70 signal ports, which are the bond pads on TopMetal2 (no signal wire above Metal5) | `routing`, r13 | open: the limit misstates the requirement for a padded die (signoff/pending) |
+| routing | no open, short or rule marker; no signal wire on TopMetal1 or TopMetal2 | rules, opens and shorts pass in r13; the wire-length goals on TopMetal1 and TopMetal2 replaced `top_layer` after r13 and have not been measured yet (r13 routed no signal above Metal5) | `routing`, r13 | open until the next release run |
 | LVS | clean | 25 of 25 items | `lvs`, r13 | closed |
 | DRC | clean, without waivers | 0 violations of 863 rules and the density deck; 1,040 markers of the recommended rule Pad.fR lie where a bond pad meets its I/O cell, inside the kit's cells, and are not counted | `drc`, r13 | closed |
 | static IR drop | at most 1.6% at the workload's power | 0.274% on VDD and 0.213% on VSS at 53.07 mW (typical corner); r13's own sign-off stopped on a VSS source point off its strap, corrected in c63b0ba | `power`, `ir` on r13's layout with c63b0ba's source points | closed |
