@@ -6,7 +6,10 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-THREADS ?= 8
+# The placer, the tree builder and the router give the same result only at the same thread
+# count, and every stage's hash includes it, so the count is fixed here and a command
+# line cannot change it.
+override THREADS := 12
 VARIANT ?= base
 WORK := build/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/fsc_chip/$(VARIANT)
@@ -81,14 +84,12 @@ GRT_REPAIR := $(ORFS) RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_r
 global-route: cts
 	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS) flow/grt_repair.tcl flow/repair.tcl flow/fastroute.tcl,do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1,$(GRT_REPAIR))
 
-# Detailed routing takes most of the flow's time and scales with threads, so it has a
-# thread count of its own. Antennas are repaired in the ECO stage, with the decap taken
-# out first: the router's own repair after routing found no free site for its diodes
-# among the decap and stopped (DPL-0036).
-ROUTE_THREADS ?= 12
+# Antennas are repaired in the ECO stage, with the decap taken out first: the router's own
+# repair after routing found no free site for its diodes among the decap and stopped
+# (DPL-0036).
 
 route: global-route
-	$(call stage,route,$(RESULTS)/5_1_grt.odb $(SETTINGS) flow/decap.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb,NUM_CORES=$(ROUTE_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
+	$(call stage,route,$(RESULTS)/5_1_grt.odb $(SETTINGS) flow/decap.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb,NUM_CORES=$(THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 
 # Timing ECO on the routed design. Setup, hold and the electrical limits are read from
 # the extracted wires at both corners, and only where they fail is the design repaired
@@ -120,13 +121,31 @@ FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flo
 finish: eco
 	$(call stage,finish,$(RESULTS)/5_route.odb $(SETTINGS) views/fsc_pmon.lef $(FINISH_SCRIPTS),do-finish,$(RESULTS)/6_final.gds,,$(GRID_MEND); $(ORFS) GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" do-gds; $(SEAL_AND_FILL))
 
+# Targets that only read results never run a stage. They stop when the stage they read
+# has not finished.
+define ready
+	@for stage in $(1); do \
+	  [[ -f $(STAMPS)/$$stage ]] || { echo "the $$stage stage has not finished: run make $$stage first"; exit 1; }; \
+	done
+endef
+
+.PHONY: placed routed final
+placed:
+	$(call ready,place)
+
+routed:
+	$(call ready,place eco)
+
+final:
+	$(call ready,place finish)
+
 # floorplan and scan targets on the placed design
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 
-check-floorplan: place
+check-floorplan: placed
 	$(MAKE) --no-print-directory check-floorplan-run
 
-check-floorplan-selftest: place
+check-floorplan-selftest: placed
 	$(MAKE) --no-print-directory check-floorplan-selftest-run
 
 check-floorplan-run:
@@ -146,18 +165,18 @@ check-floorplan-selftest-run:
 	echo "check-floorplan-selftest: every planted fault was found"
 
 # constraints and taps on the placed design, before routing
-early: place
+early: placed
 	signoff run signoff/fsc_chip.toml --early $(RESULTS)/3_place.odb --out $(WORK)/early -j $(THREADS)
 
-# Continuous integration: the bench and its mutants beside the flow through global
+# Continuous integration: the bench, its coverage and its mutants beside the flow through global
 # placement. Every part runs, and any failure fails the target.
 CI_BENCH_THREADS ?= 4
 
 ci:
 	@mkdir -p build
 	@status=0; \
-	echo "ci: bench and mutants in the background, log in build/ci-bench.log"; \
-	signoff run signoff/fsc_chip.toml --only lock,design,bench,mutants --out build/ci-bench \
+	echo "ci: bench, coverage and mutants in the background, log in build/ci-bench.log"; \
+	signoff run signoff/fsc_chip.toml --only lock,design,bench,coverage,mutants --out build/ci-bench \
 	  -j $(CI_BENCH_THREADS) > build/ci-bench.log 2>&1 & bench=$$!; \
 	echo "ci: flow through global placement"; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
@@ -179,7 +198,7 @@ ci-flow: global-place
 	exit $$status
 
 # setup and hold at placement in each mode, with ideal clocks
-report-place: place
+report-place: placed
 	for mode in func shift mbist; do \
 	  $(ORFS) run RUN_SCRIPT=flow/report_timing.tcl REPORT_ODB=$(RESULTS)/3_place.odb \
 	    REPORT_SDC=constraints/fsc_chip_$$mode.sdc RUN_LOG_NAME_STEM=3_report_$$mode; \
@@ -193,7 +212,7 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(foreach m,512x64 512x32 512x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef) \
   views/fsc_pmon.lef
 
-picture: place route
+picture: placed routed
 	mkdir -p $(WORK)/picture
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(WORK)/picture/3_place.def" > $(WORK)/picture/placed.tcl
 	echo "read_db $(RESULTS)/5_route.odb; write_def $(WORK)/picture/5_route.def" > $(WORK)/picture/routed.tcl

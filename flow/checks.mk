@@ -6,7 +6,7 @@
 CHECKS := build/checks
 CHECK_THREADS ?= 3
 CHECK_OPENROAD := openroad -no_init -threads $(CHECK_THREADS) -exit
-CHECK_STAGE ?= finish
+CHECK_STAGE ?= final
 FINAL_ODB ?= $(RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 

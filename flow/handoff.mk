@@ -64,7 +64,7 @@ endef
   handoff-abstract handoff-pads handoff-spef handoff-liberty handoff-sdc \
   $(addprefix handoff-liberty-,$(HANDOFF_CORNERS)) $(addprefix handoff-sdc-,$(HANDOFF_MODES))
 
-handoff: finish
+handoff: final
 	$(MAKE) --no-print-directory handoff-views
 
 # Check that every view is there and not empty, then list each with its hash.

@@ -35,8 +35,8 @@ under `$PDK_ROOT`.
 
     make ci
 
-It runs the bench, the mutants and the lock and design checks through
-`signoff`, the flow through global placement, the floorplan check with its
+It runs the bench, its coverage, the mutants and the lock and design checks
+through `signoff`, the flow through global placement, the floorplan check with its
 fault-planting self-test, and `signoff run --early` on the placed database.
 `.ci/run` installs what it needs and calls it; in a clean clone with an empty
 `HOME` it took 8 minutes 42 seconds at commit aa28d68, on 8 flow threads
@@ -141,9 +141,12 @@ The changes after a9bf6f3 are not yet in a layout:
 - a920ef9 makes `check-supply-em` fail when a supply with a grid has no
   current file; in r13's check step it had passed on VDD alone.
 
-Any make in a release clone must use the run's own `THREADS`, since each
-stage's hash includes the flow's thread count. A `make picture THREADS=2`
-during r13's sign-off started synthesis again (see the run record).
+Each stage's hash includes the flow's thread count, and a `make picture
+THREADS=2` during r13's sign-off started synthesis again (see the run
+record). The Makefile now fixes the count at 12, which no command line can
+change, and `picture`, `handoff`, `early`, `report-place` and the project's
+checks only read finished stages: they stop with a message when a stage they
+read has not run, and never run one.
 
 ## Surviving mutants and known weaknesses
 
