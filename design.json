@@ -49,7 +49,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=late_bases", "+test=web", "+test=writes", "+test=bist",
-                 "+test=resets_side", "+test=resets_core", "+test=image", "+test=clamp_latency"]
+                 "+test=resets_side", "+test=resets_core", "+test=image", "+test=clamp_latency",
+                 "+test=clock_stops"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fsc_model_pkg.sv",

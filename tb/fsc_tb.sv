@@ -54,6 +54,7 @@ module fsc_tb;
   real ring_period = 20.0;
   real tap_period = 50.0;
   bit core_paused = 0;
+  bit image_clock_stopped = 0;
 
   // Reset pads start high and fall at 1 ns, so that every asynchronous
   // reset sees an edge even where its clock is stopped during reset.
@@ -75,7 +76,10 @@ module fsc_tb;
         #(core_period / 2.0);
         if (!core_paused || clk_core) clk_core = ~clk_core;
       end
-      forever #(image_period / 2.0) img_clk = ~img_clk;
+      forever begin
+        #(image_period / 2.0);
+        if (!image_clock_stopped || img_clk) img_clk = ~img_clk;
+      end
       forever #(ring_period / 2.0) ring_clk = ~ring_clk;
       forever #(tap_period / 2.0) tck = ~tck;
     join_none
@@ -1601,6 +1605,118 @@ module fsc_tb;
     check_counters(0, 0, session_clamp_low, session_clamp_high, 0, 3, "clamp_latency");
   endtask
 
+  // send whole lines and part of one more, then let the FIFO drain
+  task automatic feed_partial_line(int lines, int words);
+    longint target;
+    image_kind = RANDOM;
+    image_stream = {};
+    queue_image_lines(lines + 1);
+    target = image_words_accepted + 256 * lines + words;
+    while (image_words_accepted < target) @(posedge img_clk);
+    image_paused = 1;
+    repeat (20) @(posedge img_clk);
+    image_stream = {};
+  endtask
+
+  // offer one new line from a restarted clock and check the image counters
+  task automatic offer_line_after(int lines, int errors, string label);
+    longint target;
+    restart_image(next_image_line, next_image_line);
+    target = image_words_accepted + 256;
+    while (image_words_accepted < target) @(posedge img_clk);
+    wait_cycles(200);
+    check_counters(-1, -1, 0, 0, errors, lines, label);
+  endtask
+
+  // A core read that ends just after clk_core restarts must find the ring
+  // handshake idle. The read itself is one core access, so two calls in a
+  // row cover both parities of the accesses before them.
+  task automatic ring_reset_with_core_paused(string label);
+    int serial;
+    @(negedge clk_core);
+    core_paused = 1;
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (3) @(posedge ring_clk);
+    ring_rst_n = 1;
+    repeat (6) @(posedge ring_clk);
+    fork
+      begin
+        serial = ring_post(make_frame(0, READ, CONTROL, 64'h5A));
+        ring_wait(serial);
+      end
+      begin
+        @(posedge ring_fin);
+        repeat (95) @(posedge ring_clk);
+        core_paused = 0;
+      end
+    join
+    if (reply_ok(serial, DONE, HOP_CYCLES) && reply_data(serial) != 0)
+      fail($sformatf("%s: CONTROL reads %h", label, reply_data(serial)));
+  endtask
+
+  task automatic expect_bist_status(logic [31:0] expected, string label);
+    logic [31:0] value;
+    bist_status(value);
+    note($sformatf("%s: BIST_STATUS %h", label, value));
+    if (value != expected) fail($sformatf("%s: BIST_STATUS %h, expected %h", label, value, expected));
+  endtask
+
+  // resets while another domain's clock is stopped
+  task automatic run_clock_stops();
+    int rows [4];
+    power_up();
+    start_session(0);
+    rows = '{0, 0, 0, 0};
+    configure(rows, 0, 0, 0, 32'h4000_0000);
+
+    note("core soft reset with img_clk stopped after a line and 40 words");
+    feed_partial_line(1, 40);
+    @(negedge img_clk);
+    image_clock_stopped = 1;
+    ring_write(SOFT_RESET, 1);
+    wait_cycles(50);
+    ring_write(SOFT_RESET, 0);
+    wait_cycles(400);
+    check_counters(-1, -1, 0, 0, 0, 0, "released with img_clk stopped");
+    image_clock_stopped = 0;
+    repeat (4) @(posedge img_clk);
+    offer_line_after(1, 0, "first line after img_clk restarts");
+
+    note("image soft reset with clk_core paused after a line and 40 words");
+    feed_partial_line(1, 40);
+    @(negedge clk_core);
+    core_paused = 1;
+    ring_write(SOFT_RESET, 2);
+    repeat (10) @(posedge img_clk);
+    ring_write(SOFT_RESET, 0);
+    fork
+      offer_line_after(3, 0, "first line after clk_core resumes");
+      begin
+        repeat (100) @(posedge img_clk);
+        core_paused = 0;
+      end
+    join
+
+    note("ring_rst_n with clk_core paused, after an odd and an even number of core accesses");
+    ring_reset_with_core_paused("first ring_rst_n");
+    ring_reset_with_core_paused("second ring_rst_n");
+
+    note("BIST_STATUS while rst_n is low, after a refused start");
+    repeat (2) begin
+      bist_request();
+      expect_bist_status(32'h0000_0004, "refused start");
+      @(negedge clk_core);
+      rst_n = 0;
+      repeat (4) @(posedge tck);
+      expect_bist_status(32'h0000_0000, "rst_n low");
+      rst_n = 1;
+      wait_cycles(300);
+      expect_bist_status(32'h0000_0000, "after rst_n");
+    end
+  endtask
+
   // main
   initial begin
     wait_cycles(1);
@@ -1615,6 +1731,7 @@ module fsc_tb;
       "resets_core": run_resets_core();
       "image": run_image();
       "clamp_latency": run_clamp_latency();
+      "clock_stops": run_clock_stops();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (cut_frames > 0) fail($sformatf("%0d ring frames were cut", cut_frames));
