@@ -48,6 +48,12 @@ set_false_path -hold -through [register_nets u_core.u_clock_reset.core_release_q
 set_max_delay 8.0 -ignore_clock_latency -through [register_nets u_core.u_clock_reset.image_release_q*] -to [get_clocks clk_core]
 # The image release is a level held for many cycles.
 set_false_path -hold -through [register_nets u_core.u_clock_reset.image_release_q*] -to [get_clocks clk_core]
+# Each FIFO side's release reaches the other side's domain through a synchronizer.
+set_max_delay 8.0 -ignore_clock_latency -through [register_nets u_core.u_clock_reset.fifo_read_release_q*] -to [get_clocks img_clk]
+set_max_delay 8.0 -ignore_clock_latency -through [register_nets u_core.u_clock_reset.fifo_write_release_q*] -to [get_clocks clk_core]
+# The FIFO releases are levels held for many cycles.
+set_false_path -hold -through [register_nets u_core.u_clock_reset.fifo_read_release_q*] -to [get_clocks img_clk]
+set_false_path -hold -through [register_nets u_core.u_clock_reset.fifo_write_release_q*] -to [get_clocks clk_core]
 
 # image FIFO, written on img_clk and read on clk_core
 # Gray pointers and active flags cross through synchronizers; synthesis merges the top

@@ -37,6 +37,10 @@ module fsc_clock_reset (
   logic core_active_img;
   logic image_active_core;
   logic core_active_ring;
+  logic write_live_core;
+  logic write_reset_seen;
+  logic read_reset_seen;
+  logic image_release_next;
 
   // release the board reset in each domain
   fsc_sync #(
@@ -106,7 +110,28 @@ module fsc_clock_reset (
       fifo_read_release_q <= 1'b0;
     end else begin
       core_release_q <= core_release;
-      fifo_read_release_q <= core_release && image_active_core;
+      fifo_read_release_q <= core_release && image_active_core && (fifo_read_release_q || write_reset_seen);
+    end
+  end
+
+  // Hold the FIFO read side in reset until the write side has been seen in
+  // reset as well. With img_clk stopped the image domain misses a short core
+  // reset, and the read side would otherwise reopen on an old write pointer.
+  fsc_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_write_live_sync (
+    .clk(clk_core),
+    .rst_n(core_board_rst_n),
+    .data_in(fifo_write_release_q),
+    .data_out(write_live_core)
+  );
+
+  always_ff @(posedge clk_core or negedge core_board_rst_n) begin
+    if (!core_board_rst_n) begin
+      write_reset_seen <= 1'b0;
+    end else begin
+      write_reset_seen <= !fifo_read_release_q && (write_reset_seen || !write_live_core);
     end
   end
 
@@ -130,19 +155,24 @@ module fsc_clock_reset (
   ) u_core_active_sync (
     .clk(img_clk),
     .rst_n(img_board_rst_n),
-    .data_in(core_release_q),
+    .data_in(fifo_read_release_q),
     .data_out(core_active_img)
   );
 
+  // Keep the image domain in reset until the FIFO read side has been seen in
+  // reset, so that an image soft reset with clk_core paused still reaches it.
   assign image_release = !image_soft_reset_img;
+  assign image_release_next = image_release && (image_release_q || read_reset_seen);
 
   always_ff @(posedge img_clk or negedge img_board_rst_n) begin
     if (!img_board_rst_n) begin
       image_release_q <= 1'b0;
       fifo_write_release_q <= 1'b0;
+      read_reset_seen <= 1'b0;
     end else begin
-      image_release_q <= image_release;
-      fifo_write_release_q <= image_release && core_active_img;
+      image_release_q <= image_release_next;
+      fifo_write_release_q <= image_release_next && core_active_img;
+      read_reset_seen <= !image_release_q && (read_reset_seen || !core_active_img);
     end
   end
 

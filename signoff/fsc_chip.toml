@@ -109,7 +109,7 @@ reason = "soft reset bits of the ring, synchronized into the core and image doma
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_clock_reset.core_release_q", "u_core.u_clock_reset.image_release_q"]
+from = ["u_core.u_clock_reset.core_release_q", "u_core.u_clock_reset.image_release_q", "u_core.u_clock_reset.fifo_read_release_q", "u_core.u_clock_reset.fifo_write_release_q"]
 reason = "reset release levels, synchronized into the other domains"
 
 [[crossing]]
