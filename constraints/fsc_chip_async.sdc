@@ -72,16 +72,16 @@ set_max_delay 8.0 -ignore_clock_latency -through [register_nets u_core.u_image_f
 set_false_path -hold -through [register_nets u_core.u_image_fifo.g_row*row_data*] -to [get_clocks clk_core]
 
 # register ring handshake
-# The request toggle crosses into the core through a synchronizer, and the request words
-# are held from the toggle until the acknowledge returns.
-set_max_delay 8.0 -ignore_clock_latency -through [register_nets {u_core.u_ring.request_toggle* u_core.u_ring.request_command* u_core.u_ring.request_address* u_core.u_ring.request_data*}] -to [get_clocks clk_core]
+# The request level crosses into the core through a synchronizer, and the request words
+# are held from its rise until the acknowledge returns.
+set_max_delay 8.0 -ignore_clock_latency -through [register_nets {u_core.u_ring.request_level* u_core.u_ring.request_command* u_core.u_ring.request_address* u_core.u_ring.request_data*}] -to [get_clocks clk_core]
 # The request words do not change until the core has answered.
-set_false_path -hold -through [register_nets {u_core.u_ring.request_toggle* u_core.u_ring.request_command* u_core.u_ring.request_address* u_core.u_ring.request_data*}] -to [get_clocks clk_core]
-# The acknowledge toggle crosses into the ring through a synchronizer, and the answer
-# words are held from the toggle until the next request.
-set_max_delay 8.0 -ignore_clock_latency -through [register_nets {u_core.u_registers.acknowledge_toggle* u_core.u_registers.acknowledge_status* u_core.u_registers.acknowledge_data*}] -to [get_clocks ring_clk]
+set_false_path -hold -through [register_nets {u_core.u_ring.request_level* u_core.u_ring.request_command* u_core.u_ring.request_address* u_core.u_ring.request_data*}] -to [get_clocks clk_core]
+# The acknowledge level crosses into the ring through a synchronizer, and the answer
+# words are held from its rise until the next request.
+set_max_delay 8.0 -ignore_clock_latency -through [register_nets {u_core.u_registers.acknowledge_level* u_core.u_registers.acknowledge_status* u_core.u_registers.acknowledge_data*}] -to [get_clocks ring_clk]
 # The answer words do not change until the ring sends its next request.
-set_false_path -hold -through [register_nets {u_core.u_registers.acknowledge_toggle* u_core.u_registers.acknowledge_status* u_core.u_registers.acknowledge_data*}] -to [get_clocks ring_clk]
+set_false_path -hold -through [register_nets {u_core.u_registers.acknowledge_level* u_core.u_registers.acknowledge_status* u_core.u_registers.acknowledge_data*}] -to [get_clocks ring_clk]
 
 # memory BIST control through the TAP
 # The start toggle, status request and status acknowledge cross into the core through

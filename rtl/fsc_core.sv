@@ -134,11 +134,11 @@ module fsc_core
   // ring and registers
   logic pm_enable;
   logic [15:0] pm_count;
-  logic request_toggle;
+  logic request_level;
   logic [3:0] request_command;
   logic [15:0] request_address;
   logic [63:0] request_data;
-  logic acknowledge_toggle;
+  logic acknowledge_level;
   logic [2:0] acknowledge_status;
   logic [63:0] acknowledge_data;
 
@@ -493,11 +493,11 @@ module fsc_core
     .core_in_reset_ring(core_in_reset_ring),
     .pm_enable(pm_enable),
     .pm_count(pm_count),
-    .request_toggle(request_toggle),
+    .request_level(request_level),
     .request_command(request_command),
     .request_address(request_address),
     .request_data(request_data),
-    .acknowledge_toggle(acknowledge_toggle),
+    .acknowledge_level(acknowledge_level),
     .acknowledge_status(acknowledge_status),
     .acknowledge_data(acknowledge_data)
   );
@@ -506,11 +506,11 @@ module fsc_core
     .clk_core(clk_core),
     .core_board_rst_n(core_board_rst_n),
     .core_rst_n(core_rst_n),
-    .request_toggle(request_toggle),
+    .request_level(request_level),
     .request_command(request_command),
     .request_address(request_address),
     .request_data(request_data),
-    .acknowledge_toggle(acknowledge_toggle),
+    .acknowledge_level(acknowledge_level),
     .acknowledge_status(acknowledge_status),
     .acknowledge_data(acknowledge_data),
     .table_request(table_request),

@@ -6,11 +6,11 @@ module fsc_registers
   input  logic clk_core,
   input  logic core_board_rst_n,
   input  logic core_rst_n,
-  input  logic request_toggle,
+  input  logic request_level,
   input  logic [3:0] request_command,
   input  logic [15:0] request_address,
   input  logic [63:0] request_data,
-  output logic acknowledge_toggle,
+  output logic acknowledge_level,
   output logic [2:0] acknowledge_status,
   output logic [63:0] acknowledge_data,
   output logic table_request,
@@ -67,7 +67,6 @@ module fsc_registers
   logic [3:0] command_q;
   logic [15:0] address_q;
   logic [63:0] data_q;
-  logic toggle_q;
   logic command_read;
   logic command_write;
   logic command_table;
@@ -99,11 +98,11 @@ module fsc_registers
   ) u_request_sync (
     .clk(clk_core),
     .rst_n(core_board_rst_n),
-    .data_in(request_toggle),
+    .data_in(request_level),
     .data_out(request_sync)
   );
 
-  assign request_new = (state == IDLE) && (request_sync != acknowledge_toggle);
+  assign request_new = (state == IDLE) && request_sync && !acknowledge_level;
 
   // A request already waiting when the board reset ends was sent before the
   // reset, and its frame has left as refused. Answer it as refused as well.
@@ -127,7 +126,6 @@ module fsc_registers
     if (!core_board_rst_n) begin
       state <= IDLE;
       admit <= 1'b0;
-      toggle_q <= 1'b0;
       command_q <= '0;
       address_q <= '0;
       data_q <= '0;
@@ -137,7 +135,6 @@ module fsc_registers
           if (request_new) begin
             state <= EXECUTE;
             admit <= warm_up[2] && core_running;
-            toggle_q <= request_sync;
             command_q <= request_command;
             address_q <= request_address;
             data_q <= request_data;
@@ -167,10 +164,11 @@ module fsc_registers
   assign table_data = data_q;
 
   // Answer with the data field for the frame, the request data unless a
-  // read returns a value, then toggle a cycle later with the answer held.
+  // read returns a value, then raise the acknowledge a cycle later with the
+  // answer held. The acknowledge falls once the request has fallen.
   always_ff @(posedge clk_core or negedge core_board_rst_n) begin
     if (!core_board_rst_n) begin
-      acknowledge_toggle <= 1'b0;
+      acknowledge_level <= 1'b0;
       acknowledge_status <= '0;
       acknowledge_data <= '0;
     end else begin
@@ -193,7 +191,9 @@ module fsc_registers
         end
       end
       if (state == ANSWER) begin
-        acknowledge_toggle <= toggle_q;
+        acknowledge_level <= 1'b1;
+      end else if (!request_sync) begin
+        acknowledge_level <= 1'b0;
       end
     end
   end

@@ -14,11 +14,11 @@ module fsc_ring
   input  logic core_in_reset_ring,
   output logic pm_enable,
   input  logic [15:0] pm_count,
-  output logic request_toggle,
+  output logic request_level,
   output logic [3:0] request_command,
   output logic [15:0] request_address,
   output logic [63:0] request_data,
-  input  logic acknowledge_toggle,
+  input  logic acknowledge_level,
   input  logic [2:0] acknowledge_status,
   input  logic [63:0] acknowledge_data
 );
@@ -200,24 +200,28 @@ module fsc_ring
   ) u_acknowledge_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_sync_n),
-    .data_in(acknowledge_toggle),
+    .data_in(acknowledge_level),
     .data_out(acknowledge_sync)
   );
 
-  assign outstanding = (request_toggle != acknowledge_sync);
+  // Request and acknowledge are four-phase levels, so a reset of the ring
+  // alone returns its request to idle and never looks like a new one.
+  assign outstanding = request_level || acknowledge_sync;
   assign launch = execute && route_core && !core_in_reset_ring && !outstanding;
 
   always_ff @(posedge ring_clk or negedge ring_rst_sync_n) begin
     if (!ring_rst_sync_n) begin
-      request_toggle <= 1'b0;
+      request_level <= 1'b0;
       request_command <= '0;
       request_address <= '0;
       request_data <= '0;
     end else if (launch) begin
-      request_toggle <= !request_toggle;
+      request_level <= 1'b1;
       request_command <= frame_command;
       request_address <= frame_address;
       request_data <= frame_data;
+    end else if (acknowledge_sync) begin
+      request_level <= 1'b0;
     end
   end
 
@@ -249,17 +253,17 @@ module fsc_ring
 
   assign patch = pending && (patch_count == 5'(PATCH_WAIT));
 
-  // The core answers every access with the data field to send on, so the
-  // patch selects on the synchronized acknowledge alone. An answer that has
-  // not arrived by the patch turns into refused. The late answer is still
-  // taken, and later core frames are refused until it has arrived.
+  // The core answers every access with the data field to send on, and the
+  // request falls once its answer has arrived. An answer that has not arrived
+  // by the patch turns into refused. The late answer is still taken, and
+  // later core frames are refused until the handshake is idle again.
   always_comb begin
     patch_status = result_status;
     patch_replace = result_replace;
     patch_value = {48'd0, result_ring_read ? ring_value : 16'd0};
     if (result_core) begin
-      patch_status = outstanding ? STATUS_REFUSED : acknowledge_status;
-      patch_replace = !outstanding;
+      patch_status = request_level ? STATUS_REFUSED : acknowledge_status;
+      patch_replace = !request_level;
       patch_value = acknowledge_data;
     end
   end

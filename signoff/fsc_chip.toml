@@ -124,13 +124,13 @@ reason = "image FIFO entries, read only after the synchronized write pointer has
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ring.request_toggle", "u_core.u_registers.acknowledge_toggle"]
-reason = "register ring request and acknowledge toggles"
+from = ["u_core.u_ring.request_level", "u_core.u_registers.acknowledge_level"]
+reason = "register ring request and acknowledge levels of the four-phase handshake"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ring.request_command", "u_core.u_ring.request_address", "u_core.u_ring.request_data", "u_core.u_registers.acknowledge_status", "u_core.u_registers.acknowledge_data"]
-reason = "register ring request and answer words, held from their toggle until the other side has taken them"
+reason = "register ring request and answer words, held from the rise of their level until the other side has taken them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -170,8 +170,8 @@ reason = "the register file already limits the row delay to 10, so the lane's ow
 
 [[coverage.exclude]]
 module = "fsc_registers"
-text = ["if (command_read) begin", "default: ;"]
-reason = "the ring answers unknown and read-only addresses itself, so the core sees only known reads, writable writes and table commands"
+text = ["if (command_read) begin", "default: ;", "if (!admit || !core_running) begin", "end else if (command_write && writable) begin"]
+reason = "the ring answers unknown commands and unknown or read-only addresses itself, and its four-phase handshake makes a request only for a frame and never on a reset, so the core sees only known reads, writable writes and table commands and never answers with an error"
 
 [[coverage.exclude]]
 module = "fsc_registers"
