@@ -147,6 +147,7 @@ module fsc_core
   logic bist_start_request;
   logic [28:0] bist_status;
   logic bist_status_toggle;
+  logic bist_status_live;
   logic bist_status_ack;
   logic bist_status_request;
   bist_command_t bist_command;
@@ -557,6 +558,7 @@ module fsc_core
     .bist_start_request(bist_start_request),
     .bist_status(bist_status),
     .bist_status_toggle(bist_status_toggle),
+    .bist_status_live(bist_status_live),
     .bist_status_ack(bist_status_ack),
     .bist_status_request(bist_status_request)
   );
@@ -569,6 +571,7 @@ module fsc_core
     .bist_start_request(bist_start_request),
     .bist_status(bist_status),
     .bist_status_toggle(bist_status_toggle),
+    .bist_status_live(bist_status_live),
     .bist_status_ack(bist_status_ack),
     .bist_status_request(bist_status_request),
     .bist_command(bist_command),

@@ -10,6 +10,7 @@ module fsc_mbist
   input  logic bist_start_request,
   output logic [28:0] bist_status,
   output logic bist_status_toggle,
+  output logic bist_status_live,
   input  logic bist_status_ack,
   input  logic bist_status_request,
   output bist_command_t bist_command,
@@ -265,6 +266,15 @@ module fsc_mbist
         done <= 1'b1;
         running <= 1'b0;
       end
+    end
+  end
+
+  // show the TAP that the sequencer is out of reset
+  always_ff @(posedge clk_core or negedge core_board_rst_n) begin
+    if (!core_board_rst_n) begin
+      bist_status_live <= 1'b0;
+    end else begin
+      bist_status_live <= 1'b1;
     end
   end
 

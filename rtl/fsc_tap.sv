@@ -12,6 +12,7 @@ module fsc_tap
   output logic bist_start_request,
   input  logic [28:0] bist_status,
   input  logic bist_status_toggle,
+  input  logic bist_status_live,
   output logic bist_status_ack,
   output logic bist_status_request
 );
@@ -47,6 +48,7 @@ module fsc_tap
   logic [31:0] data_shift;
   logic long_register;
   logic status_sync;
+  logic status_live;
   logic [28:0] status_copy;
 
   // assert at once, release on tck
@@ -260,13 +262,30 @@ module fsc_tap
     .data_out(status_sync)
   );
 
+  // read 0 while rst_n holds the sequencer in reset
+  fsc_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_status_live_sync (
+    .clk(tck),
+    .rst_n(tap_rst_n),
+    .data_in(bist_status_live),
+    .data_out(status_live)
+  );
+
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       bist_status_ack <= 1'b0;
       status_copy <= '0;
-    end else if (status_sync != bist_status_ack) begin
-      bist_status_ack <= status_sync;
-      status_copy <= bist_status;
+    end else begin
+      if (status_sync != bist_status_ack) begin
+        bist_status_ack <= status_sync;
+      end
+      if (!status_live) begin
+        status_copy <= '0;
+      end else if (status_sync != bist_status_ack) begin
+        status_copy <= bist_status;
+      end
     end
   end
 

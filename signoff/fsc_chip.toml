@@ -134,8 +134,8 @@ reason = "register ring request and answer words, held from the rise of their le
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_tap.bist_start_toggle", "u_core.u_tap.bist_status_ack", "u_core.u_tap.bist_status_request", "u_core.u_mbist.bist_status_toggle"]
-reason = "memory BIST start and status handshake toggles between the TAP and the core"
+from = ["u_core.u_tap.bist_start_toggle", "u_core.u_tap.bist_status_ack", "u_core.u_tap.bist_status_request", "u_core.u_mbist.bist_status_toggle", "u_core.u_mbist.bist_status_live"]
+reason = "memory BIST start and status handshake toggles between the TAP and the core, and the sequencer's out-of-reset level"
 
 [[crossing]]
 scheme = "qualified"
