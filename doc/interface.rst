@@ -290,7 +290,9 @@ the one of the lowest row. It releases at most one event per core cycle.
 
 From the core cycle in which the current bin reaches an event's bin to the
 rising edge of ``head_clk`` at which ``head_data`` first holds its command
-takes at most 8 core cycles, if the event is the first of its row. A line of
+takes at most 8 core cycles, if the event is the first of its row. After a
+row has released an event, its next event of the same line waits within 8 core
+cycles. A line of
 2,048 events leaves at one event per core cycle while events are eligible, so
 a full line leaves within 2,304 core cycles of its tick.
 

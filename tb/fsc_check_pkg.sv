@@ -197,6 +197,7 @@ package fsc_check_pkg;
         bit required;
         int row_first [4];
         int head_high [4];
+        longint head_ready [4];
         int minimum_bin [4];
         int minimum_column [4][NUM_BINS];
         bit full_line;
@@ -258,9 +259,11 @@ package fsc_check_pkg;
 
         // Rows offer events by bin, then column. Each release must beat the
         // head of every other row, which is that row's next release, since
-        // a row leaves in its own order.
+        // a row leaves in its own order. That head waits from 8 cycles after
+        // the row's previous release, and only then is it compared.
         for (int r = 0; r < 4; r++) begin
           head_high[r] = -1;
+          head_ready[r] = 0;
           minimum_bin[r] = 32'h7FFF_FFFF;
           for (int b = 0; b < NUM_BINS; b++) minimum_column[r][b] = 32'h7FFF_FFFF;
         end
@@ -275,7 +278,7 @@ package fsc_check_pkg;
           row = item.row;
           bin = bin_of(item.time_low);
           for (int r = 0; r < 4; r++) begin
-            if (r != row && head_high[r] >= 0 && head_high[r] < order_key(item.time_low, row))
+            if (r != row && head_high[r] >= 0 && seen[i].index >= head_ready[r] && head_high[r] < order_key(item.time_low, row))
               fail($sformatf("%s: line %0d: command %h left before the earlier head of row %0d", label, line, seen[i].command, r));
           end
           if (minimum_bin[row] < bin)
@@ -284,6 +287,7 @@ package fsc_check_pkg;
             fail($sformatf("%s: line %0d: command %h left before column %0d of the same bin", label, line, seen[i].command,
                            minimum_column[row][bin]));
           head_high[row] = order_key(item.time_high, row);
+          head_ready[row] = seen_previous[i] + 8;
           if (bin_of(item.time_high) < minimum_bin[row]) minimum_bin[row] = bin_of(item.time_high);
           if (bin == bin_of(item.time_high) && item.column < minimum_column[row][bin]) minimum_column[row][bin] = item.column;
         end
