@@ -136,8 +136,8 @@ reset, so that no SRAM sees its address or enable change within a clock edge.
    * - ``rst_n``
      - core, image, head clock divider, memory BIST
      - ring keeps running; frames to core registers are refused; TAP keeps
-       its state; ``head_clk`` stops low and ``head_data`` is 0 while it is
-       held
+       its state and ``BIST_STATUS`` reads 0; ``head_clk`` stops low and
+       ``head_data`` is 0 while it is held
    * - core soft reset (``SOFT_RESET.core``)
      - core logic and core registers (not the head clock divider, not the
        memory BIST)
@@ -171,6 +171,42 @@ While ``test_mode`` is 1, every scanned domain takes its reset directly from
 ``rst_n``, and neither the synchronizers nor ``SOFT_RESET`` act. Keep
 ``rst_n`` high while you shift.
 
+Stopped clocks
+~~~~~~~~~~~~~~
+
+You can stop ``img_clk`` and ``clk_core`` between jobs, for example when the
+host stops its forwarded clock after the last line of a job. ``ring_clk`` must
+run for every frame, and ``tck`` for every TAP access.
+
+``rst_n`` is asserted in every domain at once, whether its clock runs or not.
+Every other reset, and every release, acts only on edges of the clock of the
+domain it resets. A soft reset that is set and cleared while its clock is
+stopped has no effect, so keep ``SOFT_RESET.core`` at 1 for at least 8
+``clk_core`` cycles and ``SOFT_RESET.image`` at 1 for at least 8 ``img_clk``
+cycles.
+
+A reset of the core or the image domain also empties the image FIFO, and the
+FIFO stays closed until both domains have taken part in the reset. No FIFO
+entry written before the reset is read after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what you see
+   * - core soft reset while ``img_clk`` is stopped
+     - the core runs again after the release, and image words reach it only
+       after ``img_clk`` has started again
+   * - image soft reset while ``clk_core`` is stopped
+     - the image domain stays in reset, with ``img_ready`` low, until
+       ``clk_core`` runs again
+   * - ``img_clk`` starts again
+     - ``img_ready`` can show its value from before the stop at the first 3
+       rising edges, so keep ``img_valid`` low for the first 4 rising edges
+   * - frame to a core register or table while ``clk_core`` is stopped
+     - refused; a write among them can still take effect once ``clk_core``
+       runs, so do not send such frames until it runs
+
 Image input
 -----------
 
@@ -201,6 +237,15 @@ and 1 to 3 are the drop sizes.
    * - a line is complete
      - it becomes image line ``N``, counted from 0 after reset, and
        ``LINES_RECEIVED`` counts 1
+
+An image soft reset empties the image FIFO, and the errors of the words that
+are still in it are dropped with them. Take the cut as the first rising edge of
+``img_clk`` at which ``img_ready`` is low for the reset. An error whose word is
+transferred within 6 cycles before the cut is never counted. An error whose
+word is transferred 8 or more cycles before the cut is counted if, since the
+image domain's last reset, only the first word of a line came before it. An
+error behind other words waits for their entries, so it can be dropped up to
+about 12 cycles before the cut, depending on how many entries wait.
 
 The line buffer holds 16 lines. Image line ``N`` is written only once print
 line ``N - 6`` has been sorted or skipped, so lines up to 5 ahead of the next
@@ -559,7 +604,9 @@ the macros back, the functional core logic is held in reset, whatever
 ``SOFT_RESET`` says, and every ``head_data`` valid bit is 0. BIST runs March
 C- (10 operations a word) on all 12 macros at once, with all-zero and all-one
 data, and takes about 5,200 core cycles. Only ``rst_n`` resets the BIST
-sequencer and its collars.
+sequencer and its collars. ``BIST_STATUS`` reads 0 when it is captured from the
+fourth rising edge of ``tck`` after ``rst_n`` falls, and after ``rst_n`` rises
+it stays 0 until a start is requested.
 
 .. list-table::
    :header-rows: 1

@@ -462,7 +462,7 @@ other is not returns its toggle to 0 and can look like a new request, for
 example after ``trst_n`` alone when an odd number of BIST starts has been
 made. Four-phase level signalling (request up, acknowledge up, request down,
 acknowledge down) meets the rule, because each side only moves after it sees
-the other's level.
+the other's level. The ring handshake uses it.
 
 Resets
 ------
@@ -493,15 +493,17 @@ edge and the tables survive them.
      - functional core logic and core registers
    * - ``img_rst_n``
      - ``img_clk``
-     - ``rst_n``; image soft reset (synchronous)
+     - ``rst_n``; image soft reset (synchronous), held until the FIFO read
+       side's reset has been seen
      - image input
    * - ``fifo_write_rst_n``
      - ``img_clk``
-     - image reset, or the core functional reset synchronized
+     - image reset, or the FIFO read side's reset synchronized
      - FIFO write side
    * - ``fifo_read_rst_n``
      - ``clk_core``
-     - core functional reset, or the image reset synchronized
+     - core functional reset, or the image reset synchronized; held until
+       the write side's reset has been seen
      - FIFO read side
    * - ``ring_rst_sync_n``
      - ``ring_clk``
@@ -515,7 +517,10 @@ edge and the tables survive them.
 The interface document (section Resets) lists what you see of each reset alone
 in the other domains, and it follows from this table. A core reset empties the
 FIFO through the read side and, synchronized, through the write side, so
-``img_ready`` stays low until both domains are out of reset. The head clock
+``img_ready`` stays low until both domains are out of reset. The read side
+stays in reset until it has seen the write side's reset, and the image domain
+until it has seen the read side's, so a reset that a stopped clock misses still
+empties the FIFO once that clock runs. The head clock
 divider and the core side of the ring handshake hang on ``core_board_rst_n``,
 so a soft reset keeps ``head_clk`` running and never wedges the ring. A ring
 reset clears ``SOFT_RESET`` and ``PMON_CONTROL``, which releases the soft
