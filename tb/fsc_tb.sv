@@ -543,6 +543,9 @@ module fsc_tb;
   int image_gap_percent = 0;
   bit image_paused = 0;
   longint image_words_accepted = 0;
+  longint image_edge = 0;
+  longint transfer_edges[$];
+  bit transfer_log = 0;
   bit image_ready_check = 0;
   bit ready_watch = 0;
   longint first_ready_cycle = -1;
@@ -557,9 +560,11 @@ module fsc_tb;
   initial begin : image_feeder
     forever begin
       @(posedge img_clk);
+      image_edge++;
       if (img_valid && ready_seen && image_stream.size() > 0) begin
         void'(image_stream.pop_front());
         image_words_accepted++;
+        if (transfer_log) transfer_edges.push_back(image_edge);
       end
       #(1.5);
       image_random = image_random * 1103515245 + 12345;
@@ -1656,6 +1661,58 @@ module fsc_tb;
       fail($sformatf("%s: CONTROL reads %h", label, reply_data(serial)));
   endtask
 
+  // Each img_sol word after the first cuts a line of one word, so each is an
+  // image error. An image soft reset lands in the middle of the burst, and
+  // its cut is the first img_clk edge with img_ready low.
+  task automatic image_errors_at_cut(int start, int burst, string label);
+    logic [63:0] errors_before;
+    logic [63:0] errors_after;
+    longint cut_edge;
+    string offsets;
+    int allowed;
+    ring_read(IMAGE_ERRORS, errors_before);
+    image_paused = 1;
+    image_stream = {};
+    for (int k = 0; k < burst; k++) image_stream.push_back({1'b1, 16'(k)});
+    transfer_edges = {};
+    cut_edge = -1;
+    fork
+      begin
+        int serial;
+        serial = ring_post(make_frame(0, WRITE, SOFT_RESET, 2));
+        ring_wait(serial);
+      end
+      begin
+        @(posedge ring_fin);
+        repeat (90) @(posedge ring_clk);
+        repeat (start) @(posedge img_clk);
+        transfer_log = 1;
+        image_paused = 0;
+        while (cut_edge < 0) begin
+          @(negedge img_clk);
+          if (img_ready === 1'b0) cut_edge = image_edge + 1;
+        end
+        transfer_log = 0;
+        image_paused = 1;
+      end
+    join
+    image_stream = {};
+    ring_write(SOFT_RESET, 0);
+    wait_cycles(200);
+    ring_read(IMAGE_ERRORS, errors_after);
+    offsets = "";
+    allowed = 0;
+    for (int i = 1; i < transfer_edges.size(); i++) begin
+      offsets = {offsets, $sformatf(" %0d", cut_edge - transfer_edges[i])};
+      if (cut_edge - transfer_edges[i] > 6) allowed++;
+    end
+    note($sformatf("%s: %0d errors counted, transferred this many img_clk edges before the cut:%s", label, errors_after - errors_before, offsets));
+    if (errors_after - errors_before > 64'(allowed))
+      fail($sformatf("%s: %0d errors counted, but only %0d were transferred more than 6 edges before the cut", label, errors_after - errors_before, allowed));
+    if (transfer_edges.size() == 2 && cut_edge - transfer_edges[1] >= 8 && errors_after - errors_before != 1)
+      fail($sformatf("%s: a lone error %0d edges before the cut was not counted", label, cut_edge - transfer_edges[1]));
+  endtask
+
   task automatic expect_bist_status(logic [31:0] expected, string label);
     logic [31:0] value;
     bist_status(value);
@@ -1702,6 +1759,14 @@ module fsc_tb;
     note("ring_rst_n with clk_core paused, after an odd and an even number of core accesses");
     ring_reset_with_core_paused("first ring_rst_n");
     ring_reset_with_core_paused("second ring_rst_n");
+
+    note("image errors at the cut of an image soft reset, in bursts and alone");
+    for (int wait_edges = 0; wait_edges < 12; wait_edges++) begin
+      image_errors_at_cut(wait_edges, 16, $sformatf("burst %0d", wait_edges));
+    end
+    for (int wait_edges = 4; wait_edges < 18; wait_edges++) begin
+      image_errors_at_cut(wait_edges, 2, $sformatf("alone %0d", wait_edges));
+    end
 
     note("BIST_STATUS while rst_n is low, after a refused start");
     repeat (2) begin
