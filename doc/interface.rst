@@ -178,7 +178,8 @@ You can stop ``img_clk`` and ``clk_core`` between jobs, for example when the
 host stops its forwarded clock after the last line of a job. ``ring_clk`` must
 run for every frame, and ``tck`` for every TAP access.
 
-``rst_n`` is asserted in every domain at once, whether its clock runs or not.
+``rst_n`` is asserted at once in every domain that it resets, whether the
+domain's clock runs or not.
 Every other reset, and every release, acts only on edges of the clock of the
 domain it resets. A soft reset that is set and cleared while its clock is
 stopped has no effect, so keep ``SOFT_RESET.core`` at 1 for at least 8

@@ -99,13 +99,20 @@ the pad ring needs; its clock tree read 58.1% utilization, so the die is now
 ## State
 
 The RTL is frozen at commit 9d5234d. After it, each RTL change names the
-report, review finding or failing test that calls for it. One has been made:
-7cea7eb gives the sort control a second local copy of the row settings and
-compares the two copies, for r12's slack report (-5.64 ns from the register
-file's `row_config_q[18]` into `stale_q`, through three 0.25 pF wires). A
-settings change now takes effect one cycle later. `signoff run --only
-design,bench,coverage,mutants` passes on it with the same six surviving
-mutants as r12. A later bench check catches one of them (028eb15).
+report, review finding or failing test that calls for it. The first is
+7cea7eb, which gives the sort control a second local copy of the row
+settings and compares the two copies, for r12's slack report (-5.64 ns from
+the register file's `row_config_q[18]` into `stale_q`, through three 0.25 pF
+wires). A settings change now takes effect one cycle later. `signoff run
+--only design,bench,coverage,mutants` passes on it with the same six
+surviving mutants as r12. A later bench check catches one of them (028eb15).
+56d79c3 holds each image FIFO side in reset until the other side has been
+seen in reset, because the bench run clock_stops read `IMAGE_ERRORS` 1 after
+a core soft reset with `img_clk` stopped and 2 after an image soft reset
+with `clk_core` paused. f248979 makes the ring to core handshake four-phase,
+because a core read in clock_stops was refused after `ring_rst_n` with
+`clk_core` paused. 96fcc4e makes `BIST_STATUS` read 0 while `rst_n` is low,
+where clock_stops read 00000004.
 
 Release run r13 (`runs/r13_release_run.rst`) is `make signoff
 SIGNOFF_FLAGS=--record THREADS=12` from a clean clone of a9bf6f3, run in
@@ -147,37 +154,29 @@ during r13's sign-off started synthesis again (see the run record).
 
 ## Surviving mutants and known weaknesses
 
-The mutants check at 028eb15 leaves five survivors. Each was simulated
-against the unmutated design in all nine runs and in directed cases, and no
-check drawn from the specification or the interface fails it.
+`signoff run --only lock,design,bench,coverage,mutants` at cf5eb12 passes
+with 27 of 30 mutants caught in the whole draw and 18 of 20 in control logic,
+and with 100% of lines and branches covered. Five mutants survive. Mutant 17
+of the check at 028eb15 (`fifo_read_release_q` stuck at 1) is now caught.
 
-| mutant | change | what differs at the pins |
+| mutant | change | why no test catches it |
 |---|---|---|
-| 17 | `u_clock_reset.fifo_read_release_q` stuck at 1 | only the timing of `img_ready` around resets (10 ns later after a core reset, 10 to 20 ns earlier after an image soft reset or `rst_n`), which the interface does not bound |
-| 19 | `u_core_active_sync.stage1` never reset | nothing: the image write side is released one `img_clk` cycle earlier after `rst_n`, and `img_ready` waits for the read side anyway (also 52 `rst_n` releases at chosen clock phases) |
-| 25 | bit 0 of the ring's patch status stuck at 0 | nothing while `clk_core` runs: only the answer to the stray request that `ring_rst_n` alone leaves behind changes, and it is gone before the ring can run a frame |
-| 92 | the image FIFO's `read_open` stuck at 1 in the error pipe | `IMAGE_ERRORS` counts an error transferred within one `img_clk` cycle of the cut-off before an image soft reset, which the design drops; the interface does not say which is right |
-| 94 | `u_mbist.bist_status_toggle` never reset | `BIST_STATUS` only while `rst_n` is held low, where the design itself reads 0 or the last status, depending on the handshake's state |
+| 3 | bit 0 of the ring's patch status stuck at 0 for a core answer | bit 0 is the error bit, and the core never answers with an error: the ring answers unknown commands and addresses itself, and the four-phase handshake makes no request on a reset. It is the former survivor 25 on the changed expression. Its proof stopped at the time limit |
+| 4 | bit 0 of merge queue 1's read pointer stuck at 0 in one entry's compare | the check at 028eb15 proved it equivalent, because the changed compare can only match the next entry's pointer as well, and that entry's compare comes later and wins. Here its proof stopped at the time limit |
+| 19 | `u_core_active_sync.stage1` never reset | the image write side is released one `img_clk` cycle earlier after `rst_n`, and `img_ready` waits for the read side anyway. The interface does not bound `img_ready` after `rst_n` to the cycle |
+| 92 | the image FIFO's `read_open` stuck at 1 in the error pipe | it counts an error whose entry the core read within 3 core cycles of the read side closing. In clock_stops it counts one more error in 6 of the 12 bursts, each transferred 7 or more `img_clk` cycles before the cut, which the interface leaves open |
+| 94 | `u_mbist.bist_status_toggle` never reset | `BIST_STATUS` reads 0 while `rst_n` is low whatever the toggle, and the toggle's reset value only sets the phase of the first status handshake after `rst_n`, so every status read is the same |
 
-Directed simulations outside the bench found these weaknesses. None has a
-test in the bench, and none is fixed:
+These weaknesses remain. None has a test in the bench:
 
-- A core soft reset while `img_clk` is stopped does not reset the image
-  write pointer, so after the release the core reads up to 31 old FIFO
-  entries again (`IMAGE_ERRORS` read 1 with no image word since the reset).
-  The interface does not say whether `img_clk` may stop. If it may, this is
-  a design fault, and the directed case fails on the design as it stands.
-- An image soft reset while `clk_core` is paused makes the next correctly
-  started line count as an image error.
-- `ring_rst_n` alone, after an odd number of core accesses, leaves the ring
-  to core toggle looking like a new request, which the core answers as an
-  unknown command. Nothing is written and no pin shows it while `clk_core`
-  runs, but the specification's Crossings section says that a reset must not
-  create a request. The reason of the `fsc_registers` coverage exclusion in
-  the locked sign-off configuration ("the core sees only known reads ...")
-  is therefore not exact: the bench's resets_side run reaches that answer
-  once.
-- `BIST_STATUS` is not defined while `rst_n` is held low.
-- The bench's new check pauses `clk_core` across a TAP reset. The interface
-  does not say whether `clk_core` may stop.
-
+- A frame to a core register that is sent while `clk_core` is stopped is
+  refused, but a write among such frames still takes effect once `clk_core`
+  runs. The interface tells you not to send them.
+- After a reset with `img_clk` stopped, `img_ready` can show its old value
+  at the first 3 edges once `img_clk` runs. The interface asks the host to
+  keep `img_valid` low for 4 edges, and the bench does so.
+- A soft reset that is set and cleared while its clock is stopped has no
+  effect. The interface states it.
+- The `IMAGE_ERRORS` rule at the cut of an image soft reset leaves errors
+  transferred 7 to about 12 `img_clk` cycles before the cut open, because the
+  result depends on how many entries wait in the image FIFO.
