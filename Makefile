@@ -56,7 +56,7 @@ floorplan: synth
 	$(call stage,floorplan,$(RESULTS)/1_synth.odb $(SETTINGS) $(PMON_VIEWS) $(FLOORPLAN_SCRIPTS),do-floorplan,$(RESULTS)/2_floorplan.odb)
 
 global-place: floorplan
-	$(call stage,global-place,$(RESULTS)/2_floorplan.odb $(SETTINGS) flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb)
+	$(call stage,global-place,$(RESULTS)/2_floorplan.odb $(SETTINGS) flow/post_global_place.tcl flow/reset_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb)
 
 place: global-place
 	$(call stage,place,$(RESULTS)/3_3_place_gp.odb $(SETTINGS) flow/place_repair.tcl flow/repair.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)

@@ -490,7 +490,12 @@ edge and the tables survive them.
    * - ``core_rst_n``
      - ``clk_core``
      - ``rst_n``; core soft reset and BIST hold (synchronous)
-     - functional core logic and core registers
+     - encoder, reciprocal, phase, line buffer, sort control and core
+       registers
+   * - ``lane_rst_n[3:0]``, ``merge_rst_n``, ``head_rst_n``
+     - ``clk_core``
+     - as ``core_rst_n``
+     - one row lane each, the merge queues, the head link
    * - ``img_rst_n``
      - ``img_clk``
      - ``rst_n``; image soft reset (synchronous)
@@ -528,6 +533,45 @@ running and refuses core frames through its synchronized view of the core
 reset. ``trst_n`` alone resets only the TAP, and a BIST run goes on to its end.
 While ``test_mode`` is 1, every scanned domain takes its reset straight from
 ``rst_n``.
+
+The functional core reset is released by seven copies of one register in
+``u_clock_reset``. Each is loaded from the same term, which is low while the
+synchronized core soft reset or the BIST hold is set, so every copy releases
+on the same ``clk_core`` edge and the core leaves reset in one cycle as
+before. ``core_release_q``, loaded the same way, is kept for the image and
+ring domains, which synchronize it, and drives no reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release register
+     - reset net
+     - reset pins
+   * - ``g_region[0]`` to ``g_region[3].release_q``
+     - ``lane_rst_n[0]`` to ``lane_rst_n[3]``
+     - 917 each
+   * - ``g_region[4].release_q``
+     - ``merge_rst_n``
+     - 781
+   * - ``g_region[5].release_q``
+     - ``head_rst_n``
+     - 80, of which 32 on ``head_clk_div``
+   * - ``g_region[6].release_q``
+     - ``core_rst_n``
+     - 1,669
+
+Each copy drives its own buffer tree, so delay cells that hold repair puts
+on one tree cannot slow the others. The placer would leave a copy beside the
+reset synchronizer, because the wire length of its reset net is the same
+anywhere inside the region. After global placement the flow therefore moves
+each region's copy and its test multiplexer to the reset pin nearest the
+middle of the region, before the tree is buffered. The release registers
+carry a ``keep`` attribute, because synthesis would otherwise merge the
+equal registers back into one. In release run r13 one shared tree served
+about 6,000 reset pins, and three hold delay cells on the branch that also
+served the head link (3.1 ns at the slow corner) made recovery fail by
+0.330 ns at the merge queues and the shift-mode bound from ``rst_n`` fail by
+0.266 ns.
 
 Modes
 -----

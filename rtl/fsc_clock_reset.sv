@@ -1,6 +1,8 @@
 // Reset synchronizers and head clock divider
 
-module fsc_clock_reset (
+module fsc_clock_reset #(
+  parameter int REGIONS = 6
+) (
   input  logic clk_core,
   input  logic img_clk,
   input  logic ring_clk,
@@ -12,6 +14,7 @@ module fsc_clock_reset (
   input  logic bist_hold,
   output logic core_board_rst_n,
   output logic core_rst_n,
+  output logic [REGIONS-1:0] region_rst_n,
   output logic core_soft_reset_sync,
   output logic img_rst_n,
   output logic fifo_write_rst_n,
@@ -100,6 +103,7 @@ module fsc_clock_reset (
 
   assign core_release = !core_soft_reset_sync && !bist_hold;
 
+  (* keep *)
   always_ff @(posedge clk_core or negedge core_board_rst_n) begin
     if (!core_board_rst_n) begin
       core_release_q <= 1'b0;
@@ -110,8 +114,30 @@ module fsc_clock_reset (
     end
   end
 
-  assign core_rst_n = test_mode ? rst_n : core_release_q;
   assign fifo_read_rst_n = test_mode ? rst_n : fifo_read_release_q;
+
+  // Give the core and each region a release copy of its own, loaded from
+  // core_release like core_release_q, so that all copies release on the same edge
+  // and core_release_q is left to the crossings. The keep here and on
+  // core_release_q stops synthesis from merging the copies back into one flop.
+  for (genvar region = 0; region <= REGIONS; region++) begin : g_region
+    logic release_q;
+
+    (* keep *)
+    always_ff @(posedge clk_core or negedge core_board_rst_n) begin
+      if (!core_board_rst_n) begin
+        release_q <= 1'b0;
+      end else begin
+        release_q <= core_release;
+      end
+    end
+
+    if (region < REGIONS) begin : g_copy
+      assign region_rst_n[region] = test_mode ? rst_n : release_q;
+    end else begin : g_core
+      assign core_rst_n = test_mode ? rst_n : release_q;
+    end
+  end
 
   // build the image domain resets
   fsc_sync #(

@@ -35,6 +35,9 @@ module fsc_core
   // resets and clocks
   logic core_board_rst_n;
   logic core_rst_n;
+  logic [NUM_ROWS-1:0] lane_rst_n;
+  logic merge_rst_n;
+  logic head_rst_n;
   logic core_soft_reset_sync;
   logic img_rst_n;
   logic fifo_write_rst_n;
@@ -152,7 +155,9 @@ module fsc_core
   bist_command_t bist_command;
   bist_result_t [NUM_MACROS-1:0] bist_result;
 
-  fsc_clock_reset u_clock_reset (
+  fsc_clock_reset #(
+    .REGIONS(NUM_ROWS + 2)
+  ) u_clock_reset (
     .clk_core(clk_core),
     .img_clk(img_clk),
     .ring_clk(ring_clk),
@@ -164,6 +169,7 @@ module fsc_core
     .bist_hold(bist_hold),
     .core_board_rst_n(core_board_rst_n),
     .core_rst_n(core_rst_n),
+    .region_rst_n({head_rst_n, merge_rst_n, lane_rst_n}),
     .core_soft_reset_sync(core_soft_reset_sync),
     .img_rst_n(img_rst_n),
     .fifo_write_rst_n(fifo_write_rst_n),
@@ -339,7 +345,7 @@ module fsc_core
     .ROW(0)
   ) u_lane0 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n[0]),
     .board_rst_n(core_board_rst_n),
     .scan_en(scan_en),
     .sort_start(sort_start),
@@ -369,7 +375,7 @@ module fsc_core
     .ROW(1)
   ) u_lane1 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n[1]),
     .board_rst_n(core_board_rst_n),
     .scan_en(scan_en),
     .sort_start(sort_start),
@@ -399,7 +405,7 @@ module fsc_core
     .ROW(2)
   ) u_lane2 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n[2]),
     .board_rst_n(core_board_rst_n),
     .scan_en(scan_en),
     .sort_start(sort_start),
@@ -429,7 +435,7 @@ module fsc_core
     .ROW(3)
   ) u_lane3 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(lane_rst_n[3]),
     .board_rst_n(core_board_rst_n),
     .scan_en(scan_en),
     .sort_start(sort_start),
@@ -458,7 +464,7 @@ module fsc_core
   // merge and head link
   fsc_merge u_merge (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(merge_rst_n),
     .scan_en(scan_en),
     .push(push),
     .push_event(push_event),
@@ -472,7 +478,7 @@ module fsc_core
 
   fsc_head_link u_head_link (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(head_rst_n),
     .head_clk_div(head_clk_div),
     .head_toggle(head_toggle),
     .release_valid(release_valid),
