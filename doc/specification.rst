@@ -546,7 +546,7 @@ ring domains, which synchronize it, and drives no reset pin.
 
    * - release register
      - reset net
-     - reset pins
+     - reset pins after synthesis
    * - ``g_region[0]`` to ``g_region[3].release_q``
      - ``lane_rst_n[0]`` to ``lane_rst_n[3]``
      - 917 each
