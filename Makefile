@@ -56,10 +56,10 @@ floorplan: synth
 	$(call stage,floorplan,$(RESULTS)/1_synth.odb $(SETTINGS) $(PMON_VIEWS) $(FLOORPLAN_SCRIPTS),do-floorplan,$(RESULTS)/2_floorplan.odb)
 
 global-place: floorplan
-	$(call stage,global-place,$(RESULTS)/2_floorplan.odb $(SETTINGS) flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb)
+	$(call stage,global-place,$(RESULTS)/2_floorplan.odb $(SETTINGS) flow/set_rc.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb)
 
 place: global-place
-	$(call stage,place,$(RESULTS)/3_3_place_gp.odb $(SETTINGS) flow/place_repair.tcl flow/repair.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)
+	$(call stage,place,$(RESULTS)/3_3_place_gp.odb $(SETTINGS) flow/set_rc.tcl flow/place_repair.tcl flow/repair.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)
 
 # Tree builder arguments. Leaf clusters of 8 meet the kit's fanout limit, buffers every
 # 300 um and sg13g2_buf_4 at the leaves took 0.26 ns of insertion delay and 39,000 um2
@@ -70,7 +70,7 @@ CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4
 
 cts: place
-	$(call stage,cts,$(RESULTS)/3_place.odb $(SETTINGS) flow/post_cts.tcl flow/repair.tcl flow/input_hold.tcl,do-cts,$(RESULTS)/4_cts.odb,CTS_ARGS="$(CTS_ARGS)")
+	$(call stage,cts,$(RESULTS)/3_place.odb $(SETTINGS) flow/set_rc.tcl flow/post_cts.tcl flow/repair.tcl flow/input_hold.tcl,do-cts,$(RESULTS)/4_cts.odb,CTS_ARGS="$(CTS_ARGS)")
 
 # ORFS's own repair at global route reroutes the repaired nets incrementally, which left
 # 1-track overflows in gcells of no capacity where the first routing had none. The flow
@@ -79,7 +79,7 @@ cts: place
 GRT_REPAIR := $(ORFS) RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
 
 global-route: cts
-	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS) flow/grt_repair.tcl flow/repair.tcl flow/fastroute.tcl,do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1,$(GRT_REPAIR))
+	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS) flow/set_rc.tcl flow/grt_repair.tcl flow/repair.tcl flow/fastroute.tcl,do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1,$(GRT_REPAIR))
 
 # Detailed routing takes most of the flow's time and scales with threads, so it has a
 # thread count of its own. Antennas are repaired in the ECO stage, with the decap taken
@@ -99,7 +99,7 @@ ECO_RUN = RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
   ECO_ODB_IN=$(RESULTS)/5_3_fillcell.odb ECO_SDC_IN=$(RESULTS)/5_route.sdc \
   ECO_ODB_OUT=$(RESULTS)/5_route.odb ECO_SDC_OUT=$(RESULTS)/5_route.sdc \
   ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco ECO_RC_SCALE="$(ECO_RC_SCALE)"
-ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/repair.tcl flow/input_hold.tcl flow/decap.tcl flow/fastroute.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/set_rc.tcl flow/repair.tcl flow/input_hold.tcl flow/decap.tcl flow/fastroute.tcl
 
 eco: route
 	$(call stage,eco,$(STAMPS)/route $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_SCRIPTS),run,$(RESULTS)/5_route.odb,$(ECO_RUN))

@@ -63,6 +63,9 @@ export POST_PDN_TCL = flow/pdn_pads.tcl
 export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 
+# parasitic estimates, read by every stage from placement to the ECO
+export LAYER_PARASITICS_FILE = flow/set_rc.tcl
+
 # placement
 export PLACE_DENSITY = 0.60
 # Timing-driven global placement stopped OpenSTA on an assertion in its required-time

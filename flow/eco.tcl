@@ -21,7 +21,7 @@ set eco_start [clock seconds]
 # Read the routed design
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_ODB_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 eco_check_routed
 eco_step "read $::env(ECO_ODB_IN)"

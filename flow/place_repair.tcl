@@ -1,5 +1,9 @@
 # Setup repair at placement
 
+# Take the flow's layer RC again
+# ORFS's detailed placement sources the platform's RC after it loads the design.
+source $::env(LAYER_PARASITICS_FILE)
+
 # Repair setup against ideal clocks, so that the clock tree is built on logic that
 # nearly meets the period.
 source flow/repair.tcl

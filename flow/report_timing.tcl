@@ -11,7 +11,7 @@ read_sdc $::env(REPORT_SDC)
 if {[info exists ::env(REPORT_TREE)] && $::env(REPORT_TREE)} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 puts "report_timing: $::env(REPORT_ODB) with $::env(REPORT_SDC)"
 
