@@ -18,9 +18,10 @@ set layer_rc {
 set via_resistance 2.0e-2
 
 # Steiner wires of the placement estimate
-# Capacitance is fitted over the nets of 20 um and more, and resistance over those of
-# 300 um and more, against their Steiner length, so both include the routes' detour and
-# vias.
+# Both are fitted against the nets' Steiner lengths, capacitance over the total length of
+# the nets of 20 um and more and resistance over those of 300 um and more, so they include
+# the routes' detour and vias. A net that routes around a macro at several times its
+# Steiner length is still read short.
 set wire_rc {
   signal 1.29e-3 1.80e-4
   clock 1.45e-3 1.41e-4

@@ -141,8 +141,10 @@ def main():
     # Fit one wire RC to the placement estimate's Steiner lengths
     # The placement estimate scales each net's Steiner length by one value per net type,
     # so the ratio of its wire capacitance to that value is the length. Capacitance is
-    # fitted over nets of 20 um and more, and resistance, which matters only on long
-    # wires, over nets of 300 um and more.
+    # fitted over the total length of the nets of 20 um and more, which weights the long
+    # nets whose wire sets their delay. Nets that route around a macro at several times
+    # their Steiner length stay beyond any one value. Resistance, which matters only on
+    # long wires, is fitted over nets of 300 um and more.
     platform_cap = {"signal": 1.73072e-1, "clock": 1.44812e-1}
     wire_rc = {}
     with open(os.path.join(args.estimate, "rc_source")) as handle:
@@ -159,7 +161,8 @@ def main():
         long = steiner >= 300
         some = steiner >= 20
         wire_rc[kind] = (kind_res[long].sum() / steiner[long].sum(), kind_caps[some].sum() / steiner[some].sum())
-        print(f"\nplacement {kind}: {wire_rc[kind][1]:.4f} fF a Steiner um over {some.sum()} nets of 20 um and more, "
+        print(f"\nplacement {kind}: {wire_rc[kind][1]:.4f} fF a Steiner um over the total length of {some.sum()} nets "
+              f"of 20 um and more (median net {np.median(kind_caps[some] / steiner[some]):.4f}), "
               f"{wire_rc[kind][0]:.3f} ohm over {long.sum()} of 300 um and more, "
               f"routed over Steiner length {routed[some].sum() / steiner[some].sum():.2f} and "
               f"{routed[long].sum() / steiner[long].sum():.2f}")
