@@ -1,5 +1,6 @@
 # Parasitic estimates against extraction
 
+# Check the settings
 foreach name {CORR_VIEW CORR_ODB CORR_SDC CORR_OUT CORR_PATHS FSC_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "rc_correlation: $name is not set"
@@ -11,6 +12,8 @@ if {$view ni {extracted estimate placement}} {
 }
 set out $::env(CORR_OUT)
 file mkdir $out
+
+# Record the RC file that the estimates take
 set channel [open $out/rc_source w]
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
   puts $channel $::env(LAYER_PARASITICS_FILE)
@@ -49,6 +52,7 @@ proc report_setup {label} {
 
 # Write each loaded net's pin and wire capacitance at the slow corner, its wire
 # resistance and its length on each layer (um) or its cut count (vias)
+# The resistance sum reads zero on estimated nets, so only the extracted one is used.
 proc write_nets {label lengths} {
   set tech [ord::get_db_tech]
   set layers [lmap layer [$tech getLayers] {$layer getName}]
