@@ -404,6 +404,37 @@ Summed over the 71 nets of the paths, the load and the stage delays were:
      - 4,367
      - 35.84
 
+Placement repair with the new RC
+--------------------------------
+
+To see how the repair at placement answers, ORFS's detailed placement step,
+with ``flow/place_repair.tcl``, ran on r13's ``3_4_place_resized.odb``
+(``make -f $FLOW_HOME/Makefile ... NUM_CORES=2 do-3_5_place_dp``). Both
+runs ended their passes with RSZ-0062 (unable to repair all setup
+violations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13, platform RC, 12 threads
+     - this run, new RC, 2 threads
+   * - first pass, start WNS / TNS (ns)
+     - -5.24 / -17,025
+     - -6.21 / -22,251
+   * - buffers inserted, first and second pass
+     - 74, 74
+     - 75, 75
+   * - cells resized, first and second pass
+     - 171, 50
+     - 219, 147
+   * - after the stage, WNS / TNS (ns)
+     - -0.25 / -3.64
+     - -0.67 / -13.29
+   * - stage time
+     - 3 min 18 s
+     - 4 min 45 s
+
 What remains
 ------------
 
@@ -417,10 +448,10 @@ What remains
   1,914 um in the others, which moved its path by 2.3 ns.
 - Placement cannot see nets that route around a macro, so it still reads the
   worst paths short.
-- The flow was not run with the new RC, so its effect on the repairs, the
-  area and the run time is not known. The placement estimate's TNS at
-  ``3_place.odb`` grows from -3.6 ns to -260.0 ns, so expect more repair at
-  placement and after the tree.
+- The flow was not run through with the new RC, so its effect on the
+  routed slack, the area and the run time is not known. The repair at
+  placement left -0.67 ns by its own estimate, where r13's left -0.25 ns,
+  so expect more work after the tree and at global route.
 - Hold and the fast corner were not compared. The fast factor of 0.88 is the
   hand-off's, not a fit. Clock nets and skew were not compared apart from
   the data paths.
