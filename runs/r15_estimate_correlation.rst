@@ -435,6 +435,48 @@ violations).
      - 3 min 18 s
      - 4 min 45 s
 
+Repair at global route with the new RC
+--------------------------------------
+
+``flow/grt_repair.tcl`` ran on r13's ``4_cts.odb`` (copied as
+``5_1_grt.odb`` of a variant of its own, so ORFS's own global route step was
+left out) with the new RC on 2 threads, and took about 23 minutes. The electrical
+repair now finds the long nets that r13's ECO met only after routing (191
+slew and 112 capacitance violations in its extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (global-route estimate)
+     - r13, platform RC
+     - this run, new RC
+   * - before repair, WNS / TNS (ns)
+     - -8.06 / -206.0
+     - -14.79 / -651.1
+   * - slew / capacitance violations found by ``repair_design``
+     - 46 / 3
+     - 92 / 103
+   * - buffers from ``repair_design``
+     - 97 in 59 nets
+     - 240 in 157 nets
+   * - start of ``repair_timing``, WNS / TNS (ns)
+     - -2.08 / -171.6
+     - -2.20 / -319.0
+   * - buffers from ``repair_timing``, first pass
+     - 317
+     - 237 (72 removed again in chains)
+   * - after repair and the second route, WNS / TNS (ns)
+     - -1.09 / -43.1
+     - -0.84 / -19.6
+   * - overflow after the second route
+     - 0
+     - 0
+
+This design was not routed in detail, so its extracted slack is not known.
+On r13's netlist the new RC read the worst path 0.37 ns pessimistic, which
+puts the routed figure of this one near -0.8 ns, against r13's -5.11 ns, if
+that correlation holds on the repaired netlist.
+
 What remains
 ------------
 
