@@ -64,9 +64,9 @@ run` signs the design off, and the design is **not signed off**.
 |---|---|---|---|---|
 | cells | about 32,000 (sign-off bar 64,000) | 30,118 cells, buffers and ties aside (32,481 in the synthesized netlist) | `size`, r13 | closed |
 | throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench` at 028eb15 | closed |
-| testbench on RTL | every run passes | 9 of 9 runs | `bench` at 028eb15 | closed |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%); five survivors, listed under "Surviving mutants and known weaknesses" | `mutants` at 028eb15 | closed |
-| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage` at 028eb15 | closed |
+| testbench on RTL | every run passes | 10 of 10 runs (16 of 16 items) | `bench` at 879cdc2 | closed |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%), one of each draw proved equivalent; four survivors, listed under "Surviving mutants and known weaknesses" | `mutants` at 879cdc2 | closed |
+| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage` at 879cdc2 | closed |
 | testbench on the synthesized and final netlists | every run passes, BIST on all 12 macros included | 18 of 18 items | `gatesim`, r13 | closed for the r13 netlist |
 | equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r13 | closed for the r13 netlist |
 | clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r13 | closed |
@@ -157,15 +157,19 @@ read has not run, and never run one.
 
 ## Surviving mutants and known weaknesses
 
-`signoff run --only lock,design,bench,coverage,mutants` at cf5eb12 passes
-with 27 of 30 mutants caught in the whole draw and 18 of 20 in control logic,
-and with 100% of lines and branches covered. Five mutants survive. Mutant 17
-of the check at 028eb15 (`fifo_read_release_q` stuck at 1) is now caught.
+`signoff run --only lock,design,bench,coverage,mutants` at 879cdc2, which
+holds the stopped-clock fixes and the replicated reset release, passes with
+28 of 30 mutants caught in the whole draw and 18 of 20 in control logic, one
+of each draw proved equivalent, and 100% of lines and branches covered. Four
+mutants survive. The replicated release added lines ahead of the old mutant
+17 (`fifo_read_release_q` stuck at 1), which left the draw. At cf5eb12, where
+it was in the draw, the clock_stops run caught it. Mutant 4 (bit 0 of merge
+queue 1's read pointer stuck at 0 in one entry's compare), whose proof had
+stopped at the time limit at cf5eb12, was proved equivalent at 879cdc2.
 
 | mutant | change | why no test catches it |
 |---|---|---|
 | 3 | bit 0 of the ring's patch status stuck at 0 for a core answer | bit 0 is the error bit, and the core never answers with an error: the ring answers unknown commands and addresses itself, and the four-phase handshake makes no request on a reset. It is the former survivor 25 on the changed expression. Its proof stopped at the time limit |
-| 4 | bit 0 of merge queue 1's read pointer stuck at 0 in one entry's compare | the check at 028eb15 proved it equivalent, because the changed compare can only match the next entry's pointer as well, and that entry's compare comes later and wins. Here its proof stopped at the time limit |
 | 19 | `u_core_active_sync.stage1` never reset | the image write side is released one `img_clk` cycle earlier after `rst_n`, and `img_ready` waits for the read side anyway. The interface does not bound `img_ready` after `rst_n` to the cycle |
 | 92 | the image FIFO's `read_open` stuck at 1 in the error pipe | it counts an error whose entry the core read within 3 core cycles of the read side closing. In clock_stops it counts one more error in 6 of the 12 bursts, each transferred 7 or more `img_clk` cycles before the cut, which the interface leaves open |
 | 94 | `u_mbist.bist_status_toggle` never reset | `BIST_STATUS` reads 0 while `rst_n` is low whatever the toggle, and the toggle's reset value only sets the phase of the first status handshake after `rst_n`, so every status read is the same |
