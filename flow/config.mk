@@ -65,8 +65,9 @@ export SKIP_REPORT_METRICS = 1
 
 # placement
 export PLACE_DENSITY = 0.60
-# Timing-driven global placement stopped OpenSTA on an assertion in its required-time
-# update (RequiredCmp::requiredsSave) on this design, so placement is wirelength and
+# Timing-driven global placement stops OpenSTA on an assertion in its required-time
+# update (RequiredCmp::requiredsSave) when the resizer rebuffers the source path of
+# head_clk_div, a tool fault that run record r16 reproduces. Placement is wirelength and
 # routability driven, and timing is repaired after detailed placement and after the
 # clock tree.
 export GPL_TIMING_DRIVEN = 0
