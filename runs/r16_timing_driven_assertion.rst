@@ -11,8 +11,8 @@ The failure
 
 The placer reached its first timing-driven iteration at iteration 277, with an
 overflow of 0.633, and kept the resizer's changes. ``repair_design`` inserted
-6,129 buffers in 721 nets, and the rebuffering of every driver then ran through
-30,000 of its 30,195 pins before OpenSTA stopped::
+6,129 buffers in 721 nets, and the rebuffering of every driver had passed
+30,000 of its 30,195 driver pins when OpenSTA stopped::
 
   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
   [INFO RSZ-0038] Inserted 6129 buffers in 721 nets.
@@ -22,7 +22,7 @@ overflow of 0.633, and kept the resizer's changes. ``repair_design`` inserted
    7# sta::RequiredVisitor::visit(sta::Vertex*)
 
 The step ended after 5 minutes 26 seconds. On one thread the backtrace is
-complete and shows the caller, the required-time update at the end of the
+complete and shows the caller, the required-time update inside the
 rebuffering::
 
    9# sta::Search::findRequireds(int)
@@ -88,14 +88,16 @@ That net also carries the toggle to the head link as data and has 82 loads, so
 ``repair_design`` buffers it for fanout, and the rebuffering then takes those
 buffers out and builds a new tree. Held with ``set_dont_touch``, the net was
 left alone (``Inserted 4989 buffers in 896 nets`` against 5,004 in 897), and the
-same constraints ran to the end. The pads, the process monitor, the crossing
-exceptions and the scan constraints are not needed.
+same constraints ran to the end. No port budget, crossing exception or scan
+constraint is needed, and the pads and the process monitor are in every trial,
+failing or not.
 
 Nothing in the constraint is unusual. A divide-by-2 clock on a mux output, with
 its master at the clock pad, is read by every later step of the flow and by
 sign-off (r13), and the rebuffering alone, with no buffers of ``repair_design``
-to take out, did not fail. The fault lies in the resizer's incremental timing update when it edits the
-source path of a generated clock. OpenSTA issue 398 ("out-of-bounds
+to take out, did not fail. The fault is the tool's: its incremental timing
+update fails after the resizer has edited the source path of a generated clock.
+OpenSTA issue 398 ("out-of-bounds
 std::vector<Delay> access in RequiredCmp::requiredsSave during timing-driven
 global placement") reports the same assertion and call chain on another IHP
 SG13G2 design with SRAM macros, and was open when it was read.
@@ -118,13 +120,83 @@ buffers in 915 nets and finished::
 
   repro: slack update finished, 3022 worst nets
 
+Placement with the divider net held
+-----------------------------------
+
+A second run held the net only while the placer works. ``hold_toggle.tcl`` sets
+``u_core.head_toggle`` dont_touch ahead of global placement, and
+``release_toggle.tcl`` frees it afterwards and then runs the flow's own
+post-placement hook (scan stitching and spare cells). The floorplan was copied
+into the flow variant ``tdx2``, and the steps ran on 2 threads::
+
+  make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
+    FLOW_VARIANT=tdx2 NUM_CORES=2 GPL_TIMING_DRIVEN=1 \
+    PRE_GLOBAL_PLACE_TCL=runs/r16_timing_driven_assertion/hold_toggle.tcl \
+    POST_GLOBAL_PLACE_TCL=runs/r16_timing_driven_assertion/release_toggle.tcl \
+    do-3_3_place_gp
+  make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow \
+    FLOW_VARIANT=tdx2 NUM_CORES=2 do-3_4_place_resized do-3_5_place_dp
+
+Both timing-driven iterations finished, at overflows of 0.633 and 0.193. An
+earlier run, with the same commands in hook scripts outside the repository,
+gave the same figures::
+
+  [INFO GPL-0106] Timing-driven: worst slack 4.5930992e-10
+  [INFO GPL-0106] Timing-driven: worst slack 2.7472868e-10
+  [INFO GPL-1013] Total timing-driven delta area: 42347.99 (+5.50%)
+
+For comparison, ``make place THREADS=2`` ran the flow as committed, with
+``GPL_TIMING_DRIVEN = 0``, on the same floorplan. The setup figures are those
+that ``flow/place_repair.tcl`` prints (flow SDC, both corners, placement
+parasitics, ideal clocks), and the cell figures count the core cells of
+``3_5_place_dp.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - timing-driven off
+     - timing-driven, net held
+   * - ``global_placement`` run time
+     - 137 s
+     - 720 s
+   * - routability final weighted congestion
+     - 1.1096
+     - 1.1252
+   * - ``repair_design`` in the resize step
+     - 6,252 buffers in 868 nets, 163 s
+     - 154 buffers in 140 nets, 25 s
+   * - setup WNS before the setup repair, violating endpoints
+     - -3.948 ns, 8,199
+     - -0.479 ns, 16
+   * - setup WNS / TNS after ``flow/place_repair.tcl``
+     - -0.25 / -3.41 ns
+     - -0.01 / -0.01 ns
+   * - ``flow/place_repair.tcl`` run time
+     - 310 s
+     - 60 s
+   * - core cells, buffers, cell area
+     - 37,844, 6,383, 813,528 um2
+     - 37,412, 5,986, 809,485 um2
+   * - wirelength after legalization
+     - 2,342,103 um
+     - 2,333,370 um
+
+With the flow as committed the placed setup is -0.25 ns, as in r13. With the
+net held, timing-driven placement left 16 endpoints to repair and ended at
+-0.01 ns, with slightly fewer cells and less wire. The held net itself was
+buffered by the resize step, like every other net that breaks the fanout limit,
+and drives 3 loads in ``3_5_place_dp.odb``.
+
 Outcome
 -------
 
-``GPL_TIMING_DRIVEN`` stays 0, and the comment in ``flow/config.mk`` names this
-record. No placed setup figure with timing-driven placement exists, so r13's
--0.25 ns after detailed placement has nothing to compare with.
+``GPL_TIMING_DRIVEN`` stays 0, because the assertion is in the tool, and the
+comment in ``flow/config.mk`` names this record. Holding the divider net during
+global placement avoids it, but that needs the two hooks in the flow, and the
+flow's settings were not changed here.
 
-Not tried: holding ``u_core.head_toggle`` in global placement only and
-releasing it before the resize step, or a separate toggle register for the clock
-mux. Either would change the flow or the RTL rather than the constraints.
+Not checked: the clock tree, routing and sign-off after timing-driven placement,
+and whether the routability figure above costs anything at global route. A
+separate toggle register that drives only the clock mux, so that the net on the
+clock's source path has one load, was not tried.
