@@ -29,13 +29,120 @@ if {$net ne [$mux_input getNet]} {
   $mux_input connect $net
   puts "post_cts: head clock mux input A0 moved to [$net getName]"
 }
+
+# Hang the SRAM clock pins on the register tree
+# flow/pre_cts.tcl took the pins off before the tree was built. Each SRAM gets an
+# sg13g2_buf_4 of its own below its clock pins, fed from the net that feeds the register
+# leaf buffer nearest to the pins, so that the SRAM sits at the same depth as the
+# registers and its arrival follows theirs after routing too.
+proc register_leaf_buffers {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] && [string match sg13g2_*df* [[[$load getInst] getMaster] getName]]} {
+        lappend leaves [list $inst $net]
+        break
+      }
+    }
+    lappend leaves {*}[register_leaf_buffers $output]
+  }
+  return $leaves
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set fanout_limit 8
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram_pins [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  dict lappend sram_pins [list $inst_name $net_name] $pin_name
+}
+set assigned [dict create]
+set hangings {}
+dict for {key pin_names} $sram_pins {
+  lassign $key inst_name net_name
+  set inst [$block findInst $inst_name]
+  set x 0
+  set y 0
+  foreach pin_name $pin_names {
+    lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $pin_names]}]
+  set y [expr {$y / [llength $pin_names]}]
+  set best ""
+  set best_distance 1e18
+  foreach leaf [register_leaf_buffers [$block findNet $net_name]] {
+    lassign $leaf leaf_inst branch
+    set taken [expr {[dict exists $assigned $branch] ? [dict get $assigned $branch] : 0}]
+    if {[load_count $branch] + $taken >= $fanout_limit} {
+      continue
+    }
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $branch
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no register tree net of $net_name has room for $inst_name"
+  }
+  dict incr assigned $best
+  lappend hangings [list $inst_name $pin_names $best $x $y]
+  puts [format "post_cts: %s clock pins go on %s, leaf buffer %.0f um away" $inst_name \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# Connect the pins first and estimate once, since the estimate must see the nets as
+# they stand before insert_buffer (EST-0104).
+foreach hanging $hangings {
+  lassign $hanging inst_name pin_names branch
+  foreach pin_name $pin_names {
+    [[$block findInst $inst_name] findITerm $pin_name] connect $branch
+  }
+}
+estimate_parasitics -placement
+set hung 0
+foreach hanging $hangings {
+  lassign $hanging inst_name pin_names branch x y
+  set pins [lmap pin_name $pin_names {get_pins "$inst_name/$pin_name"}]
+  # Place the buffer just outside the 20 um macro halo, under the pins.
+  set name "sram_clock_$hung"
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$branch getName] -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 25.0}]] \
+    -buffer_name $name -net_name $name
+  incr hung
+}
+puts "post_cts: $hung SRAMs clocked from the register tree"
 estimate_parasitics -placement
 
 # Split clock nets over the fanout limit
 # The kit's Liberty limits every net to a fanout of 8, clock nets too, and the tree
 # builder can still drive 16 leaf buffers from a small tree's root (tck). Each such
 # net gets one buffer of the driver's kind for every 8 loads, taken in order along x.
-set fanout_limit 8
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -93,6 +200,12 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 puts "post_cts: 32 head_data delay cells inserted"
 
+# Keep the head_data delay cells through later repair
+# In r13 the cell on head_data[12] was there after the tree and gone after the repair
+# at global route, and sign-off read -0.113 ns of output hold on that pad at the fast
+# corner.
+set_dont_touch [get_cells head_data_delay*]
+
 # Pull late clock gates up the tree
 # The tree builder takes a clock gate's CLK pin as one more leaf, so the registers
 # behind a large gate (341 behind each lane's u_drain_gate) arrive a gate delay and a
@@ -123,16 +236,6 @@ proc clock_sinks {net} {
 
 proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-proc load_count {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
 }
 
 estimate_parasitics -placement
@@ -199,16 +302,11 @@ foreach clock_name {clk_core img_clk} {
 }
 
 # Delay early leaf pins
-# The tree builder hangs the SRAM clock pins on its macro tree, which it balances to the
-# clock gates' CLK pins rather than to the registers, so the SRAMs took the clock up to
-# 0.6 ns before the median register. The ungated image_in registers likewise led the
-# gated FIFO rows by 0.5 ns, and the lane fill counters behind their gates trailed the
-# bulk of clk_core by up to 0.4 ns. Every leaf net whose own register and macro pins
-# all arrive more than 0.05 ns before the clock's median gets an sg13g2_buf_2 on those
-# pins, and the median is taken again after each of at most eight passes. The median
-# therefore climbs towards the late gated branches, and the early nets follow it (about
-# 1,300 buffers on clk_core, which uses all eight passes, and up to eight in a row ahead
-# of an SRAM). The SRAM read paths lose the delay that their clock pins gain.
+# The ungated image_in registers led the gated FIFO rows by 0.5 ns, and the lane fill
+# counters behind their gates trailed the bulk of clk_core by up to 0.4 ns. Every leaf
+# net whose own register and SRAM pins all arrive more than 0.05 ns before the clock's
+# median gets an sg13g2_buf_2 on those pins, and the median is taken again after each
+# of at most eight passes.
 proc early_leaf_nets {clock_name margin} {
   set clock [get_clocks $clock_name]
   set pins [all_registers -rise_clock $clock -clock_pins]
@@ -298,10 +396,11 @@ report_check_types -max_fanout -violators
 source flow/input_hold.tcl
 delay_input_hold 0.05 sg13g2_dlygate4sd3_1 0.6 4
 
-# Repair setup and then hold
+# Repair setup
+# Hold is repaired after this session, with one corner loaded at a time, by
+# flow/cts_corner.tcl.
 source flow/repair.tcl
 repair_setup_in_two_passes
-repair_hold_outside_head_reset repair_timing_helper -hold
 
 # Legalize the new cells
 detailed_placement

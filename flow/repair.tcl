@@ -97,3 +97,16 @@ proc repair_hold_outside_head_reset {args} {
     unset_path_exceptions -hold -to $pins
   }
 }
+
+# Hold repair with one corner loaded
+# Run it in a session that has read one corner's views alone, as flow/cts_corner.tcl
+# does. There every clock, head_clk_div too, takes that corner's own latency, so no
+# endpoint is left out. The count of new cells is taken from the instances.
+proc repair_hold_at_one_corner {} {
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  repair_timing_helper -hold
+  set inserted [expr {[llength [$block getInsts]] - $before}]
+  puts "repair: $inserted hold buffers inserted"
+  return $inserted
+}
