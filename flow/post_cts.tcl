@@ -305,9 +305,12 @@ foreach clock_name {clk_core img_clk} {
 # The ungated image_in registers led the gated FIFO rows by 0.5 ns, and the lane fill
 # counters behind their gates trailed the bulk of clk_core by up to 0.4 ns. Every leaf
 # net whose own register and SRAM pins all arrive more than 0.05 ns before the clock's
-# median gets an sg13g2_buf_2 on those pins, and the median is taken again after each
-# of at most eight passes.
-proc early_leaf_nets {clock_name margin} {
+# median, or more than 0.30 ns before its latest pin, gets an sg13g2_buf_2 on those
+# pins, and the arrivals are taken again after each of at most eight passes. The second
+# bound holds the spread inside the 0.35 ns skew limit where the late gated branches
+# are too few to move the median: with the SRAMs on the register tree, four merge queue
+# entry gates still trailed the median by 0.33 ns, and the bulk did not follow them.
+proc early_leaf_nets {clock_name margin window} {
   set clock [get_clocks $clock_name]
   set pins [all_registers -rise_clock $clock -clock_pins]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -335,10 +338,11 @@ proc early_leaf_nets {clock_name margin} {
   }
   set arrivals [lsort -real $arrivals]
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set bound [expr {max($median - $margin, [lindex $arrivals end] - $window)}]
   set early [dict create]
   dict for {net members} $groups {
     set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
-    if {$latest < $median - $margin} {
+    if {$latest < $bound} {
       dict set early $net [lmap member $members {lindex $member 1}]
     }
   }
@@ -349,7 +353,7 @@ estimate_parasitics -placement
 foreach clock_name {clk_core img_clk} {
   set inserted 0
   for {set pass 0} {$pass < 8} {incr pass} {
-    lassign [early_leaf_nets $clock_name 0.05] median early
+    lassign [early_leaf_nets $clock_name 0.05 0.30] median early
     if {[dict size $early] == 0} {
       break
     }
