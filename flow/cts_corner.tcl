@@ -88,6 +88,32 @@ if {$corner eq "typ"} {
   exit
 }
 
+# Delay the head_data pads that keep less than the hold margin
+# The flow's constraints leave this check out of repair, and repair_timing -hold left it
+# at 0.001 ns at the fast corner when it was let in. With one corner loaded it is read
+# as sign-off reads it, so each pad short of the margin takes one more delay cell.
+set outputs [get_ports {head_data[*]}]
+unset_path_exceptions -hold -to $outputs
+set margin $::env(HOLD_SLACK_MARGIN)
+set delayed 0
+foreach port $outputs {
+  if {[worst_path_slack min -to $port] >= $margin} {
+    continue
+  }
+  regexp {\[([0-9]+)\]} [get_name $port] match bit
+  set pad_input [get_pins u_pad_head_data$bit/c2p]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $pad_input]] \
+    -load_pins $pad_input -buffer_name head_data_hold$bit -net_name head_data_hold$bit
+  incr delayed
+}
+if {$delayed > 0} {
+  set_dont_touch [get_cells head_data_hold*]
+  estimate_parasitics -placement
+}
+puts [format "cts_corner: %s: %d head_data pads delayed, output hold now %.3f ns" $corner $delayed \
+  [worst_path_slack min -to $outputs]]
+set_false_path -hold -to $outputs
+
 # Repair hold and legalize
 repair_hold_at_one_corner
 detailed_placement
