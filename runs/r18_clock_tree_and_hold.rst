@@ -54,6 +54,32 @@ with 2,007 leaf delay buffers on ``clk_core`` against 259 in run A::
   check_clock_tree: clk_core       7066 pins, arrival 2.589 ns (u_core.u_lane3.g_fill[27].count[6]$_DFF_PN0_/CLK) to 2.815 ns (u_core.u_merge.g_queue[1].g_entry[5].entry[18]$_DFF_PN0_/CLK), skew 0.226 ns
   check_clock_tree: PASS clk_core skew: 0.226 ns (limit 0.35 ns)
 
+The placement parasitics do not tell the routed skew. A global route of each
+tree database, read at the slow corner with global-route parasitics and without
+derates, gave these arrivals (``clk_core`` registers and SRAM ``A_CLK`` pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - registers (ns)
+     - SRAMs (ns)
+     - skew (ns)
+   * - r13's tree
+     - 2.698 to 3.311
+     - 2.740 (``u_offset``) to 3.086
+     - 0.613
+   * - run C
+     - 2.646 to 3.198
+     - 2.817 to 3.076
+     - 0.552
+
+On r13 this view put ``u_offset`` first, as the routed design did (0.655 ns of
+skew after routing). In run C the SRAMs stay inside the register band, and the
+spread comes from the registers themselves, the latest being the read data
+registers beside ``u_line_buffer1``. So the tree is balanced on placement
+parasitics only, and the 0.35 ns limit after routing is not shown to be met.
+
 Port and SRAM hold misses
 -------------------------
 
@@ -158,6 +184,8 @@ Not run
 
 Global and detailed route, the ECO and sign-off were not run on these
 databases, so the routed SRAM skew, the clock pin slew on extracted wires and
-the three hold misses above are not yet confirmed. The setup miss at the tree
-(-0.375 ns) was not traced. The ECO still repairs hold in its two-corner
-session with ``repair_hold_outside_head_reset``.
+the three hold misses above are not yet confirmed. The setup misses at the tree
+stage of run C, at the slow corner alone, end at ``u_phase.position[35]``
+(-0.37 ns) and at the ``img_ready`` output (-0.35 ns, from the ``img_clk``
+insertion delay); neither was traced further. The ECO still repairs hold in its
+two-corner session with ``repair_hold_outside_head_reset``.
