@@ -186,6 +186,6 @@ Global and detailed route, the ECO and sign-off were not run on these
 databases, so the routed SRAM skew, the clock pin slew on extracted wires and
 the three hold misses above are not yet confirmed. The setup misses at the tree
 stage of run C, at the slow corner alone, end at ``u_phase.position[35]``
-(-0.37 ns) and at the ``img_ready`` output (-0.35 ns, from the ``img_clk``
-insertion delay); neither was traced further. The ECO still repairs hold in its
+(-0.37 ns) and at the ``img_ready`` output (-0.35 ns), and neither was traced
+further. The ECO still repairs hold in its
 two-corner session with ``repair_hold_outside_head_reset``.
