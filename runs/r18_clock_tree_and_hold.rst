@@ -23,14 +23,14 @@ corner (``CORNERS=fast``, then ``slow``), each with that corner's views alone
 and the flow's constraints. The procedure ``repair_hold_at_one_corner`` in
 ``flow/repair.tcl`` leaves no endpoint out. A third session at the typical
 corner reports the clock pin slew. Read that way, r13's tree still missed hold
-at the fast corner on the 14 head link data pins (-0.068 ns), and the fast
-session mended it with 76 buffers.
+at the fast corner at 14 endpoints, worst -0.068 ns at the head link's data
+pins, and the fast session mended it with 76 buffers.
 
 SRAM clock pins
 ---------------
 
 The tree builder put the 24 SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) on
-its macro tree with the 177 clock gates, with an average sink wire of 2,464 um.
+its macro tree with 177 other sinks, with an average sink wire of 2,464 um.
 The post-tree script balanced them against the registers on placement
 parasitics, where the long clock wires are slow. On r13's tree the SRAM pins
 read 2.658 to 2.777 ns at the slow corner with up to 577 ps of slew, inside the
