@@ -30,8 +30,8 @@ set wire_rc {
 # Scale capacitance to each corner
 # The ECO and the hand-off extract the slow corner at 1.12 times the rules' capacitance
 # and the fast corner at 0.88 (HANDOFF_SCALE in flow/handoff.mk), the spread that
-# sign-off timing applies.
-set corner_scale {slow 1.12 fast 0.88}
+# sign-off timing applies. The typical corner takes the rules' nominal.
+set corner_scale {slow 1.12 fast 0.88 typ 1.0}
 foreach corner $::env(CORNERS) {
   if {![dict exists $corner_scale $corner]} {
     error "set_rc: no capacitance factor for corner $corner"
