@@ -73,7 +73,9 @@ First review
      - high
      - The die grows to 2,480 x 2,640 um (23 and 25 slots), and every side
        keeps a free slot for fillers beside its supply pads. At RTL freeze it
-       grew again, to 2,640 x 2,720 um, for utilization (R6).
+       grew again, to 2,640 x 2,720 um, for utilization (R6), and is now
+       2,600 x 2,680 um, which still leaves 1.5 slots of filler on the east
+       and west sides.
      - DRC of the final GDS without waivers; pad sides and order in the CI
        floorplan check
    * - R6
@@ -83,7 +85,9 @@ First review
      - high
      - The cells are budgeted at 0.8 mm2 in a 3.38 mm2 core, which gives
        53.7%. The outline is fixed at RTL freeze from the measured area: the
-       first clock tree read 58%, so the core grew to 1,920 x 2,000 um.
+       first clock tree read 58%, so the core grew to 1,920 x 2,000 um. The
+       first full layout's 1.953 mm2 then set the 1,880 x 1,960 um core
+       (53.0%).
      - utilization in ``make check-clock-tree`` on the final database
    * - R7
      - The 512x16 macro's clock-to-output of 6.25 to 6.56 ns at the slow

@@ -166,7 +166,7 @@ Process monitor black box
 -------------------------
 
 The block ``fsc_pmon`` is the instance ``u_core.u_pmon`` in the north-east
-corner of the core (x 1,570 to 1,920 um, y 1,650 to 2,000 um from the core's
+corner of the core (x 1,530 to 1,880 um, y 1,610 to 1,960 um from the core's
 south-west corner). Its counter is read through the ring register
 ``PMON_COUNT`` and enabled by ``PMON_CONTROL`` bit 0. The team provides these
 views of it:

@@ -577,21 +577,26 @@ height.
      - slots
      - length (um)
    * - north and south
-     - 25
-     - 25 x 80 + 2 x 180 + 2 x 140 = 2,640
+     - 24.5
+     - 24.5 x 80 + 2 x 180 + 2 x 140 = 2,600
    * - east and west
-     - 26
-     - 26 x 80 + 2 x 180 + 2 x 140 = 2,720
+     - 25.5
+     - 25.5 x 80 + 2 x 180 + 2 x 140 = 2,680
 
-The die is 2,640 x 2,720 um. Inside the pads a 40 um band carries the core
-ring, so the core is 2,640 - 2 x (140 + 180 + 40) = 1,920 um wide and
-2,720 - 720 = 2,000 um high (3.84 mm2). The pads alone need 23 and 25 slots, a
-die of 2,480 x 2,640 um, which was the first outline. Its 1,760 x 1,920 um core
-came out at 58% utilization after the clock tree, above the 53% target, so the
-outline grew by two slots across and one upward at RTL freeze (see Area and
-utilization). The pad script spreads the pads of
-each side evenly between the corners on whole microns, so the spare slots of a
-side become filler gaps between every pair of neighbours.
+The die is 2,600 x 2,680 um (6,968,000 um2). Inside the pads a 40 um band
+carries the core ring, so the core is 2,600 - 2 x (140 + 180 + 40) = 1,880 um
+wide and 2,680 - 720 = 1,960 um high (3.685 mm2). The outline is set by
+utilization (see Area and utilization) and is larger than the pad ring needs.
+The pads alone need 23 and 25 slots, a die of 2,480 x 2,640 um, which was the
+first outline. The east and west sides, with 24 pads each, are the tightest:
+25.5 slots leave 40 um of filler, and the least pitch is 85 um.
+
+The pad script spreads the pads of each side evenly between the corners on
+whole microns, so the spare slots of a side become filler gaps between every
+pair of neighbours. It reads the die and core from the database and places
+``clk_core`` from the position of the north macro row, so the ring follows a
+new outline without edited coordinates. The script stops when a side's pads
+no longer fit with a filler gap beside each of them.
 
 Side assignment
 ~~~~~~~~~~~~~~~
@@ -602,24 +607,24 @@ Side assignment
    * - side
      - pads
      - order
-   * - north (23 slots)
-     - 10 signal pads, VDD x3, VSS x3, IOVDD, IOVSS, 5 slots of filler
+   * - north (24.5 slots)
+     - 10 signal pads, VDD x3, VSS x3, IOVDD, IOVSS, 6.5 slots of filler
      - from the west: ``enc_a``, ``enc_b``, ``ring_clk``, ``ring_sin``,
        ``ring_fin``, ``ring_sout``, ``ring_fout``, then ``clk_core`` over the
        channel between ``u_offset`` and ``u_stretch``, then ``rst_n``,
        ``ring_rst_n`` and the eight supply pads toward the keep-out
-   * - east (25 slots)
-     - ``head_clk``, ``head_data[31:11]``, IOVDD, IOVSS, 1 slot of filler
+   * - east (25.5 slots)
+     - ``head_clk``, ``head_data[31:11]``, IOVDD, IOVSS, 1.5 slots of filler
      - from the south: ``head_clk``, ``head_data[31]`` to ``[22]``, the
        IOVDD/IOVSS pair, ``head_data[21]`` to ``[11]``
-   * - south (23 slots)
+   * - south (24.5 slots)
      - 7 TAP and test pads, VDD, VSS, IOVDD, IOVSS, ``head_data[10:0]``,
-       1 slot of filler
+       2.5 slots of filler
      - from the west: ``tck``, ``tms``, ``tdi``, ``trst_n``, ``test_mode``,
        ``scan_en``, ``tdo``, VDD, VSS, then IOVDD and IOVSS beside
        ``head_data[10]`` to ``[0]`` in the east half
-   * - west (25 slots)
-     - 20 image pads, VDD, VSS, IOVDD, IOVSS, 1 slot of filler
+   * - west (25.5 slots)
+     - 20 image pads, VDD, VSS, IOVDD, IOVSS, 1.5 slots of filler
      - from the south: ``img_clk``, ``img_valid``, ``img_sol``,
        ``img_data[0]`` to ``[15]`` with IOVDD and IOVSS among them and the
        VDD/VSS pair facing the line-buffer row, then ``img_ready``
@@ -749,31 +754,38 @@ from the core's south-west corner and are the start for the first placement.
    * - region
      - place
    * - keep-out ``u_core.u_pmon``
-     - north-east corner, x 1,570 to 1,920, y 1,650 to 2,000
+     - north-east corner, x 1,530 to 1,880, y 1,610 to 1,960
    * - ``u_offset``, ``u_stretch``
      - along the north edge west of the keep-out, pins facing south, 60 um
        apart: x 20 to 804 and 864 to 1,281, with ``clk_core`` over the
        channel between them
    * - ``u_line_buffer0``, ``u_line_buffer1``
-     - a second row at y about 1,400, 80 um apart, pins facing south; the gap
-       carries the offset and stretch words south
+     - a second row at y about 1,357, centred, 80 um apart, pins facing
+       south; the gap carries the offset and stretch words south
    * - table band
      - between the two rows: ring, register file, encoder, reciprocal, phase
        accumulator, table controller
    * - image input and FIFO
      - west edge, y 200 to 1,300, between the image pads and the lanes
    * - lanes 0 to 3
-     - four bands of about 300 um below the line-buffer row, lane 0 at the
-       top; each lane's event RAM pair at the top of its band in the
-       centre-east, pins facing south into its logic
+     - four bands of 300 um below the line-buffer row, lane 0 at the top;
+       each lane's event RAM pair at the top of its band, x 806 to 1,360,
+       pins facing south into its logic
    * - merge, release, head link
-     - east region below the keep-out, with the head output registers along
-       the east edge and the east half of the south edge
+     - the 520 um east region beside the event RAM pairs and below the
+       keep-out, with the head output registers along the east edge and the
+       east half of the south edge
    * - TAP and BIST sequencer
      - south-west, near the TAP pads; each collar beside its macro
 
 Macros are placed R0 or MX only, with a 20 um halo and at least 60 um between
-neighbours. The rows fit with room to spare:
+neighbours. The macro script finds each macro by its instance name and places
+it from the core's edges and the macro sizes in the database: the black box in
+the north-east corner, the north row along the north edge, the line-buffer row
+centred below the black box, and the lane pairs a fixed east region short of
+the east edge. A new outline moves them with no edited coordinate, and the
+script stops when a macro leaves the core or the lane bands no longer fit. The
+rows fit with room to spare:
 
 .. list-table::
    :header-rows: 1
@@ -783,17 +795,18 @@ neighbours. The rows fit with room to spare:
      - room
    * - north row
      - 784.48 + 60 + 416.64 = 1,261 um
-     - 1,550 um west of the keep-out and its halo
+     - 1,510 um west of the keep-out and its halo
    * - line-buffer row
      - 2 x 784.48 + 80 = 1,649 um
-     - 1,920 um
+     - 1,880 um
    * - event RAM pair of a lane
-     - 2 x 236.80 + 60 = 534 um, 191 um high
-     - a 300 um band
+     - 2 x 236.80 + 80 = 554 um, 191 um high
+     - a 300 um band; 4 x 300 = 1,200 um of the 1,296 um below the
+       line-buffer row
    * - table band
      - about 6,100 cells, about 0.12 mm2 (estimate)
-     - y 1,608 to 1,789 between the halos (north row flush with the core
-       edge), about 0.28 mm2 west of the keep-out
+     - y 1,568 to 1,749 between the halos (north row flush with the core
+       edge), about 0.27 mm2 west of the keep-out
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -820,17 +833,22 @@ every macro and the black box, over the core area, without fill and decap.
      - 0.8
    * - total over the first 1,760 x 1,920 core (3.379 mm2)
      - 1.815, 53.7%
-   * - total over the final 1,920 x 2,000 core (3.840 mm2)
-     - 1.815, 47.3%
+   * - measured in release run r13, over its 1,920 x 2,000 core (3.840 mm2)
+     - 1.953, 50.86%
+   * - the same area over the 1,880 x 1,960 core (3.685 mm2)
+     - 1.953, 53.0%
 
 The standard-cell budget was planned from the lane bin arrays at 64 bins, 5,120 scan
 flip-flops of 68.9 um2 (0.353 mm2), and adds the other logic and 15 to 20% for
-the clock tree and repair. The outline is fixed at RTL freeze from the
-measured cell area and is never smaller than the pad ring needs. The first
-clock tree on the 1,760 x 1,920 um core gave 58% (cells about 0.95 mm2 with
-scan, tree and hold buffers), so the core is now 1,920 x 2,000 um, which puts
-the same cells at about 51% and leaves room for routing repair and spare
-cells within the 53% target.
+the clock tree and repair. The outline is fixed from the measured cell area
+and is never smaller than the pad ring needs. The first clock tree on the
+1,760 x 1,920 um core gave 58% (cells about 0.95 mm2 with scan, tree and hold
+buffers), so the die grew to 2,640 x 2,720 um with a 1,920 x 2,000 um core.
+Release run r13 on that die measured 1.953 mm2 of cells, macros and black box
+after routing and repair. The die is now the least that holds this area at
+53% with the same 360 um band for the pad ring and core ring, and its area is
+bounded at 6,970,000 um2. Note that this leaves no margin for cells beyond
+r13's, so repair that adds area must take out as much elsewhere.
 
 Power grid
 ----------
@@ -845,6 +863,14 @@ gets Metal5 straps across its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins,
 joined to the TopMetal grid, and ``fsc_pmon`` brings its supply up as
 horizontal Metal5 stripes that a macro grid joins from TopMetal1. Signals
 route on Metal1 to Metal5 only.
+
+The sign-off IR run feeds each supply at one point on every core supply pad's
+strap, 8 um inside the strap's end on the pad's supply bus. You write these
+points into the sign-off configuration with ``make ir-sources``, which reads
+them from the floorplan database and stops if a point has no strap of its own
+net under it. ``make check-ir-sources``, which CI and ``make signoff`` also
+run, fails when the configuration no longer matches the straps, so that a
+moved pad or strap cannot leave a source point beside its wire.
 
 The static IR limit is 2% per rail at 1.25 times the power of a full-coverage
 print at the top line rate, which is 1.6% at the workload's own power, since

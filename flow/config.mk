@@ -50,8 +50,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # floorplan
-export DIE_AREA = 0 0 2640 2720
-export CORE_AREA = 360 360 2280 2360
+export DIE_AREA = 0 0 2600 2680
+export CORE_AREA = 360 360 2240 2320
 export FOOTPRINT_TCL = flow/pad_ring.tcl
 export MAKE_TRACKS = flow/make_tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl

@@ -57,7 +57,7 @@ place_at [find_macro $sram32 *.u_stretch.*] [lindex [north_row_channel] 1] $nort
 
 # Second row: the line buffer pair, centred, 80 um apart, with its channel under the
 # north row's channel so the table words run south. The row stands 60 um below the
-# keep-out, at about y 1315, with 1 um more for the snap to a pin track.
+# keep-out, with 1 um more for the snap to a pin track.
 set macro_gap 61.0
 set line_buffer_width [master_width $sram64]
 set line_buffer_gap 80.0
@@ -67,12 +67,19 @@ place_at [find_macro $sram64 *.u_line_buffer0.*] $line_buffer_x $line_buffer_y
 place_at [find_macro $sram64 *.u_line_buffer1.*] [expr {$line_buffer_x + $line_buffer_width + $line_buffer_gap}] $line_buffer_y
 
 # Lanes: one 300 um band each below the line buffer row, lane 0 highest, with the
-# event RAM pair at the top of the band in the centre-east.
+# event RAM pair at the top of the band in the centre-east. The pairs end 520 um short
+# of the core's east edge, which leaves that region to the merge, the head queues and
+# the head link registers.
 set event_width [master_width $sram16]
 set event_gap 80.0
-set event_x 846.4
+set east_region 520.0
+set event_x [expr {$core_width - $east_region - 2 * $event_width - $event_gap}]
+set lane_pitch 300.0
+if {$line_buffer_y - $macro_gap - 4 * $lane_pitch < 0} {
+  error "four lane bands of $lane_pitch um do not fit below the line buffer row"
+}
 for {set lane 0} {$lane < 4} {incr lane} {
-  set top [expr {$line_buffer_y - $macro_gap - $lane * 300.0}]
+  set top [expr {$line_buffer_y - $macro_gap - $lane * $lane_pitch}]
   set y [expr {$top - $sram_height}]
   place_at [find_macro $sram16 *.u_lane${lane}.*u_event0.*] $event_x $y
   place_at [find_macro $sram16 *.u_lane${lane}.*u_event1.*] [expr {$event_x + $event_width + $event_gap}] $y

@@ -37,14 +37,17 @@ under `$PDK_ROOT`.
 
 It runs the bench, the mutants and the lock and design checks through
 `signoff`, the flow through global placement, the floorplan check with its
-fault-planting self-test, and `signoff run --early` on the placed database.
+fault-planting self-test, the check that the sign-off's supply feed points lie
+on the pad straps (also with a self-test), and `signoff run --early` on the
+placed database.
 `.ci/run` installs what it needs and calls it; in a clean clone with an empty
 `HOME` it took 8 minutes 42 seconds at commit aa28d68, on 8 flow threads
 with the machine otherwise idle.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `picture`, `handoff` (the views that the integration
-notes list under "Hand-off views"), and `make signoff`, which rebuilds every
+notes list under "Hand-off views"), `ir-sources` (the sign-off's supply feed
+points, written from the pad straps of the floorplan), and `make signoff`, which rebuilds every
 stage from a clean checkout and runs the full sign-off. Each flow stage reruns
 only when the content of its inputs changes.
 
@@ -93,8 +96,11 @@ run` signs the design off, and the design is **not signed off**.
 `NUM_BINS` sets the design's size most. At 64 bins the first synthesis gave
 39,613 logic cells, so the design uses 32 bins, at which it gave 30,377 (run
 records r01 and r05). The first outline, 2,480 x 2,640 um, is the least that
-the pad ring needs; its clock tree read 58.1% utilization, so the die is now
-2,640 x 2,720 um with a 1,920 x 2,000 um core (50.03% after the tree).
+the pad ring needs; its clock tree read 58.1% utilization, so the die grew to
+2,640 x 2,720 um with a 1,920 x 2,000 um core. Release run r13 measured
+1.953 mm2 of cells, macros and black box on it (50.86%), and the die is now
+2,600 x 2,680 um (6,968,000 um2) with a 1,880 x 1,960 um core, which holds
+that area at 53.0%.
 
 ## State
 
