@@ -39,7 +39,7 @@ endef
 
 .PHONY: all synth floorplan global-place place cts global-route route eco finish signoff early ci ci-flow \
   check-floorplan check-floorplan-selftest check-floorplan-run check-floorplan-selftest-run \
-  report-place picture clean
+  ir-sources check-ir-sources check-ir-sources-selftest report-place picture clean
 
 all: finish
 
@@ -145,6 +145,34 @@ check-floorplan-selftest-run:
 	done
 	echo "check-floorplan-selftest: every planted fault was found"
 
+# IR source points of the sign-off, one on each core supply pad's strap. The check fails
+# when signoff/fsc_chip.toml no longer matches the straps of the floorplan.
+IR_SOURCES := IR_ODB=$(RESULTS)/2_floorplan.odb IR_TOML=signoff/fsc_chip.toml $(OPENROAD) scripts/ir_sources.tcl
+
+ir-sources: floorplan
+	$(IR_SOURCES)
+
+check-ir-sources: floorplan
+	IR_SOURCES_CHECK=1 $(IR_SOURCES)
+
+# The generator must stop on a pad without a strap, and the check must fail on a moved point.
+check-ir-sources-selftest: floorplan
+	mkdir -p $(WORK)/selftest
+	FAULT_IN=$(RESULTS)/2_floorplan.odb FAULT_OUT=$(WORK)/selftest/no_strap.odb $(OPENROAD) scripts/plant_strap_fault.tcl
+	cp signoff/fsc_chip.toml $(WORK)/selftest/ir_sources.toml
+	if IR_ODB=$(WORK)/selftest/no_strap.odb IR_TOML=$(WORK)/selftest/ir_sources.toml $(OPENROAD) scripts/ir_sources.tcl \
+	  > $(WORK)/selftest/no_strap.log 2>&1; then \
+	  echo "check-ir-sources-selftest: sources written for a pad without a strap"; exit 1; \
+	fi
+	grep -q "u_pad_vss1 has 0 VSS boxes" $(WORK)/selftest/no_strap.log
+	sed -i '/^sources.VSS/s/\("TopMetal1", [0-9]*\)\.[0-9]*, /\1.5, /' $(WORK)/selftest/ir_sources.toml
+	if IR_SOURCES_CHECK=1 IR_ODB=$(RESULTS)/2_floorplan.odb IR_TOML=$(WORK)/selftest/ir_sources.toml \
+	  $(OPENROAD) scripts/ir_sources.tcl > $(WORK)/selftest/moved_point.log 2>&1; then \
+	  echo "check-ir-sources-selftest: the check passed a moved point"; exit 1; \
+	fi
+	grep -q "FAIL" $(WORK)/selftest/moved_point.log
+	echo "check-ir-sources-selftest: the missing strap and the moved point were both found"
+
 # constraints and taps on the placed design, before routing
 early: place
 	signoff run signoff/fsc_chip.toml --early $(RESULTS)/3_place.odb --out $(WORK)/early -j $(THREADS)
@@ -174,6 +202,8 @@ ci-flow: global-place
 	@status=0; \
 	signoff run signoff/fsc_chip.toml --only macros,grid -D layout=2_floorplan --out $(WORK)/ci-floorplan -j $(THREADS) || status=1; \
 	signoff run signoff/fsc_chip.toml --early $(RESULTS)/3_3_place_gp.odb --out $(WORK)/ci-early -j $(THREADS) || status=1; \
+	IR_SOURCES_CHECK=1 $(IR_SOURCES) || status=1; \
+	$(MAKE) --no-print-directory check-ir-sources-selftest || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-run CHECK_ODB=$(RESULTS)/3_3_place_gp.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-selftest-run CHECK_ODB=$(RESULTS)/3_3_place_gp.odb || status=1; \
 	exit $$status
@@ -208,7 +238,7 @@ picture: place route
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: finish check-floorplan
+signoff: finish check-floorplan check-ir-sources
 	@status=0; \
 	signoff run signoff/fsc_chip.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
