@@ -86,8 +86,8 @@ First review
      - The cells are budgeted at 0.8 mm2 in a 3.38 mm2 core, which gives
        53.7%. The outline is fixed at RTL freeze from the measured area: the
        first clock tree read 58%, so the core grew to 1,920 x 2,000 um. The
-       first full layout's 1.953 mm2 then set the 1,880 x 1,960 um core
-       (53.0%).
+       first full layout's 1.950 mm2 then set the 1,880 x 1,960 um core
+       (52.9%).
      - utilization in ``make check-clock-tree`` on the final database
    * - R7
      - The 512x16 macro's clock-to-output of 6.25 to 6.56 ns at the slow

@@ -585,8 +585,12 @@ height.
 
 The die is 2,600 x 2,680 um (6,968,000 um2). Inside the pads a 40 um band
 carries the core ring, so the core is 2,600 - 2 x (140 + 180 + 40) = 1,880 um
-wide and 2,680 - 720 = 1,960 um high (3.685 mm2). The outline is set by
-utilization (see Area and utilization) and is larger than the pad ring needs.
+wide and 2,680 - 720 = 1,960 um high. The rows start and end on the row and
+site grid (3.78 and 0.48 um), so the core's edges are set where 519 rows of
+3,917 sites fit, and the core is 1,880.16 x 1,961.82 um (3.689 mm2), with
+bands of 359.1 um south and north and 360 um west and 359.8 um east. The
+outline is set by utilization (see Area and utilization) and is larger than
+the pad ring needs.
 The pads alone need 23 and 25 slots, a die of 2,480 x 2,640 um, which was the
 first outline. The east and west sides, with 24 pads each, are the tightest:
 25.5 slots leave 40 um of filler, and the least pitch is 85 um.
@@ -833,10 +837,10 @@ every macro and the black box, over the core area, without fill and decap.
      - 0.8
    * - total over the first 1,760 x 1,920 core (3.379 mm2)
      - 1.815, 53.7%
-   * - measured in release run r13, over its 1,920 x 2,000 core (3.840 mm2)
-     - 1.953, 50.86%
-   * - the same area over the 1,880 x 1,960 core (3.685 mm2)
-     - 1.953, 53.0%
+   * - measured in release run r13, over its 1,920 x 1,995.84 core (3.832 mm2)
+     - 1.950, 50.9%
+   * - the same area over the 1,880.16 x 1,961.82 core (3.689 mm2)
+     - 1.950, 52.9%
 
 The standard-cell budget was planned from the lane bin arrays at 64 bins, 5,120 scan
 flip-flops of 68.9 um2 (0.353 mm2), and adds the other logic and 15 to 20% for
@@ -844,11 +848,11 @@ the clock tree and repair. The outline is fixed from the measured cell area
 and is never smaller than the pad ring needs. The first clock tree on the
 1,760 x 1,920 um core gave 58% (cells about 0.95 mm2 with scan, tree and hold
 buffers), so the die grew to 2,640 x 2,720 um with a 1,920 x 2,000 um core.
-Release run r13 on that die measured 1.953 mm2 of cells, macros and black box
+Release run r13 on that die measured 1.950 mm2 of cells, macros and black box
 after routing and repair. The die is now the least that holds this area at
-53% with the same 360 um band for the pad ring and core ring, and its area is
-bounded at 6,970,000 um2. Note that this leaves no margin for cells beyond
-r13's, so repair that adds area must take out as much elsewhere.
+53% with the 360 um band for the pad ring and core ring, and its area is
+bounded at 6,970,000 um2. Note that this leaves 0.13% of the core, about
+5,000 um2, for cells beyond r13's.
 
 Power grid
 ----------

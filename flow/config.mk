@@ -51,7 +51,10 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # floorplan
 export DIE_AREA = 0 0 2600 2680
-export CORE_AREA = 360 360 2240 2320
+# Rows start on the first row (3.78 um) and site (0.48 um) inside the core box and end
+# where the next would leave it. These edges give 519 rows of 3,917 sites (1,880.16 x
+# 1,961.82 um), where a round 360 um band gives 517 rows of 3,916 and 0.3% less core.
+export CORE_AREA = 360 359 2240.2 2321
 export FOOTPRINT_TCL = flow/pad_ring.tcl
 export MAKE_TRACKS = flow/make_tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl

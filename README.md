@@ -98,9 +98,9 @@ run` signs the design off, and the design is **not signed off**.
 records r01 and r05). The first outline, 2,480 x 2,640 um, is the least that
 the pad ring needs; its clock tree read 58.1% utilization, so the die grew to
 2,640 x 2,720 um with a 1,920 x 2,000 um core. Release run r13 measured
-1.953 mm2 of cells, macros and black box on it (50.86%), and the die is now
-2,600 x 2,680 um (6,968,000 um2) with a 1,880 x 1,960 um core, which holds
-that area at 53.0%.
+1.950 mm2 of cells, macros and black box on it, and the die is now 2,600 x
+2,680 um (6,968,000 um2) with a 1,880 x 1,960 um core, which holds that area
+at 52.9%.
 
 ## State
 
