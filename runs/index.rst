@@ -218,6 +218,15 @@ decided.
      -
      -
      - r14
+   * - r15: 2,600 x 2,680 um die, 1,880.16 x 1,961.82 um core, at 1472337 (4 threads)
+     - global route
+     - -0.77 (global-route parasitics)
+     - -20.5
+     - -0.75 (flow view, end of the tree stage's hold repair)
+     - 0
+     -
+     - 813,007 at placement
+     - r15
    * - release r13 at a9bf6f3, one make, no commit pulled in
      - global route
      - -1.09 (global-route parasitics)

@@ -79,6 +79,7 @@ run` signs the design off, and the design is **not signed off**.
 | port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items; input hold behind the pads is met in func, and misses by 0.139 ns in shift at `img_data[2]` | `sdc`, `slack`, r13 | open |
 | clock pin slew | 150 ps at typical | 30 of 8,617 register clock pins over, worst 182.2 ps behind an `sg13g2_buf_2` leaf delay buffer (r12's SPEF missed these nets) | `clocks`, r13 | open |
 | utilization | 53% | 50.86% | `make check-clock-tree`, r13 final database | closed |
+| die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um), 49.56% utilization at placement | `placement` on the placed database of r15 | met at placement; r13's final database has the old 2,640 x 2,720 um die |
 | clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.655 ns (between SRAM clock pins) and 1.771 ns, `img_clk` 0.098 ns and 1.473 ns (routed, extracted) | `make check-clock-tree`, r13 final database | `clk_core` skew open, the rest closed |
 | spare cells | about 1% of cell area, within 150 um of every flop | 808 cells in 101 groups, 1.06% of the cell area; farthest flop 126.9 um | `make check-spare-cells`, r13 final database | closed |
 | scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r13 final netlist | closed |
