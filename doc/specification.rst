@@ -590,10 +590,10 @@ site grid (3.78 and 0.48 um), so the core's edges are set where 519 rows of
 3,917 sites fit, and the core is 1,880.16 x 1,961.82 um (3.689 mm2), with
 bands of 359.1 um south and north and 360 um west and 359.8 um east. The
 outline is set by utilization (see Area and utilization) and is larger than
-the pad ring needs.
-The pads alone need 23 and 25 slots, a die of 2,480 x 2,640 um, which was the
-first outline. The east and west sides, with 24 pads each, are the tightest:
-25.5 slots leave 40 um of filler, and the least pitch is 85 um.
+the pad ring needs. The pads alone need 23 and 25 slots, a die of 2,480 x
+2,640 um, which was the first outline. The east and west sides, with 24 pads
+each, are the tightest. Their 25.5 slots leave 120 um of filler, and the
+least pitch is 85 um.
 
 The pad script spreads the pads of each side evenly between the corners on
 whole microns, so the spare slots of a side become filler gaps between every

@@ -45,7 +45,7 @@ of 3,917 sites they come to 52.86%.
      - 2,390.5 and 2,372.0
 
 The pad ring needs 2,480 x 2,640 um, and the east and west sides (24 pads
-each) keep 40 um of filler, with a least pitch of 85 um. The pad straps moved
+each) keep 120 um of filler, with a least pitch of 85 um. The pad straps moved
 as before (``pdn: 10 core supply pads joined to the core ring, 3 straps
 moved``), and ``make ir-sources`` wrote the ten source points from the
 floorplan database. On r13's floorplan the same script gives r13's points
