@@ -788,8 +788,11 @@ it from the core's edges and the macro sizes in the database: the black box in
 the north-east corner, the north row along the north edge, the line-buffer row
 centred below the black box, and the lane pairs a fixed east region short of
 the east edge. A new outline moves them with no edited coordinate, and the
-script stops when a macro leaves the core or the lane bands no longer fit. The
-rows fit with room to spare:
+script stops when a macro leaves the core or the lane bands no longer fit.
+Global placement can leave a cell that drives a black-box pin partly over the
+block, so the flow moves any cell over the black box or its halo west or
+south off it before the scan chains are stitched. The rows fit with room to
+spare:
 
 .. list-table::
    :header-rows: 1
