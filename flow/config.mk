@@ -50,8 +50,11 @@ export SYNTH_REPEATABLE_BUILD = 1
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # floorplan
-export DIE_AREA = 0 0 2640 2720
-export CORE_AREA = 360 360 2280 2360
+export DIE_AREA = 0 0 2600 2680
+# Rows start on the first row (3.78 um) and site (0.48 um) inside the core box and end
+# where the next would leave it. These edges give 519 rows of 3,917 sites (1,880.16 x
+# 1,961.82 um), where a round 360 um band gives 517 rows of 3,916 and 0.3% less core.
+export CORE_AREA = 360 359 2240.2 2321
 export FOOTPRINT_TCL = flow/pad_ring.tcl
 export MAKE_TRACKS = flow/make_tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
@@ -69,11 +72,12 @@ export LAYER_PARASITICS_FILE = flow/set_rc.tcl
 # placement
 export PLACE_DENSITY = 0.60
 # Timing-driven global placement stops OpenSTA on an assertion in its required-time
-# update (RequiredCmp::requiredsSave) when the resizer rebuffers the source path of
-# head_clk_div, a tool fault that run record r16 reproduces. Placement is wirelength and
-# routability driven, and timing is repaired after detailed placement and after the
-# clock tree.
-export GPL_TIMING_DRIVEN = 0
+# update (RequiredCmp::requiredsSave) when the resizer rebuffers the source net of
+# head_clk_div, a tool fault that run record r16 reproduces. The net is held for the
+# placer and freed after it. Placed setup then read -0.01 ns against -0.25 ns without
+# timing-driven placement (r16).
+export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = flow/global_place_hold.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl

@@ -1,0 +1,7 @@
+# Before global placement
+
+# Hold the divider's source net while the timing-driven placer rebuffers. Rebuffering
+# u_core.head_toggle, which clocks head_clk_div and feeds 82 head-link loads, stops
+# OpenSTA on an assertion in its required-time update (run record r16). The net is freed
+# in flow/post_global_place.tcl, and repair after placement buffers it.
+set_dont_touch [get_nets u_core.head_toggle]

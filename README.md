@@ -36,15 +36,18 @@ under `$PDK_ROOT`.
     make ci
 
 It runs the bench, its coverage, the mutants and the lock and design checks
-through `signoff`, the flow through global placement, the floorplan check with its
-fault-planting self-test, and `signoff run --early` on the placed database.
+through `signoff`, the flow through global placement, the floorplan check with
+its fault-planting self-test, the check that the sign-off's supply feed points
+lie on the pad straps (also with a self-test), and `signoff run --early` on the
+placed database.
 `.ci/run` installs what it needs and calls it; in a clean clone with an empty
 `HOME` it took 8 minutes 42 seconds at commit aa28d68, on 8 flow threads
 with the machine otherwise idle.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `picture`, `handoff` (the views that the integration
-notes list under "Hand-off views"), and `make signoff`, which rebuilds every
+notes list under "Hand-off views"), `ir-sources` (the sign-off's supply feed
+points, written from the pad straps of the floorplan), and `make signoff`, which rebuilds every
 stage from a clean checkout and runs the full sign-off. Each flow stage reruns
 only when the content of its inputs changes.
 
@@ -76,6 +79,7 @@ run` signs the design off, and the design is **not signed off**.
 | port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items; input hold behind the pads is met in func, and misses by 0.139 ns in shift at `img_data[2]` | `sdc`, `slack`, r13 | open |
 | clock pin slew | 150 ps at typical | 30 of 8,617 register clock pins over, worst 182.2 ps behind an `sg13g2_buf_2` leaf delay buffer (r12's SPEF missed these nets) | `clocks`, r13 | open |
 | utilization | 53% | 50.86% | `make check-clock-tree`, r13 final database | closed |
+| die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um), 49.56% utilization at placement | `placement` on the placed database of r20 | met at placement; r13's final database has the old 2,640 x 2,720 um die |
 | clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.655 ns (between SRAM clock pins) and 1.771 ns, `img_clk` 0.098 ns and 1.473 ns (routed, extracted) | `make check-clock-tree`, r13 final database | `clk_core` skew open, the rest closed |
 | spare cells | about 1% of cell area, within 150 um of every flop | 808 cells in 101 groups, 1.06% of the cell area; farthest flop 126.9 um | `make check-spare-cells`, r13 final database | closed |
 | scan shift through every chain | every chain flushes | all eight chains flush (1,179, 1,164 x 4, 1,159, 1,189 and 340 flops) | `make check-scan-shift`, r13 final netlist | closed |
@@ -93,8 +97,11 @@ run` signs the design off, and the design is **not signed off**.
 `NUM_BINS` sets the design's size most. At 64 bins the first synthesis gave
 39,613 logic cells, so the design uses 32 bins, at which it gave 30,377 (run
 records r01 and r05). The first outline, 2,480 x 2,640 um, is the least that
-the pad ring needs; its clock tree read 58.1% utilization, so the die is now
-2,640 x 2,720 um with a 1,920 x 2,000 um core (50.03% after the tree).
+the pad ring needs; its clock tree read 58.1% utilization, so the die grew to
+2,640 x 2,720 um with a 1,920 x 2,000 um core. Release run r13 measured
+1.950 mm2 of cells, macros and black box on it, and the die is now 2,600 x
+2,680 um (6,968,000 um2) with a 1,880 x 1,960 um core, which holds that area
+at 52.9%.
 
 ## State
 
