@@ -39,7 +39,7 @@ endef
 
 .PHONY: all synth floorplan global-place place cts global-route route eco finish signoff early ci ci-flow \
   check-floorplan check-floorplan-selftest check-floorplan-run check-floorplan-selftest-run \
-  report-place picture clean
+  report-place picture head-link-switching clean
 
 all: finish
 
@@ -144,6 +144,10 @@ check-floorplan-selftest-run:
 	  grep -q "FAIL $$item" $(WORK)/selftest/check.log || { echo "check-floorplan-selftest: no $$item failure"; exit 1; }; \
 	done
 	echo "check-floorplan-selftest: every planted fault was found"
+
+# I/O supply bounce of the head link, simulated with the kit's I/O cells
+head-link-switching:
+	python3 sim/head_link_switching/run.py --jobs $(THREADS)
 
 # constraints and taps on the placed design, before routing
 early: place

@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+# Head link switching runs
+
+import argparse
+import csv
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+sys.path.insert(0, str(HERE))
+import make_decks  # noqa: E402
+
+TIMEOUT_S = 3600
+
+# Each case is a deck in this folder, written by make_decks.py with these arguments. A case
+# that describes the chip as built gates the exit status.
+CASES = {
+    "east_16ma_3nh": (["--group", "east"], True),
+    "south_16ma_3nh": (["--group", "south"], True),
+    "all_16ma_3nh": (["--group", "all"], True),
+}
+
+# LVCMOS 3.3 V receiver on the board (JESD8C): quiet outputs as seen at the pins
+BOARD_LOW_LIMIT = 0.8
+BOARD_HIGH_LIMIT = 2.0
+CORE_HALF = make_decks.VDD / 2
+
+
+def log(message):
+    print(f"head_link_switching: {message}", flush=True)
+
+
+def write_spiceinit(folder):
+    pdk = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
+    lines = [f"setcs sourcepath = ( $sourcepath {pdk}/libs.tech/ngspice/models {pdk}/libs.ref/sg13g2_io/spice )"]
+    for model in ("psp103", "psp103_nqs", "r3_cmc", "mosvar"):
+        lines.append(f"osdi {pdk}/libs.tech/ngspice/osdi/{model}.osdi")
+    (folder / ".spiceinit").write_text("\n".join(lines) + "\n")
+
+
+def check_deck(name, arguments, folder):
+    # Regenerate the deck and fail if the committed one differs.
+    fresh = folder / f"{name}.cir"
+    subprocess.run([sys.executable, str(HERE / "make_decks.py"), *arguments, "--out", str(fresh)],
+                   check=True, cwd=ROOT, stdout=subprocess.DEVNULL)
+    committed = HERE / f"{name}.cir"
+    if not committed.exists() or committed.read_text() != fresh.read_text():
+        raise SystemExit(f"head_link_switching: FAIL {committed.relative_to(ROOT)} is missing or stale, "
+                         f"regenerate it with make_decks.py {' '.join(arguments)}")
+    return fresh
+
+
+def simulate(deck):
+    # Run one deck and return its measures, failing on any error or missing measure.
+    log(f"running {deck.name}")
+    logfile = deck.with_suffix(".log")
+    try:
+        with logfile.open("w") as out:
+            status = subprocess.run(["ngspice", "-b", deck.name], cwd=deck.parent, stdout=out,
+                                    stderr=subprocess.STDOUT, timeout=TIMEOUT_S).returncode
+    except subprocess.TimeoutExpired:
+        raise SystemExit(f"head_link_switching: FAIL {deck.name} timed out after {TIMEOUT_S} s")
+    text = logfile.read_text(errors="replace")
+    problems = []
+    if status != 0:
+        problems.append(f"ngspice exit status {status}")
+    for pattern in ("Timestep too small", "simulation(s) aborted", r"^Error", "measure .* failed"):
+        if re.search(pattern, text, re.M):
+            problems.append(f"log matches '{pattern}'")
+    if "measures done" not in text:
+        problems.append("the control block did not finish")
+    expected = re.findall(r"^meas \w+ (\w+) ", deck.read_text(), re.M)
+    values = {}
+    for name, value in re.findall(r"^(\w+)\s*=\s*([-+0-9.eE]+)", text, re.M):
+        values[name.lower()] = float(value)
+    missing = [name for name in expected if name.lower() not in values]
+    if missing:
+        problems.append(f"{len(missing)} measures missing, first {missing[0]}")
+    if not expected:
+        problems.append("the deck has no measures")
+    if problems:
+        raise SystemExit(f"head_link_switching: FAIL {deck.name}: " + "; ".join(problems) + f" (see {logfile})")
+    log(f"{deck.name} done, {len(expected)} measures")
+    return {name.lower(): values[name.lower()] for name in expected}
+
+
+def summarize(name, values, threshold):
+    # Reduce a case's measures to its worst figures and check them against the margins.
+    def worst(prefix, pick):
+        items = [(value, key[len(prefix):]) for key, value in values.items() if key.startswith(prefix)]
+        return pick(items) if items else (float("nan"), "-")
+
+    iovss_rise, iovss_at = worst("iovss_rise_", max)
+    iovdd_low, iovdd_at = worst("iovdd_low_", min)
+    quiet_low, quiet_low_at = worst("quiet_max_", max)
+    quiet_high, quiet_high_at = worst("quiet_min_", min)
+    row = {
+        "case": name,
+        "iovss_rise_v": round(iovss_rise, 3), "iovss_at": iovss_at,
+        "iovdd_droop_v": round(make_decks.IOVDD - iovdd_low, 3), "iovdd_at": iovdd_at,
+        "quiet_low_v": round(quiet_low, 3), "quiet_low_at": quiet_low_at,
+        "quiet_high_v": round(quiet_high, 3), "quiet_high_at": quiet_high_at,
+        "peak_supply_current_a": round(-values["supply_current_peak"], 3),
+    }
+    for key, value in values.items():
+        if key.startswith("slew_"):
+            row[key + "_ns"] = round(value * 1e9, 3)
+
+    misses = []
+    if iovss_rise > BOARD_LOW_LIMIT:
+        misses.append(f"IOVSS rises {iovss_rise:.3f} V at {iovss_at}, over the {BOARD_LOW_LIMIT} V low level")
+    if iovdd_low < BOARD_HIGH_LIMIT:
+        misses.append(f"IOVDD falls to {iovdd_low:.3f} V at {iovdd_at}, under the {BOARD_HIGH_LIMIT} V high level")
+    if quiet_low > BOARD_LOW_LIMIT:
+        misses.append(f"quiet low output {quiet_low_at} reaches {quiet_low:.3f} V at its pin")
+    if quiet_high < BOARD_HIGH_LIMIT:
+        misses.append(f"quiet high output {quiet_high_at} falls to {quiet_high:.3f} V at its pin")
+    glitches = []
+    margin = float("inf")
+    for key, value in values.items():
+        if not key.startswith("pad_max_"):
+            continue
+        pad = key[len("pad_max_"):]
+        high = pad in make_decks.HIGH_INPUTS
+        if high:
+            margin = min(margin, values[f"pad_min_{pad}"] - threshold)
+            crossed = values[f"p2c_max_{pad}"] < CORE_HALF or values[f"p2c_min_{pad}"] < CORE_HALF
+        else:
+            margin = min(margin, threshold - value)
+            crossed = values[f"p2c_max_{pad}"] > CORE_HALF
+        if crossed:
+            glitches.append(pad)
+    if glitches:
+        misses.append(f"inputs flip at the core: {' '.join(glitches)}")
+    row["input_margin_v"] = round(margin, 3)
+    row["verdict"] = "exceeds" if misses else "within"
+    return row, misses
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=ROOT / "build/sim/head_link_switching")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--case", action="append", choices=sorted(CASES))
+    parser.add_argument("--deck", type=Path, action="append",
+                        help="run this deck as it is, without the stale check, and report its measures")
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    write_spiceinit(args.out)
+
+    # input threshold of the kit's input pad
+    threshold_deck = args.out / "input_threshold.cir"
+    threshold_deck.write_text((HERE / "input_threshold.cir").read_text())
+    measured = simulate(threshold_deck)
+    threshold = min(measured.values())
+    log(f"input pad threshold {threshold:.3f} V against VSS")
+
+    if args.deck:
+        decks = {}
+        for path in args.deck:
+            target = args.out / path.name
+            target.write_text(path.read_text())
+            decks[path.stem] = (target, False)
+    else:
+        names = args.case or list(CASES)
+        decks = {name: (check_deck(name, CASES[name][0], args.out), CASES[name][1]) for name in names}
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = dict(zip(decks, pool.map(simulate, [deck for deck, _gates in decks.values()])))
+
+    rows = []
+    failed = []
+    for name, values in results.items():
+        row, misses = summarize(name, values, threshold)
+        rows.append(row)
+        for miss in misses:
+            log(f"{name}: {miss}")
+        if misses and decks[name][1]:
+            failed.append(name)
+        log(f"{name}: IOVSS +{row['iovss_rise_v']} V, IOVDD -{row['iovdd_droop_v']} V, "
+            f"quiet low {row['quiet_low_v']} V, quiet high {row['quiet_high_v']} V, "
+            f"input margin {row['input_margin_v']} V, {row['verdict']}")
+
+    summary = args.out / "summary.csv"
+    fields = sorted({key for row in rows for key in row}, key=lambda key: (key != "case", key))
+    with summary.open("w", newline="") as out:
+        writer = csv.DictWriter(out, fieldnames=fields)
+        writer.writeheader()
+        writer.writerows(rows)
+    log(f"wrote {summary}")
+    if failed:
+        raise SystemExit(f"head_link_switching: FAIL the chip as built exceeds the margins in {' '.join(failed)}")
+    log("PASS")
+
+
+if __name__ == "__main__":
+    main()
