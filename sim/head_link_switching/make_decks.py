@@ -18,6 +18,10 @@ LOAD = 10e-12
 BOARD_DRIVER_OHMS = 50.0
 P2C_LOAD = 10e-15
 
+# LVCMOS 3.3 V receiver on the board (JESD8C)
+BOARD_LOW = 0.8
+BOARD_HIGH = 2.0
+
 # fast corner
 VDD = 1.32
 IOVDD = 3.6
@@ -239,9 +243,9 @@ def write_deck(args, path):
         measures.append(f"meas tran iovss_low_{name} min v(iovss_{name}) {window}")
         measures.append(f"meas tran iovdd_high_{name} max v(iovdd_{name}) {window}")
     for name in sources:
-        if name in switching or name.startswith("head_"):
+        if name in switching:
             continue
-        kind = "max" if QUIET_OUTPUTS[name] == 0 else "min"
+        kind = "max" if QUIET_OUTPUTS.get(name, 0) == 0 else "min"
         measures.append(f"meas tran quiet_{kind}_{name} {kind} v(pin_{name}) {window}")
     for name, _side, _position in positions:
         if cells[name] == "sg13g2_IOPadIn":
@@ -255,6 +259,16 @@ def write_deck(args, path):
     measures.append(f"meas tran slew_fall_{edge} trig v(pin_{edge}) val={si(0.9 * IOVDD)} fall=1 "
                     f"targ v(pin_{edge}) val={si(0.1 * IOVDD)} fall=1")
     measures.append(f"meas tran supply_current_peak min i(vboard_iovdd) {window}")
+
+    # Check that each rising head_clk edge, once past the high level, stays above it.
+    if "head_clk" in switching:
+        for edge_index in (1, 2):
+            measures += [
+                f"meas tran clock_high_{edge_index} when v(pin_head_clk)={si(BOARD_HIGH)} rise={edge_index}",
+                f"let clock_until_{edge_index} = clock_high_{edge_index} + 5e-9",
+                f"meas tran clock_dip_{edge_index} min v(pin_head_clk) "
+                f"from=$&clock_high_{edge_index} to=$&clock_until_{edge_index}",
+            ]
 
     # Set the transit time of the kit's antenna diodes to zero before the transient. The kit
     # states that these models hold for reverse bias only, and with their 0.7 us transit time

@@ -25,9 +25,8 @@ CASES = {
     "all_16ma_3nh": (["--group", "all"], True),
 }
 
-# LVCMOS 3.3 V receiver on the board (JESD8C): quiet outputs as seen at the pins
-BOARD_LOW_LIMIT = 0.8
-BOARD_HIGH_LIMIT = 2.0
+BOARD_LOW_LIMIT = make_decks.BOARD_LOW
+BOARD_HIGH_LIMIT = make_decks.BOARD_HIGH
 CORE_HALF = make_decks.VDD / 2
 
 
@@ -120,6 +119,11 @@ def summarize(name, values, threshold):
         misses.append(f"quiet low output {quiet_low_at} reaches {quiet_low:.3f} V at its pin")
     if quiet_high < BOARD_HIGH_LIMIT:
         misses.append(f"quiet high output {quiet_high_at} falls to {quiet_high:.3f} V at its pin")
+    dips = [value for key, value in values.items() if key.startswith("clock_dip_")]
+    if dips:
+        row["clock_dip_v"] = round(min(dips), 3)
+        if min(dips) < BOARD_HIGH_LIMIT:
+            misses.append(f"head_clk falls back to {min(dips):.3f} V after passing {BOARD_HIGH_LIMIT} V")
     glitches = []
     margin = float("inf")
     for key, value in values.items():
