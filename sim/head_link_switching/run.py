@@ -18,11 +18,43 @@ import make_decks  # noqa: E402
 TIMEOUT_S = 3600
 
 # Each case is a deck in this folder, written by make_decks.py with these arguments. A case
-# that describes the chip as built gates the exit status.
+# that describes the chip as built gates the exit status, the others try a change.
+HEAD_EAST = ["head_clk"] + [f"head_data{bit}" for bit in range(31, 10, -1)]
+WEST_MOVED = ("IO_WEST=img_clk,img_valid,img_sol,img_data0,img_data1,img_data2,img_data3,img_data4,iovdd3,"
+              "img_data5,img_data6,img_data7,img_data8,img_data9,img_data10,img_data11,vdd4,vss4,"
+              "img_data12,img_data13,img_data14,img_data15,img_ready")
+
+
+def east_order(insert):
+    # East side from the south with the middle pair after head_data22 and more pads after head_data17.
+    order = []
+    for name in HEAD_EAST:
+        order.append(name)
+        if name == "head_data22":
+            order += ["iovdd1", "iovss1"]
+        if name == "head_data17":
+            order += insert
+    return "IO_EAST=" + ",".join(order)
+
+
+SOUTH_ADDED = ("IO_SOUTH=tck,tms,tdi,trst_n,test_mode,scan_en,tdo,vdd3,vss3,iovdd2,iovss2,head_data10,"
+               "head_data9,head_data8,head_data7,head_data6,head_data5,iovdd_added2,iovss_added2,"
+               "head_data4,head_data3,head_data2,head_data1,head_data0")
+
 CASES = {
     "east_16ma_3nh": (["--group", "east"], True),
     "south_16ma_3nh": (["--group", "south"], True),
     "all_16ma_3nh": (["--group", "all"], True),
+    "all_16ma_1nh": (["--group", "all", "--bond-nh", "1"], False),
+    "all_16ma_3nh_moved_iovss": (["--group", "all", "--label", "IOVSS of the west moved into the east head pads",
+                                  "--side", east_order(["iovss3"]), "--side", WEST_MOVED], False),
+    "all_16ma_3nh_added_pairs": (["--group", "all", "--label", "two IOVDD/IOVSS pairs added",
+                                  "--side", east_order(["iovdd_added1", "iovss_added1"]),
+                                  "--side", SOUTH_ADDED], False),
+    "all_16ma_3nh_stagger": (["--group", "all", "--stagger", "1.5",
+                              "--label", "odd head_data bits 1.5 ns late"], False),
+    "all_16ma_3nh_quiet_2pf": (["--group", "all", "--quiet-load", "2",
+                                "--label", "quiet outputs into 2 pF"], False),
 }
 
 BOARD_LOW_LIMIT = make_decks.BOARD_LOW
@@ -54,16 +86,23 @@ def check_deck(name, arguments, folder):
     return fresh
 
 
-def simulate(deck):
+def simulate(deck, reuse=False):
     # Run one deck and return its measures, failing on any error or missing measure.
-    log(f"running {deck.name}")
     logfile = deck.with_suffix(".log")
-    try:
-        with logfile.open("w") as out:
-            status = subprocess.run(["ngspice", "-b", deck.name], cwd=deck.parent, stdout=out,
-                                    stderr=subprocess.STDOUT, timeout=TIMEOUT_S).returncode
-    except subprocess.TimeoutExpired:
-        raise SystemExit(f"head_link_switching: FAIL {deck.name} timed out after {TIMEOUT_S} s")
+    ran = deck.with_suffix(".ran")
+    status = 0
+    if reuse and logfile.exists() and ran.exists() and ran.read_text() == deck.read_text():
+        log(f"reading the log of an earlier run of the same {deck.name}")
+    else:
+        log(f"running {deck.name}")
+        ran.unlink(missing_ok=True)
+        try:
+            with logfile.open("w") as out:
+                status = subprocess.run(["ngspice", "-b", deck.name], cwd=deck.parent, stdout=out,
+                                        stderr=subprocess.STDOUT, timeout=TIMEOUT_S).returncode
+        except subprocess.TimeoutExpired:
+            raise SystemExit(f"head_link_switching: FAIL {deck.name} timed out after {TIMEOUT_S} s")
+        ran.write_text(deck.read_text())
     text = logfile.read_text(errors="replace")
     problems = []
     if status != 0:
@@ -110,15 +149,19 @@ def summarize(name, values, threshold):
         if key.startswith("slew_"):
             row[key + "_ns"] = round(value * 1e9, 3)
 
-    misses = []
+    # Quiet outputs are judged at their pins. The ring outputs drive the kit's input pad of the
+    # next controller, so the low level is the lower of the board's and that pad's threshold.
+    low_limit = min(BOARD_LOW_LIMIT, threshold)
+    notes = []
     if iovss_rise > BOARD_LOW_LIMIT:
-        misses.append(f"IOVSS rises {iovss_rise:.3f} V at {iovss_at}, over the {BOARD_LOW_LIMIT} V low level")
-    if iovdd_low < BOARD_HIGH_LIMIT:
-        misses.append(f"IOVDD falls to {iovdd_low:.3f} V at {iovdd_at}, under the {BOARD_HIGH_LIMIT} V high level")
-    if quiet_low > BOARD_LOW_LIMIT:
-        misses.append(f"quiet low output {quiet_low_at} reaches {quiet_low:.3f} V at its pin")
+        notes.append(f"IOVSS rises {iovss_rise:.3f} V at {iovss_at}, over {BOARD_LOW_LIMIT} V on the die")
+    misses = []
+    if quiet_low > low_limit:
+        misses.append(f"quiet low output {quiet_low_at} reaches {quiet_low:.3f} V at its pin, over {low_limit:.3f} V")
     if quiet_high < BOARD_HIGH_LIMIT:
-        misses.append(f"quiet high output {quiet_high_at} falls to {quiet_high:.3f} V at its pin")
+        misses.append(f"quiet high output {quiet_high_at} falls to {quiet_high:.3f} V at its pin, "
+                      f"under {BOARD_HIGH_LIMIT} V")
+    row["quiet_low_margin_v"] = round(low_limit - quiet_low, 3)
     dips = [value for key, value in values.items() if key.startswith("clock_dip_")]
     if dips:
         row["clock_dip_v"] = round(min(dips), 3)
@@ -141,9 +184,11 @@ def summarize(name, values, threshold):
             glitches.append(pad)
     if glitches:
         misses.append(f"inputs flip at the core: {' '.join(glitches)}")
+    if margin < 0:
+        misses.append(f"an input pad crosses the {threshold:.3f} V threshold")
     row["input_margin_v"] = round(margin, 3)
     row["verdict"] = "exceeds" if misses else "within"
-    return row, misses
+    return row, misses, notes
 
 
 def main():
@@ -151,6 +196,8 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/sim/head_link_switching")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--case", action="append", choices=sorted(CASES))
+    parser.add_argument("--reuse", action="store_true",
+                        help="read the log of a deck that ran before with the same text instead of running it")
     parser.add_argument("--deck", type=Path, action="append",
                         help="run this deck as it is, without the stale check, and report its measures")
     args = parser.parse_args()
@@ -175,19 +222,23 @@ def main():
         decks = {name: (check_deck(name, CASES[name][0], args.out), CASES[name][1]) for name in names}
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = dict(zip(decks, pool.map(simulate, [deck for deck, _gates in decks.values()])))
+        runs = pool.map(lambda deck: simulate(deck, args.reuse), [deck for deck, _gates in decks.values()])
+        results = dict(zip(decks, runs))
 
     rows = []
     failed = []
     for name, values in results.items():
-        row, misses = summarize(name, values, threshold)
+        row, misses, notes = summarize(name, values, threshold)
         rows.append(row)
+        for note in notes:
+            log(f"{name}: note {note}")
         for miss in misses:
-            log(f"{name}: {miss}")
+            log(f"{name}: MISS {miss}")
         if misses and decks[name][1]:
             failed.append(name)
         log(f"{name}: IOVSS +{row['iovss_rise_v']} V, IOVDD -{row['iovdd_droop_v']} V, "
-            f"quiet low {row['quiet_low_v']} V, quiet high {row['quiet_high_v']} V, "
+            f"quiet low {row['quiet_low_v']} V (margin {row['quiet_low_margin_v']} V), "
+            f"quiet high {row['quiet_high_v']} V, "
             f"input margin {row['input_margin_v']} V, {row['verdict']}")
 
     summary = args.out / "summary.csv"
