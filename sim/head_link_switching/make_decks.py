@@ -17,6 +17,7 @@ CORNER_PATH_UM = 180.0
 LOAD = 10e-12
 BOARD_DRIVER_OHMS = 50.0
 P2C_LOAD = 10e-15
+CORE_DECAP = 1e-9
 
 # LVCMOS 3.3 V receiver on the board (JESD8C)
 BOARD_LOW = 0.8
@@ -175,9 +176,12 @@ def write_deck(args, path):
         ".global sub!",
         "vsub sub! 0 0",
         "",
-        "* core supply, ideal",
-        f"vvdd vdd 0 {si(VDD)}",
-        "vvss vss 0 0",
+        *(["* core supply through its own pads, with the core's decoupling",
+            f"vboard_vdd board_vdd 0 {si(VDD)}",
+            f"cdecap vdd vss {si(CORE_DECAP)}"] if args.core_pads else
+          ["* core supply, ideal",
+           f"vvdd vdd 0 {si(VDD)}",
+           "vvss vss 0 0"]),
         "",
         "* board planes at the package pins",
         f"vboard_iovdd board_iovdd 0 {si(IOVDD)}",
@@ -189,6 +193,9 @@ def write_deck(args, path):
     for index, (name, _side, position) in enumerate(positions):
         after, next_position = positions[(index + 1) % len(positions)][0], positions[(index + 1) % len(positions)][2]
         span = (next_position - position) % circumference
+        if f"{name}:{after}" in (args.split or []):
+            lines.append(f"* rails cut between {name} and {after}")
+            continue
         for rail in ("iovdd", "iovss"):
             node = f"{rail}_{name}"
             middle = f"{rail}_{name}_{after}"
@@ -210,6 +217,11 @@ def write_deck(args, path):
             lines.append(f"x{name} {rails} {cell}")
             lines.append(f"rbond_{name} iovss_{name} bond_{name} {si(BOND_RESISTANCE)}")
             lines.append(f"lbond_{name} bond_{name} 0 {si(bond)}")
+        elif cell in ("sg13g2_IOPadVdd", "sg13g2_IOPadVss") and args.core_pads:
+            supply = "vdd" if cell == "sg13g2_IOPadVdd" else "vss"
+            lines.append(f"x{name} {rails} {cell}")
+            lines.append(f"rbond_{name} {supply} bond_{name} {si(BOND_RESISTANCE)}")
+            lines.append(f"lbond_{name} bond_{name} {'board_vdd' if supply == 'vdd' else '0'} {si(bond)}")
         elif cell in ("sg13g2_IOPadVdd", "sg13g2_IOPadVss"):
             lines.append(f"* {name}: core supply pad, its rails only")
         elif cell == "sg13g2_IOPadIn":
@@ -279,6 +291,10 @@ def write_deck(args, path):
     measures.append(f"meas tran slew_fall_{edge} trig v(pin_{edge}) val={si(0.9 * IOVDD)} fall=1 "
                     f"targ v(pin_{edge}) val={si(0.1 * IOVDD)} fall=1")
     measures.append(f"meas tran supply_current_peak min i(vboard_iovdd) {window}")
+    if args.core_pads:
+        measures.append(f"meas tran core_vss_high max v(vss) {window}")
+        measures.append(f"meas tran core_vss_low min v(vss) {window}")
+        measures.append(f"meas tran core_vdd_low min v(vdd) {window}")
 
     # Check that each rising head_clk edge, once past the high level, stays above it.
     if "head_clk" in switching:
@@ -316,6 +332,10 @@ def main():
     parser.add_argument("--side", action="append",
                         help="pad order of one side in place of the pad script's, as IO_EAST=pad,pad,...")
     parser.add_argument("--label", help="what the deck changes, for its title")
+    parser.add_argument("--core-pads", action="store_true",
+                        help="feed the core through its own pads and bonds instead of an ideal supply")
+    parser.add_argument("--split", action="append",
+                        help="cut the I/O rails between two neighbours in the ring, as pad:pad")
     parser.add_argument("--stagger", type=float, default=0.0,
                         help="delay of the odd head_data bits behind the others, in ns")
     parser.add_argument("--quiet-load", type=float, default=0.0,

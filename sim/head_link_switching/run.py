@@ -54,7 +54,15 @@ CASES = {
     "all_16ma_3nh_stagger": (["--group", "all", "--stagger", "1.5",
                               "--label", "odd head_data bits 1.5 ns late"], False),
     "all_16ma_3nh_quiet_2pf": (["--group", "all", "--quiet-load", "2",
-                                "--label", "quiet outputs into 2 pF"], False),
+                                "--label", "quiet outputs into 2 pF"], True),
+    "all_16ma_3nh_split": (["--group", "all", "--split", "tdo:vdd3", "--split", "head_data11:iovss0",
+                            "--label", "I/O rails split at the head link"], False),
+    "all_16ma_3nh_core_2pf": (["--group", "all", "--core-pads", "--quiet-load", "2",
+                               "--label", "core pads, quiet outputs into 2 pF"], True),
+    "all_16ma_3nh_core_split_2pf": (["--group", "all", "--core-pads", "--quiet-load", "2",
+                                     "--split", "tdo:vdd3", "--split", "head_data11:iovss0",
+                                     "--label", "core pads, I/O rails split at the head link, "
+                                     "quiet outputs into 2 pF"], False),
 }
 
 BOARD_LOW_LIMIT = make_decks.BOARD_LOW
@@ -148,6 +156,8 @@ def summarize(name, values, threshold):
     for key, value in values.items():
         if key.startswith("slew_"):
             row[key + "_ns"] = round(value * 1e9, 3)
+        if key.startswith("core_"):
+            row[key + "_v"] = round(value, 3)
 
     # Quiet outputs are judged at their pins. The ring outputs drive the kit's input pad of the
     # next controller, so the low level is the lower of the board's and that pad's threshold.
