@@ -18,6 +18,7 @@ LOAD = 10e-12
 BOARD_DRIVER_OHMS = 50.0
 P2C_LOAD = 10e-15
 CORE_DECAP = 1e-9
+CORE_TO_BOARD = 100e-12
 
 # LVCMOS 3.3 V receiver on the board (JESD8C)
 BOARD_LOW = 0.8
@@ -178,7 +179,10 @@ def write_deck(args, path):
         "",
         *(["* core supply through its own pads, with the core's decoupling",
             f"vboard_vdd board_vdd 0 {si(VDD)}",
-            f"cdecap vdd vss {si(CORE_DECAP)}"] if args.core_pads else
+            f"cdecap vdd vss {si(CORE_DECAP)}",
+            "* Tie the core ground to the board by a capacitance as well, for the substrate and the",
+            "* package. Without it ngspice stops with a time step too small at VSS at the start.",
+            f"csubstrate vss 0 {si(CORE_TO_BOARD)}"] if args.core_pads else
           ["* core supply, ideal",
            f"vvdd vdd 0 {si(VDD)}",
            "vvss vss 0 0"]),
