@@ -183,9 +183,8 @@ Second review
        south pair beside the south head pads. The east core VDD/VSS pair moves
        to the north, so the outline stays 2,480 x 2,640 um (grown later for
        utilization only).
-     - switching estimate in the specification (an estimate); bounce
-       simulation with the package model (planned); pad sides and order in
-       the CI floorplan check
+     - switching estimate in the specification, simulated with an assumed
+       package in run r17; pad sides and order in the CI floorplan check
    * - S3
      - The core soft reset, asserted asynchronously in a cycle in which the
        tables write ``u_stretch``, changes ``A_MEN`` or ``A_ADDR`` inside the

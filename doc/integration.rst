@@ -282,7 +282,8 @@ Every output drives a 10 pF board load in the timing, and every input is
 modelled as driven by ``sg13g2_buf_4``. The kit's output pad is rated for
 2.1 pF at the slow corner, so its delay into 10 pF (about 4.2 ns) and slew
 (about 3.7 ns) are taken from the upper range of its table, and OpenSTA flags
-every output pad over its limits. A smaller load on the board only helps.
+every output pad over its limits. A smaller load helps the timing, but not
+the switching noise on quiet outputs (see the head link switching row below).
 
 .. list-table::
    :header-rows: 1
@@ -296,10 +297,14 @@ every output pad over its limits. A smaller load on the board only helps.
        hold time is met, and the spread of the data traces counts against the
        7.5 ns.
    * - head link switching
-     - up to 33 outputs switch at one edge. The specification estimates about
-       1.2 V of I/O supply bounce with 3 nH per supply bond, so the bounce
-       must be simulated with the package model. Series resistors at the
-       head outputs slow the edges and reduce it.
+     - up to 33 outputs switch at one edge. The specification's simulated
+       estimate is 1.29 V of IOVSS bounce on the die with 3 nH per bond.
+       Give every quiet output (``tdo``, ``ring_fout``, ``ring_sout``,
+       ``img_ready``) at least the 10 pF load, because with 2 pF ``tdo``
+       reached 1.15 V at its pin, above the 0.614 V threshold of the next
+       controller's input pad. Repeat the simulation with your package's
+       model. Series resistors at the head outputs slow the edges and reduce
+       the bounce.
    * - image port
      - ``img_clk`` is forwarded with the data; the data may change from 1.0
        ns to 4.5 ns after a rising edge at the pads (input delay 1.0 min,

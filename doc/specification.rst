@@ -700,41 +700,47 @@ Simultaneous switching of the head link (estimate)
 All 32 ``head_data`` outputs can change at one ``head_clk`` rising edge, with
 ``head_clk`` itself. The worst pattern goes from two empty slots to two
 commands of all ones (row 3, column 511, drop 3, line 3), so 33 outputs switch
-the same way. This estimate uses the fast corner, where edges are fastest, and
-an assumed package, since none has been chosen. It is not a simulation.
+the same way. Run r17 simulated this pattern in ngspice with the kit's I/O
+cell netlist at the fast corner, where edges are fastest, with the whole pad
+ring in the deck and an assumed package of 3 nH and 0.1 Ohm per bond, since
+none has been chosen. The figures are therefore an estimate. ``make
+head-link-switching`` repeats the run.
 
 .. list-table::
    :header-rows: 1
 
-   * - quantity
+   * - quantity (all 33 outputs switching, 3 nH bonds)
      - value
-   * - charge per output edge (10 pF at 3.6 V)
-     - 36 pC
-   * - output slew into 10 pF, 10 to 90% (fast corner Liberty)
-     - 1.6 to 1.7 ns
-   * - current per output during the edge
-     - about 17 mA
-   * - current ramp, assumed 0.5 ns to full current
-     - about 35 mA/ns per output
-   * - whole link, 33 outputs
-     - 0.56 A, 1.2 A/ns
-   * - east group (22 outputs) on its own pair
-     - 0.8 A/ns
-   * - bounce with 3 nH per supply bond, three nearest pairs sharing
-     - about 1.2 V
-   * - bounce with 1 nH per supply bond, three nearest pairs sharing
-     - about 0.4 V
+   * - output slew into 10 pF, 10 to 90%
+     - 1.6 ns rising, 1.5 ns falling
+   * - peak current from the IOVDD pins
+     - 0.69 A
+   * - IOVSS rise on the die (with 1 nH bonds)
+     - 1.29 V (0.89 V)
+   * - IOVDD droop on the die
+     - 0.87 V
+   * - quiet low output at its pin, 10 pF load (2 pF load)
+     - 0.53 V (1.15 V)
+   * - quiet high output at its pin, 10 pF load
+     - 3.18 V
+   * - largest movement of an input pad
+     - 15 mV
 
-The three I/O supply pairs nearest the head link (mid-east, south beside the
-head pads, and the north pair at the east end of that side) share most of the
-current. The head
-link itself tolerates the bounce, because its data is sampled 17.02 ns after
-it changes and must only be valid 7.5 ns before that edge. The exposure is on
-the chip's quiet outputs, seen by the board's receivers, and on its own inputs
-that share the I/O ring, where a bounce above about 0.8 V can cross an LVCMOS
-low-level threshold. With a wire-bonded package of about 3 nH per bond this
-is a risk, so the bounce must be simulated with the package model before
-sign-off (see the integration notes).
+The IOVDD and IOVSS rails run round the whole ring, so the bounce is nearly
+the same at every pad and is set by the number of I/O supply bonds rather
+than by their place. The head link itself tolerates the bounce, because its
+data is sampled 17.02 ns after it changes and must only be valid 7.5 ns
+before that edge, and every ``head_clk`` edge rose monotonically through
+2.0 V. The chip's inputs are not exposed either. The kit's input pad has its
+receiver on the core supply, with a threshold of 0.614 V against VSS at the
+fast corner, and the bounce reaches it only through the ESD diodes.
+
+The exposure is on the quiet outputs. A quiet low output follows the die's
+IOVSS through its bond and load, and its pin must stay below 0.614 V, since
+``ring_fout`` and ``ring_sout`` drive the same input pad on the next
+controller, and below the LVCMOS low level of 0.8 V. At the interface's
+10 pF load it does, by 0.09 V, but with 2 pF it reaches 1.15 V. The
+changes that run r17 tried, and the one it proposes, are in its record.
 
 Floorplan
 ---------

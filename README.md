@@ -28,8 +28,9 @@ one flat level with its 88-pad ring, from RTL to a GDS with seal ring and fill.
 The project needs these tools on the PATH: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts as signed off), Yosys with its
 built-in slang front end, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and the IHP SG13G2 kit
-under `$PDK_ROOT`.
+Verilator, Icarus Verilog, KLayout, ngspice (with OSDI, for the head link
+switching decks), Python 3, GNU make, and the IHP SG13G2 kit under
+`$PDK_ROOT`.
 
 ## Test command
 
@@ -44,7 +45,8 @@ with the machine otherwise idle.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `picture`, `handoff` (the views that the integration
-notes list under "Hand-off views"), and `make signoff`, which rebuilds every
+notes list under "Hand-off views"), `head-link-switching` (the ngspice decks
+of the head link's supply bounce), and `make signoff`, which rebuilds every
 stage from a clean checkout and runs the full sign-off. Each flow stage reruns
 only when the content of its inputs changes.
 
