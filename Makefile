@@ -42,7 +42,7 @@ endef
 
 .PHONY: all synth floorplan global-place place cts global-route route eco finish signoff early ci ci-flow \
   check-floorplan check-floorplan-selftest check-floorplan-run check-floorplan-selftest-run \
-  ir-sources check-ir-sources check-ir-sources-selftest report-place picture clean
+  ir-sources check-ir-sources check-ir-sources-selftest report-place picture head-link-switching clean
 
 all: finish
 
@@ -196,6 +196,10 @@ check-ir-sources-selftest: floorplan
 	fi
 	grep -q "FAIL" $(WORK)/selftest/moved_point.log
 	echo "check-ir-sources-selftest: the missing strap and the moved point were both found"
+
+# I/O supply bounce of the head link, simulated with the kit's I/O cells
+head-link-switching:
+	python3 sim/head_link_switching/run.py --jobs $(THREADS)
 
 # constraints and taps on the placed design, before routing
 early: placed
