@@ -5,3 +5,7 @@
 # OpenSTA on an assertion in its required-time update (run record r16). The net is freed
 # in flow/post_global_place.tcl, and repair after placement buffers it.
 set_dont_touch [get_nets u_core.head_toggle]
+
+# Hold the nets from the reset release registers to their regions' reset nets.
+source flow/reset_place.tcl
+reset_hold_nets 1

@@ -1,10 +1,13 @@
 # After global placement
 
-# Free the divider's source net, which flow/global_place_hold.tcl held for the placer.
+# Free the nets that flow/global_place_hold.tcl held for the placer.
 unset_dont_touch [get_nets u_core.head_toggle]
+source flow/reset_place.tcl
+reset_hold_nets 0
 
 # Move the reset release copies into their regions.
-source flow/reset_place.tcl
+reset_place
+
 # Move cells off the process monitor and its halo. Global placement can leave a cell
 # that drives a monitor pin a few um over the block, and the chain stitch, the spare
 # groups and the floorplan check read this database before the legalizer runs.
