@@ -79,12 +79,13 @@ cts: place
 GRT_REPAIR := $(ORFS) RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
 
 global-route: cts
-	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS) flow/grt_repair.tcl flow/repair.tcl flow/fastroute.tcl,do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1,$(GRT_REPAIR))
+	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS) flow/grt_repair.tcl flow/antenna_guard.tcl flow/repair.tcl flow/fastroute.tcl,do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1,$(GRT_REPAIR))
 
 # Detailed routing takes most of the flow's time and scales with threads, so it has a
-# thread count of its own. Antennas are repaired in the ECO stage, with the decap taken
-# out first: the router's own repair after routing found no free site for its diodes
-# among the decap and stopped (DPL-0036).
+# thread count of its own. Antennas are guarded with diodes at global route, and what
+# the router still leaves is repaired in the ECO stage, with the decap taken out first:
+# the router's own repair after routing found no free site for its diodes among the
+# decap and stopped (DPL-0036).
 ROUTE_THREADS ?= 12
 
 route: global-route
@@ -99,7 +100,8 @@ ECO_RUN = RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
   ECO_ODB_IN=$(RESULTS)/5_3_fillcell.odb ECO_SDC_IN=$(RESULTS)/5_route.sdc \
   ECO_ODB_OUT=$(RESULTS)/5_route.odb ECO_SDC_OUT=$(RESULTS)/5_route.sdc \
   ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco ECO_RC_SCALE="$(ECO_RC_SCALE)"
-ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/repair.tcl flow/input_hold.tcl flow/decap.tcl flow/fastroute.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/antenna_guard.tcl flow/repair.tcl flow/input_hold.tcl flow/decap.tcl \
+  flow/fastroute.tcl
 
 eco: route
 	$(call stage,eco,$(STAMPS)/route $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_SCRIPTS),run,$(RESULTS)/5_route.odb,$(ECO_RUN))

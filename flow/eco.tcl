@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source flow/eco_util.tcl
 source flow/repair.tcl
+source flow/antenna_guard.tcl
 
 # Check the inputs
 foreach name {ECO_ODB_IN ECO_SDC_IN ECO_ODB_OUT ECO_SDC_OUT ECO_WORK FSC_SDC RCX_RULES} {
@@ -39,7 +40,7 @@ set before [eco_report_slack before]
 set electrical_before [eco_report_electrical before]
 
 # Count antenna violations
-set antennas_before [check_antennas]
+set antennas_before [check_antennas -report_file $::env(ECO_WORK)/eco_antennas_before.rpt]
 puts "eco: $antennas_before nets break the antenna rules before the ECO"
 
 # Copy the design unchanged when it meets timing, the electrical rules and the antenna rules
@@ -59,6 +60,13 @@ remove_fillers
 puts "eco: $fillers decap and fill cells removed"
 set placement_before [eco_placement]
 set nets_before [eco_net_pins]
+
+# Put diodes on the routed nets that break the antenna rules
+# Their nets gain a pin, so they are routed again with the repaired nets below.
+if {$antennas_before > 0} {
+  repair_antennas -iterations 1
+  eco_step "diodes put on $antennas_before antenna nets"
+}
 
 # Repair slew, capacitance and fanout, then setup, then hold
 eco_repair repair_design_helper
@@ -119,16 +127,26 @@ log_cmd global_route -verbose
 eco_check_guided
 eco_step "global route"
 
+# Guard the nets to be routed against antennas, and route those nets again
+# The same rating as at the global-route stage. r13's ECO left 68 nets over the
+# antenna ratio after its detailed route, and two repair rounds took 68 minutes.
+set guards [eco_guard_antennas 30]
+if {$guards > 0} {
+  log_cmd global_route -verbose
+  eco_check_guided
+}
+eco_step "$guards antenna guard diodes placed"
+
 # Put decap and fill back
 source $::env(PRE_DETAIL_ROUTE_TCL)
 eco_step "decap placed"
 
-# Route in detail, then repair antennas
+# Route in detail, then check the antennas
 set violations [eco_detailed_route]
 eco_step "detailed route"
-set antennas [eco_repair_antennas]
+set antennas [eco_check_antennas]
 set violations [drt::detailed_route_num_drvs]
-eco_step "antennas repaired"
+eco_step "antennas checked"
 
 # Fill what routing left and connect the supplies
 filler_placement $::env(FILL_CELLS)

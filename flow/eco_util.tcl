@@ -80,11 +80,7 @@ proc eco_extract {label odb} {
   close $channel
 
   puts "eco: extracting $odb in a separate openroad"
-  set openroad openroad
-  if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
-    set openroad $::env(OPENROAD_EXE)
-  }
-  exec $openroad -no_init -no_splash -threads 1 -exit $script >@ stdout 2>@ stderr
+  eco_openroad $script
 
   set result {}
   foreach {corner file scale} $spefs {
@@ -100,6 +96,15 @@ proc eco_extract {label odb} {
     lappend result $corner $file
   }
   return $result
+}
+
+# Run a script in a separate openroad
+proc eco_openroad {script} {
+  set openroad openroad
+  if {[env_var_exists_and_non_empty OPENROAD_EXE]} {
+    set openroad $::env(OPENROAD_EXE)
+  }
+  exec $openroad -no_init -no_splash -threads 1 -exit $script >@ stdout 2>@ stderr
 }
 
 proc eco_read_spefs {spefs} {
@@ -309,12 +314,12 @@ proc eco_clear_extended_wires {} {
   puts "eco: wires of $cleared nets with extended points removed"
 }
 
-# Repair antennas and route again, for at most ECO_ANTENNA_ROUNDS rounds
-# Each round takes the decap and fill out so that the diodes find room, and puts
-# them back ahead of the route, as the route stage does. A round is a whole detailed
-# route, about 20 minutes, and the global-route stage has already put in the diodes
-# for most nets, so two rounds are run unless the variable says otherwise.
-proc eco_repair_antennas {} {
+# Check the antennas after detailed routing, and repair only where they fail
+# The nets were guarded before routing, so a repair round is the exception. Each
+# round takes the decap and fill out so that the diodes find room, puts them back
+# ahead of the route, and costs a whole detailed route (34 minutes in r13).
+# ECO_ANTENNA_ROUNDS caps the rounds, two by default.
+proc eco_check_antennas {} {
   set rounds 2
   if {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS]} {
     set rounds $::env(ECO_ANTENNA_ROUNDS)
@@ -324,14 +329,55 @@ proc eco_repair_antennas {} {
   puts "eco: $violations nets break the antenna rules after detailed route"
   for {set round 1} {$violations > 0 && $round <= $rounds} {incr round} {
     remove_fillers
-    repair_antennas
+    repair_antennas -iterations 1
     source $::env(PRE_DETAIL_ROUTE_TCL)
     eco_clear_extended_wires
     set drvs [eco_detailed_route]
     set violations [check_antennas -report_file $report]
     puts "eco: antenna round $round, $violations nets break the antenna rules, $drvs routing violations"
+    eco_step "antenna round $round"
+  }
+  if {$violations > 0} {
+    puts "eco: $violations nets still break the antenna rules after $rounds repair rounds, listed in $report"
   }
   return $violations
+}
+
+# Guard the gates of the nets that are still to be routed
+# Once some nets have detailed wires, check_antennas reads those alone and passes
+# over the nets that have only guides. The guides are therefore rated in a separate
+# openroad, on the written database with every wire removed.
+proc eco_guard_antennas {margin} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] >= 2} {
+      lappend nets $net
+    }
+  }
+  set odb $::env(ECO_WORK)/eco_guides.odb
+  set report $::env(ECO_WORK)/eco_guides_antennas.rpt
+  set script $::env(ECO_WORK)/eco_guides_antennas.tcl
+  write_db $odb
+  set channel [open $script w]
+  puts $channel "read_db [list $odb]"
+  puts $channel {foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}}
+  puts $channel "check_antennas -verbose -report_file [list $report]"
+  close $channel
+  file delete $report
+  puts "eco: rating the guides of [llength $nets] nets in a separate openroad"
+  eco_openroad $script
+  file delete $odb
+  if {![file readable $report]} {
+    error "eco: the guide check wrote no $report"
+  }
+
+  set placed [antenna_guard $report $margin eco_antenna_guard $nets]
+  file delete $report
+  return $placed
 }
 
 # Route in detail, and again, up to twice, after a stop on a pin without access

@@ -35,10 +35,24 @@ check_placement -verbose
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# Repair antennas on the new routes
-repair_antennas -iterations 5
+# Guard the gates that the router can leave exposed
+# r13's 15 antenna nets after detailed routing were all within the limit on their
+# global routes, where the driver's diffusion counted. Rated without it, each was
+# over 178 against the limit of 200, so every gate over 140 gets a diode beside it.
+source flow/antenna_guard.tcl
+check_antennas -verbose -report_file $::env(REPORTS_DIR)/grt_antennas_guides.log
+antenna_guard $::env(REPORTS_DIR)/grt_antennas_guides.log 30 antenna_guard
+file delete $::env(REPORTS_DIR)/grt_antennas_guides.log
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guard.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Repair the antennas left on the new routes
+# Diodes only, since r13's router undid the layer changes that the repair had made on
+# two nets.
+repair_antennas -diode_only -ratio_margin 20 -iterations 5
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
+puts "grt_repair: $antennas nets break the antenna rules on the global routes"
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # Report the repaired timing
