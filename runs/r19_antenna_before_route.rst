@@ -196,8 +196,9 @@ gates and r13's other wires kept, was started on 2 threads.
 It had not ended when this record was written, at 20% of its first
 iteration after 14 minutes and with no violation.
 
-The kit's stricter antenna deck (the help's copy of ``antenna.drc``) on r13's
-final GDS, for the macro edges, marked 28 gate shapes in pairs. 24 of them lie
+The stricter copy of the kit's ``antenna.drc`` that the sign-off command's
+help gives (section "closing", ihp-sg13g2) was run on r13's final GDS for the
+macro edges. It took 76 minutes on 1 thread and marked 28 gate shapes in pairs. 24 of them lie
 inside seven SRAMs, at their pin edge, with cumulative ratios from 201.4 to
 234.8, and only the pair in ``u_lane3.u_event0`` is over the 220 that may
 stand. The other four, at 200.1, are in the standard cells.
