@@ -170,7 +170,10 @@ and the guard put in 2,345 diodes::
      - -1.09 / -43.1
      - -2.52 / -77.3
 
-The diodes take 13,000 um2, 0.34% of the 3.84 mm2 core. The setup figure is not the
+Every one of the 15 gates that broke the rule after r13's detailed route
+has the same name in this run, and each now has a guard diode on its net
+between 1.4 and 17.0 um from its pin (``fanout2303/A`` of ``net2309`` is the
+farthest). The diodes take 13,000 um2, 0.34% of the 3.84 mm2 core. The setup figure is not the
 guard's. The repair's first pass ended at -0.982 ns as in r13, and its second
 pass, which strips rebuffer chains since 8b45c81, ended at -1.570 ns. With
 the guard diodes removed from this run's result and the design routed again in
