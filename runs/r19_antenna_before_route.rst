@@ -92,9 +92,9 @@ on the gate alone while it is made, and reads 1,052 against 200. The column
 "bare" rates each gate on its guides as if no diffusion joined it below the
 top, which is that case. All 15 are over 178 there.
 
-A ratio margin on the ordinary check does not find them. With
-``-ratio_margin 40`` the repair flags 198 nets on r13's guides and misses 10
-of the 15. Two of the 15 (``net4653`` and ``net4586``) had been mended at
+A ratio margin on the ordinary check does not find them. With the limit
+lowered by 40%, 198 nets of r13's guides are over it, and 10 of the 15 are not
+among them. Two of the 15 (``net4653`` and ``net4586``) had been mended at
 global route by moving a piece of wire up a layer (389 and 286 on a fresh
 global route, 32 and 6 with the change), and the router put the wire back.
 
@@ -102,8 +102,8 @@ The ECO routes again every net whose pins changed (1,024 in r13) and every
 net with an extended wire point (1,823), and r13's ECO ran no antenna repair
 before its detailed route. Note that once any net has detailed wires,
 ``check_antennas`` reads those alone: with the wires of three routed nets
-removed and routed globally, it reported none of them. A rating of the
-guides in the ECO session therefore sees nothing.
+removed and routed globally, it reported none of them. A rating in the ECO
+session therefore sees none of the nets that are still to be routed.
 
 Change
 ------
@@ -129,14 +129,13 @@ on the net already sits within 10 um of it. The diodes are then legalized.
 The SRAM views give their input pins an ``ANTENNAGATEAREA`` and their outputs
 an ``ANTENNADIFFAREA``, and the process monitor's view does the same, so their
 pins are rated like any other gate. The bare rating also covers a gate that an
-SRAM output drives. No diode was put beside every macro pin.
+SRAM output drives, so macro pins get no diode beyond that rating.
 
-Results
--------
+Runs on r13's data
+------------------
 
-Three runs tried the change on r13's databases, with the scripts of this
-commit's parent and the change, in the flow variant ``r13test`` and in
-scratch sessions of the build folder.
+The change was tried on r13's databases in the flow variant ``r13test`` and
+in scratch sessions, on 3 threads at most.
 
 The global-route stage (ORFS's global route, then ``flow/grt_repair.tcl``)
 ran on r13's ``4_cts.odb`` with 3 threads, in 24 minutes 43 seconds for
