@@ -195,8 +195,10 @@ an empty report, the rating stops with ``antenna: empty.rpt lists no gate``.
 A detailed route of the 15 nets alone, with 30 guard diodes beside their
 gates and r13's other wires kept, was started on 2 threads.
 
-It had not ended when this record was written, at 20% of its first
-iteration after 14 minutes and with no violation.
+Its first iteration took about 62 minutes and ended with 1,157 routing
+markers (``[INFO DRT-0199] Number of violations = 1157.``). The route was
+stopped in its second iteration to meet the session's end, so no antenna
+figure came from it.
 
 The stricter copy of the kit's ``antenna.drc`` that the sign-off command's
 help gives (section "closing", ihp-sg13g2) was run on r13's final GDS for the
