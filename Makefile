@@ -96,20 +96,24 @@ global-route: cts
 route: global-route
 	$(call stage,route,$(RESULTS)/5_1_grt.odb $(SETTINGS) flow/decap.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb,NUM_CORES=$(THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 
-# Timing ECO on the routed design. Setup, hold and the electrical limits are read from
-# the extracted wires at both corners, and only where they fail is the design repaired
-# and routed again. The stage writes 5_route.odb in place of the route stage's copy, so
-# the route stage's stamp is one of its inputs.
+# Timing ECO on the routed design, read from the extracted wires. A setup pass with both
+# corners loaded repairs the electrical limits and setup and legalizes. A hold pass at the
+# fast corner alone, then one at the slow corner alone, repairs hold and routes every
+# changed net. A pass with nothing to repair copies its input. The stage writes
+# 5_route.odb in place of the route stage's copy, so the route stage's stamp is one of
+# its inputs.
 ECO_RC_SCALE = slow $(HANDOFF_SCALE_slow_1p08V_125C) fast $(HANDOFF_SCALE_fast_1p32V_m40C)
-ECO_RUN = RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-  ECO_ODB_IN=$(RESULTS)/5_3_fillcell.odb ECO_SDC_IN=$(RESULTS)/5_route.sdc \
-  ECO_ODB_OUT=$(RESULTS)/5_route.odb ECO_SDC_OUT=$(RESULTS)/5_route.sdc \
+ECO_PASS = RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_PASS=$(2) CORNERS="$(3)" \
+  ECO_ODB_IN=$(RESULTS)/$(4).odb ECO_SDC_IN=$(RESULTS)/$(5).sdc \
+  ECO_ODB_OUT=$(RESULTS)/$(6).odb ECO_SDC_OUT=$(RESULTS)/$(6).sdc \
   ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco ECO_RC_SCALE="$(ECO_RC_SCALE)"
+ECO_SETUP := $(call ECO_PASS,setup,setup,slow fast,5_3_fillcell,5_route,5_4_eco_setup)
+ECO_HOLD = $(ORFS) $(call ECO_PASS,$(1),hold,$(1),$(2),$(2),$(3)) run
 ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/set_rc.tcl flow/antenna_guard.tcl flow/repair.tcl flow/input_hold.tcl \
   flow/decap.tcl flow/fastroute.tcl
 
 eco: route
-	$(call stage,eco,$(STAMPS)/route $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_SCRIPTS),run,$(RESULTS)/5_route.odb,$(ECO_RUN))
+	$(call stage,eco,$(STAMPS)/route $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_SCRIPTS),run,$(RESULTS)/5_route.odb,$(ECO_SETUP),$(call ECO_HOLD,fast,5_4_eco_setup,5_4_eco_fast); $(call ECO_HOLD,slow,5_4_eco_fast,5_route))
 
 # The process monitor is a black box with no layout, so its cell stays empty in the GDS.
 # The platform sets GDS_ALLOW_EMPTY itself, so it goes on the command line.

@@ -6,7 +6,7 @@ source flow/repair.tcl
 source flow/antenna_guard.tcl
 
 # Check the inputs
-foreach name {ECO_ODB_IN ECO_SDC_IN ECO_ODB_OUT ECO_SDC_OUT ECO_WORK FSC_SDC RCX_RULES} {
+foreach name {ECO_PASS ECO_ODB_IN ECO_SDC_IN ECO_ODB_OUT ECO_SDC_OUT ECO_WORK FSC_SDC RCX_RULES} {
   if {![env_var_exists_and_non_empty $name]} {
     error "eco: $name is not set"
   }
@@ -19,12 +19,27 @@ foreach name {ECO_ODB_IN ECO_SDC_IN FSC_SDC RCX_RULES} {
 file mkdir $::env(ECO_WORK)
 set eco_start [clock seconds]
 
+# Choose the pass
+# The setup pass repairs the electrical limits and setup with both corners loaded, and
+# legalizes without routing. The hold pass repairs hold with one corner loaded, since
+# with both loaded head_clk_div takes the slow corner's latency up to its divider at the
+# fast corner too, and then routes every changed net.
+set pass $::env(ECO_PASS)
+if {$pass ni {setup hold}} {
+  error "eco: ECO_PASS must be setup or hold, not '$pass'"
+}
+if {$pass eq "hold" && [llength $::env(CORNERS)] != 1} {
+  error "eco: the hold pass loads one corner, not '$::env(CORNERS)'"
+}
+set checks [dict get {setup max hold min} $pass]
+puts "eco: $pass pass at $::env(CORNERS)"
+
 # Read the routed design
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_ODB_IN)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-eco_check_routed
+set unrouted [eco_check_routed [expr {$pass eq "hold"}]]
 eco_step "read $::env(ECO_ODB_IN)"
 
 # Time the extracted design
@@ -43,9 +58,16 @@ set electrical_before [eco_report_electrical before]
 set antennas_before [check_antennas -report_file $::env(ECO_WORK)/eco_antennas_before.rpt]
 puts "eco: $antennas_before nets break the antenna rules before the ECO"
 
-# Copy the design unchanged when it meets timing, the electrical rules and the antenna rules
-if {![eco_fails $before] && [tcl::mathop::+ {*}$electrical_before] == 0 && $antennas_before == 0} {
-  puts "eco: setup, hold, slew, capacitance, fanout and antennas met at every corner, $::env(ECO_ODB_IN) copied unchanged"
+# Copy the design unchanged when the pass has nothing to do
+# The setup pass judges setup, the electrical limits and the antennas, and the hold pass
+# hold and the nets that the setup pass left without wires.
+if {$pass eq "setup"} {
+  set clean [expr {![eco_fails $before max] && [tcl::mathop::+ {*}$electrical_before] == 0 && $antennas_before == 0}]
+} else {
+  set clean [expr {![eco_fails $before min] && $unrouted == 0}]
+}
+if {$clean} {
+  puts "eco: nothing for the $pass pass to repair, $::env(ECO_ODB_IN) copied unchanged"
   eco_copy ECO_ODB_IN ECO_ODB_OUT
   eco_copy ECO_SDC_IN ECO_SDC_OUT
   eco_step "done"
@@ -68,34 +90,43 @@ if {$antennas_before > 0} {
   eco_step "diodes put on $antennas_before antenna nets"
 }
 
-# Repair slew, capacitance and fanout, then setup, then hold
-eco_repair repair_design_helper
-eco_repair eco_buffer_long_nets sg13g2_buf_4
-eco_repair repair_timing_helper -setup
-# The repair estimates the nets it changes from placement, and in r12 it strung 47
-# sg13g2_buf_1 rebuffer cells ahead of u_phase.spare[1], which sign-off then read at
-# -3.47 ns on the extracted wires. Chains of four or more are stripped and setup is
-# repaired again without new buffers.
-set chained [rebuffer_chains 4]
-puts "eco: [llength $chained] rebuffer cells in chains of four or more removed"
-if {[llength $chained] > 0} {
-  eco_repair remove_buffers {*}$chained
+# Repair slew, capacitance and fanout, then setup
+if {$pass eq "setup"} {
+  eco_repair repair_design_helper
+  eco_repair eco_buffer_long_nets sg13g2_buf_4
+  eco_repair repair_timing_helper -setup
+  # The repair estimates the nets it changes from placement, and in r12 it strung 47
+  # sg13g2_buf_1 rebuffer cells ahead of u_phase.spare[1], which sign-off then read at
+  # -3.47 ns on the extracted wires. Chains of four or more are stripped and setup is
+  # repaired again without new buffers.
+  set chained [rebuffer_chains 4]
+  puts "eco: [llength $chained] rebuffer cells in chains of four or more removed"
+  if {[llength $chained] > 0} {
+    eco_repair remove_buffers {*}$chained
+  }
+  eco_repair repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
+  eco_step "setup repaired"
 }
-eco_repair repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
-eco_repair repair_hold_outside_head_reset repair_timing_helper -hold
-eco_step "repaired"
 
-# Delay the input pads that still miss hold
-# Each new cell's net is timed without wire until the ECO's extraction after routing.
-source flow/input_hold.tcl
-eco_repair delay_input_hold 0.05 sg13g2_dlygate4sd3_1 0.6 4 {}
-eco_step "input pads delayed"
+# Repair hold at the one corner loaded
+# The nets that the setup pass changed have no wires yet and are timed without them,
+# which reads their hold short, never long.
+if {$pass eq "hold"} {
+  eco_repair repair_hold_at_one_corner
+  eco_step "hold repaired"
 
-# Mend hold endpoints that repair left
-# repair_timing -hold can end with a few endpoints still short (RSZ-0064). Each of
-# those gets a delay cell ahead of it when its setup slack can pay for one.
-repair_hold_outside_head_reset eco_mend_hold
-eco_step "hold endpoints mended"
+  # Delay the input pads that still miss hold
+  # Each new cell's net is timed without wire until the ECO's extraction after routing.
+  source flow/input_hold.tcl
+  eco_repair delay_input_hold 0.05 sg13g2_dlygate4sd3_1 0.6 4 {}
+  eco_step "input pads delayed"
+
+  # Mend hold endpoints that repair left
+  # repair_timing -hold can end with a few endpoints still short (RSZ-0064). Each of
+  # those gets a delay cell ahead of it when its setup slack can pay for one.
+  eco_mend_hold
+  eco_step "hold endpoints mended"
+}
 
 # Legalize the new and resized cells
 set locked [eco_lock_unchanged $placement_before]
@@ -115,6 +146,15 @@ foreach net $changed {
   }
 }
 puts "eco: [llength $changed] nets with changed pins, their wires removed"
+
+# End the setup pass
+# The hold pass reads this database and routes its nets with its own.
+if {$pass eq "setup"} {
+  write_db $::env(ECO_ODB_OUT)
+  eco_copy ECO_SDC_IN ECO_SDC_OUT
+  eco_step "written $::env(ECO_ODB_OUT) without the wires of [llength $changed] nets"
+  exit
+}
 eco_clear_extended_wires
 
 # Route globally every net without a wire
@@ -170,10 +210,10 @@ set after [eco_report_slack after]
 eco_report_change $before $after
 set electrical_after [eco_report_electrical after]
 puts "eco: slew, capacitance and fanout violations [join $electrical_before /] before, [join $electrical_after /] after"
-if {[eco_fails $after]} {
-  puts "eco: setup or hold still fails at some corner after the ECO"
+if {[eco_fails $after {max min}]} {
+  puts "eco: setup or hold still fails at $::env(CORNERS) after the ECO"
 } else {
-  puts "eco: setup and hold met at every corner after the ECO"
+  puts "eco: setup and hold met at $::env(CORNERS) after the ECO"
 }
 puts "eco: $violations routing violations and $antennas antenna violations after detailed route"
 

@@ -12,8 +12,8 @@ proc eco_copy {from to} {
   }
 }
 
-# Stop unless every signal net has its detailed route
-proc eco_check_routed {} {
+# Stop unless every signal net has its detailed route, or count those without one
+proc eco_check_routed {{allow_unrouted 0}} {
   set nets 0
   set unrouted {}
   foreach net [[ord::get_db_block] getNets] {
@@ -26,9 +26,10 @@ proc eco_check_routed {} {
     }
   }
   puts "eco: [expr {$nets - [llength $unrouted]}] of $nets signal nets have detailed routes"
-  if {[llength $unrouted] > 0} {
+  if {[llength $unrouted] > 0 && !$allow_unrouted} {
     error "eco: [llength $unrouted] nets have no detailed route, among them [lrange $unrouted 0 4]"
   }
+  return [llength $unrouted]
 }
 
 # Stop unless every signal net has a detailed route or guides to route it from
@@ -138,11 +139,11 @@ proc eco_ns {value} {
   return [format %.3f $value]
 }
 
-# Tell whether setup or hold fails at some corner
-proc eco_fails {slack} {
+# Tell whether the checks, max for setup and min for hold, fail at some corner
+proc eco_fails {slack checks} {
   dict for {corner figures} $slack {
     lassign $figures setup_wns setup_tns hold_wns hold_tns
-    if {$setup_wns < 0.0 || $hold_wns < 0.0} {
+    if {("max" in $checks && $setup_wns < 0.0) || ("min" in $checks && $hold_wns < 0.0)} {
       return 1
     }
   }

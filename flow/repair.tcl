@@ -66,38 +66,6 @@ proc repair_setup_in_two_passes {{parasitics -placement}} {
   repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
 }
 
-# Hold repair with the head link's reset pins left out
-# With both corners loaded in one session, the divided clock head_clk_div takes the slow
-# corner's latency up to its divider at the fast corner too. On r12's tree database this
-# view read removal misses of -1.07 to -1.60 ns at the reset pins of the 32 registers on
-# head_clk_div, and hold misses down to -2.36 ns at their data pins. With the fast corner
-# alone loaded, as sign-off times it, the reset pins had no miss and the data pins at most
-# -0.07 ns. The delay cells that repair put on the reset net for the false misses cost
-# 0.43 ns of recovery at sign-off in r12. So the reset pins are kept out of hold repair,
-# and sign-off judges them. The data pins stay in, since some of them do miss, and the
-# two-corner view gives them far more delay than they need: run r14's tree stage put
-# 1,107 hold buffers in, mostly ahead of them, against 94 in r13's, where repair gave up
-# at -2.36 ns with the reset pins in. The exception is taken off again before the stage
-# writes its SDC.
-proc head_clock_reset_pins {} {
-  set pins [all_registers -clock head_clk_div -async_pins]
-  if {[llength $pins] != 32} {
-    error "repair: [llength $pins] reset pins found on head_clk_div, 32 expected"
-  }
-  return $pins
-}
-
-proc repair_hold_outside_head_reset {args} {
-  set pins [head_clock_reset_pins]
-  set_false_path -hold -to $pins
-  puts "repair: hold repair leaves out the [llength $pins] reset pins on head_clk_div"
-  try {
-    {*}$args
-  } finally {
-    unset_path_exceptions -hold -to $pins
-  }
-}
-
 # Hold repair with one corner loaded
 # Run it in a session that has read one corner's views alone, as flow/cts_corner.tcl
 # does. There every clock, head_clk_div too, takes that corner's own latency, so no
