@@ -150,6 +150,7 @@ puts "eco: [llength $changed] nets with changed pins, their wires removed"
 # End the setup pass
 # The hold pass reads this database and routes its nets with its own.
 if {$pass eq "setup"} {
+  eco_report_slack repaired
   write_db $::env(ECO_ODB_OUT)
   eco_copy ECO_SDC_IN ECO_SDC_OUT
   eco_step "written $::env(ECO_ODB_OUT) without the wires of [llength $changed] nets"
