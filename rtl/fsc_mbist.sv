@@ -269,7 +269,10 @@ module fsc_mbist
     end
   end
 
-  // show the TAP that the sequencer is out of reset
+  // Show the TAP that the sequencer is out of reset. The keep stops synthesis from
+  // merging this register with an equal one of the register file, whose net the
+  // crossing's bound to tck would then not name.
+  (* keep *)
   always_ff @(posedge clk_core or negedge core_board_rst_n) begin
     if (!core_board_rst_n) begin
       bist_status_live <= 1'b0;
