@@ -41,9 +41,9 @@ through `signoff`, the flow through global placement, the floorplan check with
 its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
-`.ci/run` installs what it needs and calls it; in a clean clone with an empty
-`HOME` it took 8 minutes 42 seconds at commit aa28d68, on 8 flow threads
-with the machine otherwise idle.
+`.ci/run` installs what it needs and calls it. In a clean clone with an empty
+`HOME` it took 19 minutes 37 seconds at commit 1da9ef3, on the Makefile's 12
+flow threads, while other flow runs loaded the machine.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `picture`, `handoff` (the views that the integration
@@ -92,6 +92,7 @@ run` signs the design off, and the design is **not signed off**.
 | DRC | clean, without waivers | 0 violations of 863 rules and the density deck; 1,040 markers of the recommended rule Pad.fR lie where a bond pad meets its I/O cell, inside the kit's cells, and are not counted | `drc`, r13 | closed |
 | static IR drop | at most 1.6% at the workload's power | 0.274% on VDD and 0.213% on VSS at 53.07 mW (typical corner); r13's own sign-off stopped on a VSS source point off its strap, corrected in c63b0ba | `power`, `ir` on r13's layout with c63b0ba's source points | closed |
 | supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | at most 28.6% of that limit (a TopVia2 cut of the west VSS pad) | `make check-supply-em` on that IR run's currents | closed |
+| head link switching (estimate, assumed 3 nH package) | a quiet output low stays under the 0.614 V threshold of the kit's input pad | 0.53 V at 10 pF and 1.15 V at 2 pF with all 33 head outputs switching; the chip's own inputs move by at most 15 mV | `make head-link-switching`, r17 | open |
 | hand-off views | every view of the integration notes | 14 views (GDS, netlists, LEF abstract, pad list, SPEF and Liberty at three corners, SDC of three modes), each Liberty read back | `make handoff`, r13 final database | closed |
 
 ## Design choices
@@ -107,62 +108,57 @@ at 52.9%.
 
 ## State
 
+Release run r13 at a9bf6f3 is the last layout through the full sign-off, and
+the table's layout figures are its own unless a row names another run. The
+design has changed since in the RTL, the outline and every stage of the flow,
+and none of it has yet been through `make signoff`.
+
+### RTL changes after the freeze
+
 The RTL is frozen at commit 9d5234d. After it, each RTL change names the
-report, review finding or failing test that calls for it. The first is
-7cea7eb, which gives the sort control a second local copy of the row
-settings and compares the two copies, for r12's slack report (-5.64 ns from
-the register file's `row_config_q[18]` into `stale_q`, through three 0.25 pF
-wires). A settings change now takes effect one cycle later. `signoff run
---only design,bench,coverage,mutants` passes on it with the same six
-surviving mutants as r12. A later bench check catches one of them (028eb15).
-56d79c3 holds each image FIFO side in reset until the other side has been
-seen in reset, because the bench run clock_stops read `IMAGE_ERRORS` 1 after
-a core soft reset with `img_clk` stopped and 2 after an image soft reset
-with `clk_core` paused. f248979 makes the ring to core handshake four-phase,
-because a core read in clock_stops was refused after `ring_rst_n` with
-`clk_core` paused. 96fcc4e makes `BIST_STATUS` read 0 while `rst_n` is low,
-where clock_stops read 00000004.
+report, review finding or failing test that calls for it.
 
-Release run r13 (`runs/r13_release_run.rst`) is `make signoff
-SIGNOFF_FLAGS=--record THREADS=12` from a clean clone of a9bf6f3, run in
-one make with no commit pulled in. It routed with no violations in 50
-minutes, and its ECO repaired and routed the design again with no
-violations and no antenna net, in 1 hour 58 minutes. Its full `signoff run`
-ended with SIGNOFF FAIL: 21 checks passed, `antenna`, `power`,
-`parasitics` and `clocks` failed, and `routing`, `ir`, `slack` and
-`electrical` stayed open. Its figures are in `runs/signoff.csv`, which
-`signoff run --record` writes.
+| commit | change | called for by |
+|---|---|---|
+| 7cea7eb | the sort control keeps a second local copy of the row settings, so a settings change takes effect one cycle later | r12's slack report, -5.64 ns from `row_config_q[18]` into `stale_q` through three 0.25 pF wires |
+| 56d79c3 | each image FIFO side stays in reset until the other side has been seen in reset | the bench run clock_stops, which read `IMAGE_ERRORS` 1 after a core soft reset with `img_clk` stopped and 2 after an image soft reset with `clk_core` paused |
+| f248979 | the ring to core handshake is four-phase, so `ring_rst_n` alone makes no request | clock_stops, where a core read was refused after `ring_rst_n` with `clk_core` paused |
+| 96fcc4e | `BIST_STATUS` reads 0 while `rst_n` is low | clock_stops, which read 00000004 |
+| 78e793b | the core reset is released by seven copies of the release register, one per region, each moved into its region after global placement | r13's slack report, recovery -0.330 ns at the merge queue's reset pins through one shared tree |
+| 3b7ed0b | the BIST sequencer's live register is kept apart from an equal register, with which synthesis had merged it | run r21's placement, -1.63 ns on the crossing to `tck`, and the `crossings` check, which listed it as unlisted |
 
-Three checks failed only on pending rows of r12's misses that r13 no longer
-has: `parasitics` (every net of the SPEF now matches), `antenna` and
-`power`. Those rows are removed. The IR check stopped because one VSS
-source point lay 1 um off its strap, which the grid change of b603e38 had
-moved. c63b0ba moves the point, and `signoff run --only parasitics,power,ir`
-on r13's layout with that point passes (0.274% and 0.213%).
+### Flow changes after r13
 
-The changes after a9bf6f3 are not yet in a layout:
+- The die is 2,600 x 2,680 um (6,968,000 um2) with a core on the row and
+  site grid, and the sign-off's supply feed points are written from the pad
+  straps by `make ir-sources` (run record r20).
+- Every stage that estimates parasitics uses layer RC fitted to the kit's
+  extraction of r13 (r15). With it, the global-route estimate of r13's
+  netlist read -5.47 ns against -5.11 ns extracted, where the platform's RC
+  read -1.44 ns.
+- Global placement is timing driven again. The OpenSTA assertion that had
+  stopped it comes from rebuffering the source net of `head_clk_div`, which
+  is held for the placer together with the nets behind the reset release
+  registers (r16 has the reproduction).
+- The tree stage clocks the SRAMs from the register tree and repairs hold in
+  a session for each corner with that corner's views alone (r18). The ECO
+  has a setup pass with both corners loaded and a hold pass for each corner.
+- Gates exposed to the antenna rule get a diode before detailed routing, and
+  the ECO repairs antennas only when its check fails (r19).
+- The Makefile fixes the flow's thread count at 12, which no command line
+  can change, since each stage's hash includes it. `picture`, `handoff`,
+  `early`, `report-place` and the project's checks only read finished stages
+  and stop with a message when one has not run.
 
-- 7cea7eb gives the sort control a second copy of the row settings, for
-  the `stale_q` setup miss (r13: -2.975 ns). Run r14 took it to global
-  route, where setup after repair read -0.70 ns against r13's -1.09 ns.
-- 8b45c81 keeps the head link's reset pins out of the flow's hold repair,
-  whose two-corner view reads false removal misses there, and strips
-  rebuffer chains after setup repair at global route and in the ECO.
-- 6801be9 has the ECO buffer the routed nets that repair leaves over the
-  slew or capacitance limit. Its repair part was run on r12's pre-ECO
-  database only.
-- 460cf83 drives the clock leaf pins from an `sg13g2_buf_4`, for r13's 30
-  clock pins over 150 ps.
-- 028eb15 adds a bench check that catches one more mutant.
-- a920ef9 makes `check-supply-em` fail when a supply with a grid has no
-  current file; in r13's check step it had passed on VDD alone.
+### Head link switching
 
-Each stage's hash includes the flow's thread count, and a `make picture
-THREADS=2` during r13's sign-off started synthesis again (see the run
-record). The Makefile now fixes the count at 12, which no command line can
-change, and `picture`, `handoff`, `early`, `report-place` and the project's
-checks only read finished stages: they stop with a message when a stage they
-read has not run, and never run one.
+Run r17 simulated the head link's supply bounce in ngspice with the kit's I/O
+cells and an assumed package of 3 nH a bond. The I/O rails bounce as one node
+(1.29 V on IOVSS), and a quiet low output of another interface then reaches
+0.53 V at 10 pF and 1.15 V at 2 pF, against the 0.614 V threshold of the
+kit's input pad. The chip's own inputs, whose receivers run on the core
+supply, moved by at most 15 mV. `make head-link-switching` fails on the chip
+as built.
 
 ## Surviving mutants and known weaknesses
 
