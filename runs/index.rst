@@ -245,3 +245,39 @@ decided.
      - 0; 0 antenna nets; DRC 0 of 863 rules
      -
      - r13
+   * - r15: estimates of r13's databases with layer RC fitted to r13's extraction (2 threads)
+     - global route, estimates only
+     - -5.47 (global-route estimate, against -5.11 extracted)
+     - -210.5
+     -
+     -
+     -
+     -
+     - r15
+   * - r16: timing-driven global placement with head_clk_div's source net held (2 threads)
+     - placement
+     - -0.01
+     - -0.01
+     -
+     -
+     -
+     - 809,485
+     - r16
+   * - r18 run C: SRAMs on the register tree, hold repaired one corner at a time (4 threads)
+     - clock tree
+     - -0.375
+     - -5.06
+     - 0.045 (fast, one corner loaded)
+     -
+     -
+     -
+     - r18
+   * - r19: antenna guard on r13's tree database (3 threads)
+     - global route
+     - -2.52 (global-route parasitics)
+     - -77.3
+     -
+     - 0
+     -
+     -
+     - r19
