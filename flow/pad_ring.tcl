@@ -15,11 +15,9 @@ set pad_depth 180.0
 set ::pad_width 80.0
 set row_start [expr {$pad_offset + $pad_depth}]
 
-# pad supplies
+# core supplies of the pads
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
 add_global_connection -net VSS -pin_pattern {^vss$} -ground
-add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 
 # I/O rows
@@ -96,6 +94,106 @@ set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Fi
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$io_fillers
 }
+
+# The I/O rails are cut at two places, so that the head link's outputs have an IOVDD and
+# IOVSS of their own. On one shared ring their return current lifts the quiet outputs'
+# low level past the input threshold of the next controller's pad. Each cut is a gap
+# without I/O filler between two neighbours, which also cuts the pads' VDD and VSS
+# rails. Both segments keep core supply pads, and the core ring joins them.
+# The north-east cut lies on the north side of the corner, because the 2 um gap between
+# head_data11 and the corner breaks the kit's NWell and buried layer spacing between nets
+# (NW.b1, NBL.c, NBL.d).
+set rail_cuts {
+  {u_pad_tdo u_pad_vdd3}
+  {u_pad_iovss0 IO_CORNER_NORTH_EAST_INST}
+}
+set block [ord::get_db_block]
+
+# Remove the filler between each pair of neighbours
+foreach cut $rail_cuts {
+  lassign [lmap name $cut {$block findInst $name}] first second
+  if {"NULL" in [list $first $second]} {
+    error "rail cut $cut: instance not found"
+  }
+  set x1 [expr {min([[$first getBBox] xMin], [[$second getBBox] xMin])}]
+  set y1 [expr {min([[$first getBBox] yMin], [[$second getBBox] yMin])}]
+  set x2 [expr {max([[$first getBBox] xMax], [[$second getBBox] xMax])}]
+  set y2 [expr {max([[$first getBBox] yMax], [[$second getBBox] yMax])}]
+  set removed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] in $io_fillers && [$box xMin] >= $x1 && [$box xMax] <= $x2
+        && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  if {$removed == 0} {
+    error "rail cut $cut: no filler between the two"
+  }
+  puts "pad ring: rails cut between $cut, $removed fillers removed"
+}
+
+# Collect the head link's rail segment by abutment from head_clk
+set ring {}
+foreach inst [$block getInsts] {
+  if {[string match PAD* [[$inst getMaster] getType]]} {
+    lappend ring $inst
+  }
+}
+set head_segment [list [$block findInst u_pad_head_clk]]
+set frontier $head_segment
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    set box [$inst getBBox]
+    foreach other $ring {
+      if {$other in $head_segment} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMin] <= [$box xMax] && [$other_box xMax] >= [$box xMin]
+          && [$other_box yMin] <= [$box yMax] && [$other_box yMax] >= [$box yMin]} {
+        lappend head_segment $other
+        lappend next $other
+      }
+    }
+  }
+  set frontier $next
+}
+set quiet_segment {}
+foreach inst $ring {
+  if {$inst ni $head_segment} {
+    lappend quiet_segment $inst
+  }
+}
+
+# Check that each segment holds its own pads and a supply pad of every kind
+foreach {segment members} [list head $head_segment quiet $quiet_segment] {
+  set names [lmap inst $members {$inst getName}]
+  set masters [lmap inst $members {[$inst getMaster] getName}]
+  foreach master {sg13g2_IOPadIOVdd sg13g2_IOPadIOVss sg13g2_IOPadVdd sg13g2_IOPadVss} {
+    if {$master ni $masters} {
+      error "pad ring: the $segment rail segment has no $master"
+    }
+  }
+  foreach name $names master $masters {
+    set head_signal [string match u_pad_head_* $name]
+    set other_signal [expr {!$head_signal && [regexp {^sg13g2_IOPad(In|Out)} $master]}]
+    if {$segment eq "head" ? $other_signal : $head_signal} {
+      error "pad ring: $name is on the $segment rail segment"
+    }
+  }
+  puts "pad ring: $segment rail segment of [llength $members] cells,\
+    [llength [lsearch -all $names u_pad_*]] of them pads"
+}
+
+# Connect each segment to its own I/O supply nets
+set head_pattern "^([join [lmap inst $head_segment {$inst getName}] |])\$"
+set quiet_pattern "^([join [lmap inst $quiet_segment {$inst getName}] |])\$"
+add_global_connection -net IOVDD_HEAD -inst_pattern $head_pattern -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS_HEAD -inst_pattern $head_pattern -pin_pattern {^iovss$} -ground
+add_global_connection -net IOVDD -inst_pattern $quiet_pattern -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -inst_pattern $quiet_pattern -pin_pattern {^iovss$} -ground
+global_connect
 connect_by_abutment
 
 # bond pads on the outer edge of every pad
