@@ -197,9 +197,10 @@ check-ir-sources-selftest: floorplan
 	grep -q "FAIL" $(WORK)/selftest/moved_point.log
 	echo "check-ir-sources-selftest: the missing strap and the moved point were both found"
 
-# I/O supply bounce of the head link, simulated with the kit's I/O cells
+# I/O supply bounce of the head link, simulated with the kit's I/O cells. With
+# SWITCHING_FLAGS=--reuse a deck whose log is from the same text is not run again.
 head-link-switching:
-	python3 sim/head_link_switching/run.py --jobs $(THREADS)
+	python3 sim/head_link_switching/run.py --jobs $(THREADS) $(SWITCHING_FLAGS)
 
 # constraints and taps on the placed design, before routing
 early: placed

@@ -18,7 +18,8 @@ import make_decks  # noqa: E402
 TIMEOUT_S = 3600
 
 # Each case is a deck in this folder, written by make_decks.py with these arguments. A case
-# that describes the chip as built gates the exit status, the others try a change.
+# that describes the chip as built gates the exit status. The others try a change, or,
+# with --joined, model the single I/O ring that the rail cuts replaced.
 HEAD_EAST = ["head_clk"] + [f"head_data{bit}" for bit in range(31, 10, -1)]
 WEST_MOVED = ("IO_WEST=img_clk,img_valid,img_sol,img_data0,img_data1,img_data2,img_data3,img_data4,iovdd3,"
               "img_data5,img_data6,img_data7,img_data8,img_data9,img_data10,img_data11,vdd4,vss4,"
@@ -45,24 +46,22 @@ CASES = {
     "east_16ma_3nh": (["--group", "east"], True),
     "south_16ma_3nh": (["--group", "south"], True),
     "all_16ma_3nh": (["--group", "all"], True),
-    "all_16ma_1nh": (["--group", "all", "--bond-nh", "1"], False),
-    "all_16ma_3nh_moved_iovss": (["--group", "all", "--label", "IOVSS of the west moved into the east head pads",
-                                  "--side", east_order(["iovss3"]), "--side", WEST_MOVED], False),
-    "all_16ma_3nh_added_pairs": (["--group", "all", "--label", "two IOVDD/IOVSS pairs added",
-                                  "--side", east_order(["iovdd_added1", "iovss_added1"]),
-                                  "--side", SOUTH_ADDED], False),
-    "all_16ma_3nh_stagger": (["--group", "all", "--stagger", "1.5",
-                              "--label", "odd head_data bits 1.5 ns late"], False),
-    "all_16ma_3nh_quiet_2pf": (["--group", "all", "--quiet-load", "2",
-                                "--label", "quiet outputs into 2 pF"], True),
-    "all_16ma_3nh_split": (["--group", "all", "--split", "tdo:vdd3", "--split", "head_data11:iovss0",
-                            "--label", "I/O rails split at the head link"], False),
+    "all_16ma_3nh_quiet_2pf": (["--group", "all", "--quiet-load", "2", "--label", "quiet outputs into 2 pF"], True),
     "all_16ma_3nh_core_2pf": (["--group", "all", "--core-pads", "--quiet-load", "2",
                                "--label", "core pads, quiet outputs into 2 pF"], True),
-    "all_16ma_3nh_core_split_2pf": (["--group", "all", "--core-pads", "--quiet-load", "2",
-                                     "--split", "tdo:vdd3", "--split", "head_data11:iovss0",
-                                     "--label", "core pads, I/O rails split at the head link, "
-                                     "quiet outputs into 2 pF"], False),
+    "all_16ma_3nh_joined": (["--group", "all", "--joined"], False),
+    "all_16ma_3nh_joined_quiet_2pf": (["--group", "all", "--joined", "--quiet-load", "2",
+                                       "--label", "quiet outputs into 2 pF"], False),
+    "all_16ma_3nh_joined_core_2pf": (["--group", "all", "--joined", "--core-pads", "--quiet-load", "2",
+                                      "--label", "core pads, quiet outputs into 2 pF"], False),
+    "all_16ma_1nh": (["--group", "all", "--joined", "--bond-nh", "1"], False),
+    "all_16ma_3nh_moved_iovss": (["--group", "all", "--joined", "--label", "IOVSS of the west moved into the east head pads",
+                                  "--side", east_order(["iovss3"]), "--side", WEST_MOVED], False),
+    "all_16ma_3nh_added_pairs": (["--group", "all", "--joined", "--label", "two IOVDD/IOVSS pairs added",
+                                  "--side", east_order(["iovdd_added1", "iovss_added1"]),
+                                  "--side", SOUTH_ADDED], False),
+    "all_16ma_3nh_stagger": (["--group", "all", "--joined", "--stagger", "1.5",
+                              "--label", "odd head_data bits 1.5 ns late"], False),
 }
 
 BOARD_LOW_LIMIT = make_decks.BOARD_LOW
