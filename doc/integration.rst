@@ -149,18 +149,58 @@ order along each side is in the specification.
      - north x3, south, west
      - ``sg13g2_IOPadVss``
      - core ground
-   * - IOVDD x4
-     - north, east (middle), south (east half), west
+   * - IOVDD x2
+     - north, west
      - ``sg13g2_IOPadIOVdd``
-     - I/O supply, 3.3 V
-   * - IOVSS x4
-     - north, east (middle), south (east half), west
+     - I/O supply of every pad but the head link's, 3.3 V
+   * - IOVSS x2
+     - north, west
      - ``sg13g2_IOPadIOVss``
-     - I/O ground
+     - I/O ground of those pads
+   * - IOVDD_HEAD x2
+     - east (middle), south (east half)
+     - ``sg13g2_IOPadIOVdd``
+     - I/O supply of the head link's pads, 3.3 V
+   * - IOVSS_HEAD x2
+     - east (middle), south (east half)
+     - ``sg13g2_IOPadIOVss``
+     - I/O ground of the head link's pads
 
 The five VDD and five VSS pads are the only entries of the core supply. The
 east side has none, so the south-east of the core is fed through the core
 ring.
+
+I/O supply domains
+~~~~~~~~~~~~~~~~~~
+
+The I/O supply rails of the pad ring are cut in two places, so the die has
+two I/O supply domains. The head link domain holds ``head_clk``,
+``head_data[31:0]``, the south VDD and VSS pads and the IOVDD_HEAD and
+IOVSS_HEAD pads. It runs from ``u_pad_vdd3`` on the south side round the
+south-east corner and up the east side to the north-east corner. The other
+domain holds every other pad. The cuts are gaps without I/O filler, between
+``tdo`` and ``u_pad_vdd3`` and between the north-east corner and
+``u_pad_iovss0``. The pad list and the LVS netlist name the two domains' nets
+IOVDD, IOVSS, IOVDD_HEAD and IOVSS_HEAD.
+
+The split keeps the head link's switching current off the rails of the other
+outputs (see Board loads). On the board you must:
+
+- bond IOVDD_HEAD and IOVSS_HEAD to package pins of their own, since nothing
+  on the die joins them to IOVDD and IOVSS,
+- supply both domains from the same 3.3 V and tie both grounds to the
+  board's ground plane, because the timing takes one I/O supply and one
+  ground for every pad, and
+- decouple each domain at its own pins.
+
+The core supply pads tie each I/O ground to the core ground through the
+kit's diodes, IOVSS through ``u_pad_vss0`` to ``u_pad_vss2`` and
+``u_pad_vss4``, and IOVSS_HEAD through ``u_pad_vss3``. Each domain has two
+IOVDD pads with the kit's supply clamp. No cell of the kit joins the two I/O
+grounds directly, so a discharge between a head link pin and a pin of the
+other domain finds its path through those diodes, the core ground and the
+other domain's clamp. That path was not simulated and is not covered by any
+check of the kit's decks.
 
 Process monitor black box
 -------------------------
@@ -298,13 +338,14 @@ the switching noise on quiet outputs (see the head link switching row below).
        7.5 ns.
    * - head link switching
      - up to 33 outputs switch at one edge. The specification's simulated
-       estimate is 1.29 V of IOVSS bounce on the die with 3 nH per bond.
-       Give every quiet output (``tdo``, ``ring_fout``, ``ring_sout``,
-       ``img_ready``) at least the 10 pF load, because with 2 pF ``tdo``
-       reached 1.15 V at its pin, above the 0.614 V threshold of the next
-       controller's input pad. Repeat the simulation with your package's
-       model. Series resistors at the head outputs slow the edges and reduce
-       the bounce.
+       estimate is 1.73 V of bounce on IOVSS_HEAD with 3 nH per bond. The
+       other domain's outputs (``tdo``, ``ring_fout``, ``ring_sout``,
+       ``img_ready``) stayed at their levels with 2 pF loads. A ``head_data``
+       bit that stays low while the other 32 outputs switch reached 0.796 V
+       at its pin as ``head_clk`` rose, so the head's receivers must take
+       0.8 V as low, which leaves no margin on an LVCMOS input.
+       Repeat the simulation with your package's model. Series resistors at
+       the head outputs slow the edges and reduce the bounce.
    * - image port
      - ``img_clk`` is forwarded with the data; the data may change from 1.0
        ns to 4.5 ns after a rising edge at the pads (input delay 1.0 min,

@@ -606,7 +606,8 @@ Pad ring
 --------
 
 The ring holds 88 pads: 70 signal pads, 5 VDD and 5 VSS core supply pads
-(the only core supply entries), and 4 IOVDD and 4 IOVSS pads. Inputs use
+(the only core supply entries), and 4 IOVDD and 4 IOVSS pads, two pairs of
+which feed the head link alone (see I/O supply domains). Inputs use
 ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
 
 Die size
@@ -693,6 +694,49 @@ The scan ports share the image and head pads (``scan_in[7:0]`` on
 ``img_data[7:0]`` and ``scan_out[7:0]`` on ``head_data[7:0]``), so every scan
 pad is on the west or south side.
 
+I/O supply domains
+~~~~~~~~~~~~~~~~~~
+
+Every pad, filler and corner cell of the kit carries the IOVDD and IOVSS rails
+(Metal3 to TopMetal2) and the pads' VDD and VSS rails (Metal3 to TopMetal1)
+across its full width, so abutting cells join them into rings. The pad script
+leaves two gaps without filler, which cut all four rails and split the ring
+into two segments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - I/O supply nets
+     - pads
+   * - head link
+     - IOVDD_HEAD, IOVSS_HEAD
+     - ``head_clk``, ``head_data[31:0]``, ``u_pad_vdd3``, ``u_pad_vss3``,
+       ``u_pad_iovdd1``, ``u_pad_iovss1``, ``u_pad_iovdd2``, ``u_pad_iovss2``
+       (39 pads)
+   * - quiet
+     - IOVDD, IOVSS
+     - every other pad, with ``u_pad_iovdd0``, ``u_pad_iovss0``,
+       ``u_pad_iovdd3`` and ``u_pad_iovss3`` (49 pads)
+
+The cuts lie on the south side between ``tdo`` and ``u_pad_vdd3`` (a 9 um
+gap) and on the north side between ``u_pad_iovss0`` and the north-east corner
+(12 um), so the head link segment holds the south-east and north-east corner
+cells. The gap between ``head_data11`` and the north-east corner is only 2 um,
+which leaves the NWell and buried n-layer of the two cells closer than the
+kit's spacing between nets (NW.b1, NBL.c, NBL.d), so the cut does not go
+there. The pad script removes the filler between each pair of neighbours,
+collects each segment by abutment, and stops unless the head link segment
+holds every ``head_`` pad and no other signal pad and each segment holds an
+IOVDD, an IOVSS, a VDD and a VSS pad. It then connects each segment's
+``iovdd`` and ``iovss`` pins to its own nets, and ``connect_by_abutment``
+stops on any two touching cells whose nets differ.
+
+The pads' VDD and VSS rails are cut at the same gaps. The head link segment
+takes its core supply from ``u_pad_vdd3`` and ``u_pad_vss3``, the other
+segment from the remaining eight core supply pads, and the core ring joins
+all ten through their straps, so VDD and VSS stay single nets.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -758,47 +802,69 @@ Simultaneous switching of the head link (estimate)
 All 32 ``head_data`` outputs can change at one ``head_clk`` rising edge, with
 ``head_clk`` itself. The worst pattern goes from two empty slots to two
 commands of all ones (row 3, column 511, drop 3, line 3), so 33 outputs switch
-the same way. Run r17 simulated this pattern in ngspice with the kit's I/O
+the same way. Run r22 simulated this pattern in ngspice with the kit's I/O
 cell netlist at the fast corner, where edges are fastest, with the whole pad
-ring in the deck and an assumed package of 3 nH and 0.1 Ohm per bond, since
+ring of the 2,600 x 2,680 um die in the deck, its rails cut where the pad
+script cuts them, and an assumed package of 3 nH and 0.1 Ohm per bond, since
 none has been chosen. The figures are therefore an estimate. ``make
-head-link-switching`` repeats the run.
+head-link-switching`` repeats the run, and its decks of the chip as built
+decide its exit status.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity (all 33 outputs switching, 3 nH bonds)
-     - value
+     - split rails, as built
+     - one ring round the die
    * - output slew into 10 pF, 10 to 90%
+     - 1.7 ns rising, 1.6 ns falling
      - 1.6 ns rising, 1.5 ns falling
    * - peak current from the IOVDD pins
+     - 0.63 A
      - 0.69 A
-   * - IOVSS rise on the die (with 1 nH bonds)
-     - 1.29 V (0.89 V)
-   * - IOVDD droop on the die
+   * - IOVSS rise on the die, head link pads
+     - 1.73 V
+     - 1.28 V
+   * - IOVDD droop on the die, head link pads
+     - 1.33 V
      - 0.87 V
    * - quiet low output at its pin, 10 pF load (2 pF load)
+     - 0.00 V (0.00 V)
      - 0.53 V (1.15 V)
+   * - the same, 2 pF load, core fed through its pads
+     - 0.04 V
+     - 1.20 V
    * - quiet high output at its pin, 10 pF load
+     - 3.60 V
      - 3.18 V
-   * - largest movement of an input pad
-     - 15 mV
 
-The IOVDD and IOVSS rails run round the whole ring, so the bounce is nearly
-the same at every pad and is set by the number of I/O supply bonds rather
-than by their place. The head link itself tolerates the bounce, because its
-data is sampled 17.02 ns after it changes and must only be valid 7.5 ns
-before that edge, and every ``head_clk`` edge rose monotonically through
-2.0 V. The chip's inputs are not exposed either. The kit's input pad has its
-receiver on the core supply, with a threshold of 0.614 V against VSS at the
-fast corner, and the bounce reaches it only through the ESD diodes.
+The I/O rails of each segment bounce almost as one node, so the bounce is set
+by the number of I/O supply bonds on a segment rather than by their place.
+With the rails split, the head link's two pairs carry its current alone, and
+the other outputs, on their own two pairs, no longer see it. Every
+``head_clk`` edge still rose monotonically through 2.0 V. The chip's inputs
+are not exposed. The kit's input pad has its receiver on the core supply, with
+a threshold of 0.614 V against VSS at the fast corner, and every input pad
+kept its full margin in the decks with an ideal core supply.
 
-The exposure is on the quiet outputs. A quiet low output follows the die's
-IOVSS through its bond and load, and its pin must stay below 0.614 V, since
-``ring_fout`` and ``ring_sout`` drive the same input pad on the next
-controller, and below the LVCMOS low level of 0.8 V. At the interface's
-10 pF load it does, by 0.09 V, but with 2 pF it reaches 1.15 V. The
-changes that run r17 tried, and the one it proposes, are in its record.
+A quiet low output must stay below 0.614 V at its pin, since ``ring_fout``
+and ``ring_sout`` drive the same input pad on the next controller, and below
+the LVCMOS low level of 0.8 V. On one shared ring ``tdo`` met this only at the
+interface's 10 pF load, and with 2 pF it reached 1.15 V. On the split rails
+every quiet output of the other domain stays within 0.04 V of its level, also
+with 2 pF and the core fed through its pads, where the core's VSS moved by
+0.10 V.
+
+The exposure moves to the head link's own outputs. A ``head_data`` bit that
+stays low while others switch follows IOVSS_HEAD through its bond and load.
+With the 22 east outputs switching and the 11 south bits low,
+``head_data[0]`` reached 0.636 V at its pin, and with every other output
+switching it reached 0.796 V, 4 mV under the LVCMOS low level of 0.8 V. Its
+peak comes 0.4 ns before ``head_clk`` passes 2.0 V at the same edge, so it
+falls in the head's sampling window. The interface document gives no input
+levels for the head, so the runner keeps the 0.614 V limit of every quiet
+output, and ``make head-link-switching`` fails on these two cases. The run
+record lists them with the other arrangements that were tried.
 
 Floorplan
 ---------

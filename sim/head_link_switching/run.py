@@ -38,14 +38,11 @@ def east_order(insert):
     return "IO_EAST=" + ",".join(order)
 
 
-SOUTH_ADDED = ("IO_SOUTH=tck,tms,tdi,trst_n,test_mode,scan_en,tdo,vdd3,vss3,iovdd2,iovss2,head_data10,"
-               "head_data9,head_data8,head_data7,head_data6,head_data5,iovdd_added2,iovss_added2,"
-               "head_data4,head_data3,head_data2,head_data1,head_data0")
-
 CASES = {
     "east_16ma_3nh": (["--group", "east"], True),
     "south_16ma_3nh": (["--group", "south"], True),
     "all_16ma_3nh": (["--group", "all"], True),
+    "all_but_data0_16ma_3nh": (["--group", "all_but_data0"], True),
     "all_16ma_3nh_quiet_2pf": (["--group", "all", "--quiet-load", "2", "--label", "quiet outputs into 2 pF"], True),
     "all_16ma_3nh_core_2pf": (["--group", "all", "--core-pads", "--quiet-load", "2",
                                "--label", "core pads, quiet outputs into 2 pF"], True),
@@ -57,9 +54,6 @@ CASES = {
     "all_16ma_1nh": (["--group", "all", "--joined", "--bond-nh", "1"], False),
     "all_16ma_3nh_moved_iovss": (["--group", "all", "--joined", "--label", "IOVSS of the west moved into the east head pads",
                                   "--side", east_order(["iovss3"]), "--side", WEST_MOVED], False),
-    "all_16ma_3nh_added_pairs": (["--group", "all", "--joined", "--label", "two IOVDD/IOVSS pairs added",
-                                  "--side", east_order(["iovdd_added1", "iovss_added1"]),
-                                  "--side", SOUTH_ADDED], False),
     "all_16ma_3nh_stagger": (["--group", "all", "--joined", "--stagger", "1.5",
                               "--label", "odd head_data bits 1.5 ns late"], False),
 }

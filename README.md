@@ -92,6 +92,7 @@ run` signs the design off, and the design is **not signed off**.
 | DRC | clean, without waivers | 0 violations of 863 rules and the density deck; 1,040 markers of the recommended rule Pad.fR lie where a bond pad meets its I/O cell, inside the kit's cells, and are not counted | `drc`, r13 | closed |
 | static IR drop | at most 1.6% at the workload's power | 0.274% on VDD and 0.213% on VSS at 53.07 mW (typical corner); r13's own sign-off stopped on a VSS source point off its strap, corrected in c63b0ba | `power`, `ir` on r13's layout with c63b0ba's source points | closed |
 | supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | at most 28.6% of that limit (a TopVia2 cut of the west VSS pad) | `make check-supply-em` on that IR run's currents | closed |
+| head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | split rails: the other domain's outputs within 0.04 V of their levels with 2 pF loads, `head_clk` monotonic; a `head_data` bit that stays low while the other 32 outputs switch reaches 0.796 V (0.636 V beside the 22 east outputs) | `make head-link-switching`, r22 | open |
 | hand-off views | every view of the integration notes | 14 views (GDS, netlists, LEF abstract, pad list, SPEF and Liberty at three corners, SDC of three modes), each Liberty read back | `make handoff`, r13 final database | closed |
 
 ## Design choices
@@ -156,6 +157,10 @@ The changes after a9bf6f3 are not yet in a layout:
 - 028eb15 adds a bench check that catches one more mutant.
 - a920ef9 makes `check-supply-em` fail when a supply with a grid has no
   current file; in r13's check step it had passed on VDD alone.
+- b7205c4 cuts the I/O rails at the head link, which now has IOVDD_HEAD and
+  IOVSS_HEAD of its own. r22 checked it on the floorplan only, and `make
+  head-link-switching` fails on a `head_data` bit that stays low while the
+  others switch.
 
 Each stage's hash includes the flow's thread count, and a `make picture
 THREADS=2` during r13's sign-off started synthesis again (see the run
