@@ -69,6 +69,10 @@ stage hash matches the inputs of ce31f06.
      - no marker near either gap but Pad.fR, where the kit's bond pad meets
        its I/O cell; the same Pad.fR markers, and no other, are found in the
        same windows of a floorplan of the main branch, with filler in the gaps
+   * - the kit's extra rules (``sg13g2_maximal.drc``) on the same windows
+     - only the recommended rules Pad.d1R and Pad.kR, at the bond pads, in
+       the same numbers as in the windows with filler (south 4 and 24,
+       north-east 2 and 12)
 
 Each DRC window was cut from the floorplan's DEF, streamed with the kit's
 I/O and bond pad GDS, flattened, and taken 100 um beyond the two neighbouring
@@ -282,7 +286,7 @@ Not checked
 
 - Sign-off's LVS and DRC on a routed GDS with seal ring and fill. The windows
   saw the floorplan's cells, core ring and pad straps, not the routed signal
-  wires to the pads or the fill in the two gaps, and only the main rules ran.
+  wires to the pads or the fill in the two gaps.
 - The flow past the floorplan, and the chain items of the floorplan check.
 - ESD between the two domains, and latch-up beyond the deck's rules.
 - Mutual inductance, the package, the board's decoupling and the core's own
