@@ -117,7 +117,10 @@ opens the model's rails between the two pads on either side of each cut (the
 north-east cut opens the rail from ``iovss0`` round the corner to
 ``head_data11``). The decks of the chip as built are the split ones and decide
 the runner's exit status. The single ring is kept, with ``--joined``, as a
-comparison and for the other arrangements that r17 tried. Every deck changed,
+comparison and for the other arrangements that r17 tried. The generator
+stopped, as it must, on copies of the pad script without ``rail_cuts`` and
+with a cut between ``u_pad_tdo`` and ``u_pad_vss3``, which are not
+neighbours. Every deck changed,
 since the committed decks were still those of the 2,640 x 2,720 um die, so
 every deck ran again.
 
