@@ -196,7 +196,7 @@ outputs (see Board loads). On the board you must:
 The core supply pads tie each I/O ground to the core ground through the
 kit's diodes, IOVSS through ``u_pad_vss0`` to ``u_pad_vss2`` and
 ``u_pad_vss4``, and IOVSS_HEAD through ``u_pad_vss3``. Each domain has two
-IOVDD pads with the kit's supply clamp. No cell of the kit joins the two I/O
+IOVDD pads with the kit's supply clamp. No cell of the ring joins the two I/O
 grounds directly, so a discharge between a head link pin and a pin of the
 other domain finds its path through those diodes, the core ground and the
 other domain's clamp. That path was not simulated and is not covered by any

@@ -102,9 +102,9 @@ A KLayout trace of the streamed floorplan, over Metal1 to TopMetal2 and their
 vias, probed at each supply pad's bond pad, found six nets: the five VDD pads
 on one, the five VSS pads on one, ``u_pad_iovdd0`` with ``u_pad_iovdd3``,
 ``u_pad_iovss0`` with ``u_pad_iovss3``, ``u_pad_iovdd1`` with
-``u_pad_iovdd2``, and ``u_pad_iovss1`` with ``u_pad_iovss2``. On the floorplan
-of the main branch the same trace put all four IOVDD pads on one net and all four
-IOVSS pads on another. Sign-off's LVS extracts the GDS with Magic and holds
+``u_pad_iovdd2``, and ``u_pad_iovss1`` with ``u_pad_iovss2``. On the
+floorplan of the main branch the same trace put all four IOVDD pads on one net
+and all four IOVSS pads on another. Sign-off's LVS extracts the GDS with Magic and holds
 each pad pin to the database, so it will see the same two domains, each port
 with the labels of its two bond pads. It was not run, because it needs the
 routed GDS.
@@ -120,9 +120,8 @@ the runner's exit status. The single ring is kept, with ``--joined``, as a
 comparison and for the other arrangements that r17 tried. The generator
 stopped, as it must, on copies of the pad script without ``rail_cuts`` and
 with a cut between ``u_pad_tdo`` and ``u_pad_vss3``, which are not
-neighbours. Every deck changed,
-since the committed decks were still those of the 2,640 x 2,720 um die, so
-every deck ran again.
+neighbours. Every deck changed, since the committed decks were still those of
+the 2,640 x 2,720 um die, so every deck ran again.
 
 The first decks with cut rails stopped in ngspice::
 
@@ -246,7 +245,7 @@ others switch, since it now shares the head link's rails alone. With the 22
 east outputs switching and the south bits low, ``head_data0`` reached
 0.636 V at its pin at 20.38 ns, 0.4 ns before ``head_clk`` passed 2.0 V at
 20.78 ns, so inside the head's sampling window at that edge. On one ring the
-same bit had stayed at 0.44 V in r17. With every output but ``head_data0``
+same bit had stayed at 0.44 V in r17, on the old outline. With every output but ``head_data0``
 switching, which a command with one low bit gives, it reached 0.796 V, 4 mV
 under the 0.8 V low level of an LVCMOS input. The runner holds every quiet
 output to 0.614 V, so two cases of the chip as built fail, and ``make
@@ -279,7 +278,7 @@ Each domain has two ``sg13g2_IOPadIOVdd`` pads, whose clamp holds its IOVDD
 against its IOVSS. In the kit's netlist ``sg13g2_IOPadVss`` holds a diode from
 the pad's IOVSS to VSS and one from VSS to its IOVDD, so ``u_pad_vss3`` ties
 IOVSS_HEAD and IOVDD_HEAD to the core ground as the other four VSS pads tie
-IOVSS and IOVDD. The kit has no cell that joins two I/O grounds, so a
+IOVSS and IOVDD. No cell of the ring joins the two I/O grounds directly, so a
 discharge from a head link pin to a pin of the other domain runs through these
 diodes, the core ground and the other domain's clamp. Its voltage at ESD
 current was not simulated, and no deck or rule of the kit checks it.
