@@ -92,7 +92,7 @@ run` signs the design off, and the design is **not signed off**.
 | DRC | clean, without waivers | 0 violations of 863 rules and the density deck; 1,040 markers of the recommended rule Pad.fR lie where a bond pad meets its I/O cell, inside the kit's cells, and are not counted | `drc`, r13 | closed |
 | static IR drop | at most 1.6% at the workload's power | 0.274% on VDD and 0.213% on VSS at 53.07 mW (typical corner); r13's own sign-off stopped on a VSS source point off its strap, corrected in c63b0ba | `power`, `ir` on r13's layout with c63b0ba's source points | closed |
 | supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | at most 28.6% of that limit (a TopVia2 cut of the west VSS pad) | `make check-supply-em` on that IR run's currents | closed |
-| head link switching (estimate, assumed 3 nH package) | a quiet output low stays under the 0.614 V threshold of the kit's input pad | 0.53 V at 10 pF and 1.15 V at 2 pF with all 33 head outputs switching; the chip's own inputs move by at most 15 mV | `make head-link-switching`, r17 | open |
+| head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | split rails: the other domain's outputs within 0.04 V of their levels with 2 pF loads, `head_clk` monotonic; a `head_data` bit that stays low while the other 32 outputs switch reaches 0.796 V (0.636 V beside the 22 east outputs) | `make head-link-switching`, r22 | open |
 | hand-off views | every view of the integration notes | 14 views (GDS, netlists, LEF abstract, pad list, SPEF and Liberty at three corners, SDC of three modes), each Liberty read back | `make handoff`, r13 final database | closed |
 
 ## Design choices
@@ -153,12 +153,18 @@ report, review finding or failing test that calls for it.
 ### Head link switching
 
 Run r17 simulated the head link's supply bounce in ngspice with the kit's I/O
-cells and an assumed package of 3 nH a bond. The I/O rails bounce as one node
-(1.29 V on IOVSS), and a quiet low output of another interface then reaches
-0.53 V at 10 pF and 1.15 V at 2 pF, against the 0.614 V threshold of the
-kit's input pad. The chip's own inputs, whose receivers run on the core
-supply, moved by at most 15 mV. `make head-link-switching` fails on the chip
-as built.
+cells and an assumed package of 3 nH a bond. On one I/O ring the rails bounce
+as one node (1.29 V on IOVSS), and a quiet low output of another interface
+reaches 0.53 V at 10 pF and 1.15 V at 2 pF, against the 0.614 V threshold of
+the kit's input pad. The chip's own inputs, whose receivers run on the core
+supply, moved by at most 15 mV. b7205c4 cuts the I/O rails on both sides of
+the head link's pads, which now have IOVDD_HEAD and IOVSS_HEAD of their own
+(r22). The other domain's outputs then stay within 0.04 V of their levels,
+but a `head_data` bit that stays low while the other 32 outputs switch
+reaches 0.796 V at its pin, 0.4 ns before `head_clk` passes 2.0 V, so `make
+head-link-switching` still fails. The split was checked on the floorplan
+(grid, macros, supply feed points and the kit's DRC around both cuts), not
+yet on a routed layout.
 
 ## Surviving mutants and known weaknesses
 
