@@ -281,3 +281,12 @@ decided.
      -
      -
      - r19
+   * - r22: I/O rails cut at the head link, on the floorplan only (12 threads)
+     - floorplan
+     -
+     -
+     -
+     -
+     - kit's DRC around both cuts: only the kit's bond-pad Pad.fR and recommended Pad.d1R and Pad.kR markers, as with one ring
+     -
+     - r22
