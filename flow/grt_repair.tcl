@@ -32,8 +32,13 @@ detailed_placement
 check_placement -verbose
 
 # Route the repaired netlist again
+# This route only rates the gates for the antenna guard. The route after the guard
+# routes the whole design once more and must end without overflow, so this one may
+# leave some: in run r21 it left one gcell over the corner of u_line_buffer0, which the
+# route after the guard cleared.
 source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Guard the gates that the router can leave exposed
 # r13's 15 antenna nets after detailed routing were all within the limit on their
