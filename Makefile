@@ -107,7 +107,7 @@ ECO_PASS = RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_PASS=$(2) 
   ECO_ODB_IN=$(RESULTS)/$(4).odb ECO_SDC_IN=$(RESULTS)/$(5).sdc \
   ECO_ODB_OUT=$(RESULTS)/$(6).odb ECO_SDC_OUT=$(RESULTS)/$(6).sdc \
   ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco ECO_RC_SCALE="$(ECO_RC_SCALE)"
-ECO_SETUP := $(call ECO_PASS,setup,setup,slow fast,5_3_fillcell,5_route,5_4_eco_setup)
+ECO_SETUP = $(call ECO_PASS,setup,setup,slow fast,5_3_fillcell,5_route,5_4_eco_setup)
 ECO_HOLD = $(ORFS) $(call ECO_PASS,$(1),hold,$(1),$(2),$(2),$(3)) run
 ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/set_rc.tcl flow/antenna_guard.tcl flow/repair.tcl flow/input_hold.tcl \
   flow/decap.tcl flow/fastroute.tcl
