@@ -87,10 +87,12 @@ iteration, most of them in the 61 um channel between the line buffers and
 lane 0's event RAMs and along the line buffers' edges, where run r20 had
 counted 69 to 70. The stage stopped there (GRT-0116). With
 ``-allow_congestion`` on the two routes after the repair, the route after
-the antenna guard ended with no overflow.
+the antenna guard ended with no overflow. The flow now lets only the first of
+the two leave overflow, since the second routes the whole design again and
+stays strict.
 
-Timed with the slow corner alone on the global routes (a separate openroad
-on the stage's database), every clock group met its setup except two:
+The worst setup slack of each group, timed with the slow corner alone on
+the global routes in a separate openroad on the stage's database:
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +119,66 @@ on the stage's database), every clock group met its setup except two:
 The antenna guard put 1,915 diodes beside gates over the bare ratio with a
 margin of 30%, and one net broke the rule on the global routes after the
 repair that followed.
+
+Detailed route
+--------------
+
+The route stage took 46 min with 0 violations after its seventh iteration
+(9,002, 3,421, then 2 before the last), against r13's 50 min. No signal wire
+lies on TopMetal1 or TopMetal2.
+
+The ECO's extraction of the routed design (its "before" figures, slow corner
+at 1.12 times the rules' capacitance) gave these worst setup slacks, read
+again with the slow corner alone in a separate openroad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - global route, estimate
+     - routed, extracted
+   * - ``clk_core``
+     - -0.263 (``stale_q``)
+     - -5.313 (``stale_q``), -2.104 (``u_registers.clamp_count[0]``)
+   * - ``tck``
+     - -3.238
+     - -3.122 (the merged register's crossing)
+   * - recovery
+     - 1.522
+     - 1.256
+   * - bounds (``set_max_delay``)
+     - 0.051
+     - -0.013 (reset pins of ``u_sort_control.config_base`` behind ``test_mode``)
+   * - ``img_clk``
+     -
+     - 0.456 (``img_ready``)
+
+Setup TNS at slow was -33.4 ns against r13's -112.5 ns. Hold at fast read
+-1.867 ns with both corners loaded and -0.690 ns in the hold pass with the
+fast corner alone. The ``stale_q`` miss is one net: the
+``sg13g2_xnor2_1`` at (1037, 1665), in the 61 um channel under
+``u_line_buffer0``, drives a ``sg13g2_nand3_1`` at (977, 1953), north of the
+macro, so its route goes round the 785 um wide macro. The extraction read
+0.80 pF and a slew of 10.3 ns on it, where the placement's Steiner estimate
+is some 350 um. The placer puts the sort control's cells on both sides of
+the line buffer row, and no estimate before detailed routing follows such a
+detour. Keeping logic out of that channel, or the sort control on one side
+of the row, is the fix to try next. Five nets broke the antenna rules after
+the route stage, against 15 in r13.
+
+ECO
+---
+
+The first start of the ECO stopped before its first step, because the setup
+pass's arguments were expanded before ``flow/handoff.mk`` set the corner
+factors, so ``ECO_RC_SCALE`` was empty. The Makefile now expands them when
+used, and the stage was started again.
+
+The setup pass put buffers on 24 of 66 nets still over the slew or
+capacitance limit, stripped no rebuffer chain, and ended at -3.122 ns and
+-5.167 ns of TNS at slow by its own view (extracted wires for the nets it
+left, placement estimates for those it changed), the crossing to ``tck``
+being the worst. It left 233 nets without wires. The hold pass at the fast
+corner alone put in 280 hold buffers and left no endpoint below 0 ns, then
+routed 523 changed nets and the 1,770 nets with extended points again, with
+463 guard diodes.
