@@ -290,3 +290,21 @@ decided.
      - kit's DRC around both cuts: only the kit's bond-pad Pad.fR and recommended Pad.d1R and Pad.kR markers, as with one ring
      -
      - r22
+   * - r21: integration run, 3b7ed0b without its keep attribute (12 threads)
+     - global route
+     - -0.263 (clk_core, slow corner alone, global-route estimate); -3.238 on the merged crossing to tck
+     -
+     - 0.045 (fast, tree stage, one corner loaded)
+     - 0 after the antenna guard (1 left by the route after the repair)
+     -
+     -
+     - r21
+   * - same
+     - routed, before the ECO
+     - -5.313 (ECO's extraction, slow)
+     - -33.4
+     - -0.690 (fast, one corner loaded)
+     -
+     - 0 violations, 5 antenna nets
+     -
+     - r21

@@ -123,7 +123,7 @@ repair that followed.
 Detailed route
 --------------
 
-The route stage took 46 min with 0 violations after its seventh iteration
+``runs/r21_routed.png`` shows the routed design before the ECO. The route stage took 46 min with 0 violations after its seventh iteration
 (9,002, 3,421, then 2 before the last), against r13's 50 min. No signal wire
 lies on TopMetal1 or TopMetal2.
 
