@@ -150,6 +150,18 @@ report, review finding or failing test that calls for it.
   `early`, `report-place` and the project's checks only read finished stages
   and stop with a message when one has not run.
 
+### Integration run r21
+
+Run r21 (`runs/r21_integration_run.rst`) took the merged changes through the
+route stage and into the ECO, without the keep attribute of 3b7ed0b, whose
+need it found. Recovery, r13's miss, is met by 1.26 ns on the extracted
+routes, hold was repaired with 676 buffers at the tree and 280 in the ECO's
+fast pass, and the route stage ended with 0 violations and 5 antenna nets
+(r13: 15) in 46 minutes. Setup on the extracted routes missed by 5.31 ns at
+`stale_q`, through one net that runs round `u_line_buffer0` from the channel
+under it. Global route needed its post-repair route to allow one overflow at
+the corner of that macro, and the flow now allows it there.
+
 ### Head link switching
 
 Run r17 simulated the head link's supply bounce in ngspice with the kit's I/O
