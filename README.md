@@ -42,7 +42,7 @@ its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
-`HOME` it took 19 minutes 37 seconds at commit 1da9ef3, on the Makefile's 12
+`HOME` it took 22 minutes 27 seconds at commit 87eecb9, on the Makefile's 12
 flow threads, while other flow runs loaded the machine.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
