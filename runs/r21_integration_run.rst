@@ -182,3 +182,19 @@ being the worst. It left 233 nets without wires. The hold pass at the fast
 corner alone put in 280 hold buffers and left no endpoint below 0 ns, then
 routed 523 changed nets and the 1,770 nets with extended points again, with
 463 guard diodes.
+
+The hold pass's detailed route took 36 minutes. Five nets then broke the
+antenna rules, so the pass started a repair round, which clears the wires of
+the nets with extended points again (1,790) and routes them once more. This
+record was written during that round: the ECO's final extraction, the slow
+pass and the finish stage had not run, so the routed slack after the ECO,
+the sign-off and the ECO's run time are not known from this run. The guard
+cut the antenna nets after the route stage from r13's 15 to 5, and after the
+ECO's route from r13's 68 to 5, but did not remove them.
+
+Not checked
+-----------
+
+No ``signoff run`` was made on this layout except ``--only crossings`` on
+its placement. The shift and mbist modes were not timed. The I/O rail split
+is not in this run.
