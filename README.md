@@ -160,7 +160,10 @@ fast pass, and the route stage ended with 0 violations and 5 antenna nets
 (r13: 15) in 46 minutes. Setup on the extracted routes missed by 5.31 ns at
 `stale_q`, through one net that runs round `u_line_buffer0` from the channel
 under it. Global route needed its post-repair route to allow one overflow at
-the corner of that macro, and the flow now allows it there.
+the corner of that macro, and the flow now allows it there. The ECO's hold pass
+routed in 36 minutes and then needed one antenna round for 5 nets. The
+ECO's final figures, the finish stage and any sign-off of r21 were not in
+when this was written.
 
 ### Head link switching
 
