@@ -578,3 +578,40 @@ proc eco_drop_unloaded_buffers {} {
   }
   return $dropped
 }
+
+# Number the repair's diodes without gaps
+# repair_antennas names its diodes ANTENNA_<n>, taking n from 1 upwards to the first
+# name not in use, and then counts on without looking. Once a diode below the highest
+# is removed, the count reaches a name in use, dbInst::create returns no instance, and
+# openroad stops with a segmentation fault in grt::RepairAntennas::setDiodeLoc. In r27
+# the setup pass removed 40 diodes, and the fast pass stopped there twice. The diodes
+# are renamed ANTENNA_1 to ANTENNA_<count>, in their order, before any repair runs.
+proc eco_number_diodes {} {
+  set diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} {
+      lappend diodes [list $index $inst]
+    }
+  }
+  set diodes [lsort -integer -index 0 $diodes]
+  set moved 0
+  set count 0
+  foreach pair $diodes {
+    incr count
+    if {[lindex $pair 0] != $count} {
+      [lindex $pair 1] rename eco_renumber_$count
+      incr moved
+    }
+  }
+  set count 0
+  foreach pair $diodes {
+    incr count
+    set inst [lindex $pair 1]
+    if {[$inst getName] eq "eco_renumber_$count"} {
+      if {![$inst rename ANTENNA_$count]} {
+        error "eco: diode [$inst getName] cannot be renamed ANTENNA_$count"
+      }
+    }
+  }
+  return [list $count $moved]
+}
