@@ -40,6 +40,7 @@ log_cmd read_db $::env(ECO_ODB_IN)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set unrouted [eco_check_routed [expr {$pass eq "hold"}]]
+eco_check_names
 lassign [eco_number_diodes] diodes renamed
 puts "eco: $renamed of $diodes ANTENNA_ diodes renamed to close gaps in their numbering"
 eco_step "read $::env(ECO_ODB_IN)"

@@ -615,3 +615,21 @@ proc eco_number_diodes {} {
   }
   return [list $count $moved]
 }
+
+# Stop on a net that shares its name with an instance
+# A SPEF names an inner node of a net as net:index and a pin as instance:pin. Where a
+# net and an instance share a name, the timer reads the net's nodes as pins that do
+# not exist and drops the wire behind them (STA-1652): r27's trunk tap nets lost over
+# 1,000 nodes that way, and were timed short.
+proc eco_check_names {} {
+  set block [ord::get_db_block]
+  set shared {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend shared [$net getName]
+    }
+  }
+  if {[llength $shared] > 0} {
+    error "eco: [llength $shared] nets share their name with an instance, and their SPEF nodes would be read as pins: [lrange $shared 0 9]"
+  }
+}
