@@ -93,6 +93,10 @@ foreach row [linsert $rows end [list [$core yMax] [$core yMax] {}]] {
 }
 
 # Place a tap buffer in each band
+# The tap's output net is named apart from the tap itself. A SPEF names an inner node
+# of a net as net:index and a pin as instance:pin, and with a net and an instance both
+# called clock_trunk_tap1, the timer read the node clock_trunk_tap1:160 as a pin that
+# does not exist and dropped the wire behind it (STA-1652, over 1,000 nodes in r27).
 set half_width [expr {[$tap_master getWidth] / 2}]
 set half_height [expr {[$tap_master getHeight] / 2}]
 set taps {}
@@ -102,7 +106,7 @@ foreach band $bands {
   set tap [odb::dbInst_create $block $tap_master clock_trunk_tap$index]
   $tap setLocation [expr {$trunk_x - $half_width}] [expr {($band_bottom + $band_top) / 2 - $half_height}]
   $tap setPlacementStatus PLACED
-  [$tap findITerm X] connect [odb::dbNet_create $block clock_trunk_tap$index]
+  [$tap findITerm X] connect [odb::dbNet_create $block clock_band$index]
   [[$tap findITerm X] getNet] setSigType CLOCK
   lappend taps $tap
 }
@@ -167,3 +171,4 @@ foreach tap $taps count $moved band $bands {
     [expr {double([lindex [$tap getLocation] 1] + $half_height) / $dbu}] $count \
     [expr {double([lindex $band 0]) / $dbu}] [expr {double([lindex $band 1]) / $dbu}]]
 }
+
