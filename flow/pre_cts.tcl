@@ -172,3 +172,47 @@ foreach tap $taps count $moved band $bands {
     [expr {double([lindex $band 0]) / $dbu}] [expr {double([lindex $band 1]) / $dbu}]]
 }
 
+# Buffer each core clock at its pad
+# The input pad drove the wire to the first tree buffer itself: at placement in r27,
+# img_clk left the pad with 0.90 ns of slew into 0.34 pF, and its first buffer took
+# 0.69 ns, so that the tree started 1.37 ns after the clock edge at the pad's input.
+# An sg13g2_buf_16 at the core's edge next to the pad's core-side pin takes the load of
+# that wire off the pad. The tree builder then builds from this buffer's net.
+proc buffer_clock_pad {block pad_name clock_name} {
+  set pad [$block findInst $pad_name]
+  if {$pad eq "NULL"} {
+    error "pre_cts: no pad $pad_name"
+  }
+  set pad_pin [$pad findITerm p2c]
+  set pad_net [$pad_pin getNet]
+  if {$pad_net eq "NULL"} {
+    error "pre_cts: $pad_name drives no net"
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set core [$block getCoreArea]
+  lassign [$pad_pin getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set buffer [odb::dbInst_create $block $master clock_entry_$clock_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${clock_name}_entry]
+  $net setSigType CLOCK
+  set loads {}
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $pad_net
+  [$buffer findITerm X] connect $net
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "pre_cts: %s buffered at %.1f, %.1f um, %d loads behind it" $pad_name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $loads]]
+}
+buffer_clock_pad $block u_pad_clk_core clk_core
+buffer_clock_pad $block u_pad_img_clk img_clk
