@@ -211,11 +211,31 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 puts "post_cts: 32 head_data delay cells inserted"
 
+# Stagger the odd head_data bits
+# With every head link output switching at once, a head_data bit held low reached
+# 0.655 V at its pin against the 0.614 V noise margin of the inputs, with 3 nH bonds at
+# the fast corner (run r23); with the odd data bits 1.5 ns late it reached 0.451 V. Each
+# odd bit takes six more delay cells ahead of its pad, about 0.27 ns each at the fast
+# corner and 0.59 ns at the slow corner into one cell's input, so about 1.6 ns and
+# 3.5 ns later than the even bits, against some 5.5 ns of setup slack at the slow corner.
+set staggered 0
+for {set bit 1} {$bit < 32} {incr bit 2} {
+  for {set cell 0} {$cell < 6} {incr cell} {
+    set pad_input [get_pins u_pad_head_data$bit/c2p]
+    set net [get_nets -of_objects $pad_input]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name $net] -load_pins $pad_input \
+      -buffer_name head_data_stagger${bit}_$cell -net_name head_data_staggered${bit}_$cell
+    incr staggered
+  }
+}
+puts "post_cts: $staggered head_data stagger cells inserted on the odd bits"
+
 # Keep the head_data delay cells through later repair
 # In r13 the cell on head_data[12] was there after the tree and gone after the repair
 # at global route, and sign-off read -0.113 ns of output hold on that pad at the fast
 # corner.
 set_dont_touch [get_cells head_data_delay*]
+set_dont_touch [get_cells head_data_stagger*]
 
 # Pull late clock gates up the tree
 # The tree builder takes a clock gate's CLK pin as one more leaf, so the registers
