@@ -358,6 +358,12 @@ proc eco_guard_antennas {margin} {
       lappend nets $net
     }
   }
+  # Stop when no net is left to route. antenna_guard takes an empty list as every net,
+  # and in r27's last slow pass, with no net changed, it put 541 diodes on routed nets.
+  if {[llength $nets] == 0} {
+    puts "eco: no net to route, no guard diodes placed"
+    return 0
+  }
   set odb $::env(ECO_WORK)/eco_guides.odb
   set report $::env(ECO_WORK)/eco_guides_antennas.rpt
   set script $::env(ECO_WORK)/eco_guides_antennas.tcl
