@@ -1028,14 +1028,17 @@ Clock tree and layout limits
 ----------------------------
 
 The tree keeps the kit's fanout limit of 8 at every level and clocks the SRAMs
-from the same tree as the flip-flops. The ``clk_core`` trunk runs from the pad
-down the corridor of the macro rows, and a tap buffer in each band between the
-rows drives that band's own tree. The timing budgets of the interfaces assume
-the insertion delays below, and the skew limits leave the uncertainty of
-the constraints (0.25 ns on ``clk_core``) for jitter and other effects. Skew is
-the spread of the clock arrival over the flip-flops and macro clock pins of one
-clock, and insertion delay is the latest arrival from the clock pad's input,
-both at the slow corner after routing.
+from the same tree as the flip-flops. Each core clock pad drives one
+``sg13g2_buf_16`` at the core's edge beside it, which drives the rest of the
+tree, so that the pad never drives the long wire into the core. The
+``clk_core`` trunk runs from that buffer down the corridor of the macro rows,
+and a tap buffer in each band between the rows drives that band's own tree.
+The timing budgets of the interfaces assume the insertion delays below, and
+the skew limits leave the uncertainty of the constraints (0.25 ns on
+``clk_core``) for jitter and other effects. Skew is the spread of the clock
+arrival over the flip-flops and macro clock pins of one clock, and insertion
+delay is the latest arrival from the clock pad's input, both at the slow
+corner after routing.
 
 .. list-table::
    :header-rows: 1

@@ -93,6 +93,39 @@ is that the setup pass destroyed 40 diodes and 5 buffers before it wrote its
 database. The fault was not reduced further, and run r27 stopped here, before
 its slow passes, the finish stage and the sign-off.
 
+The cause and the fourth start
+------------------------------
+
+``repair_antennas`` names its diodes ``ANTENNA_<n>``. When its repair object
+is made, it counts n up from 1 to the first name not in use, and from then on
+counts on without looking. The setup pass had removed 40 diodes, nine of
+them the router's (``ANTENNA_38``, ``40``, ``57``, ``59``, ``60``, ``62``,
+``63``, ``96`` and ``199``), and the others on up to ``ANTENNA_203`` stayed.
+The fast pass's first diode was therefore ``ANTENNA_38``, its second
+``ANTENNA_39``, which was in use, so ``dbInst::create`` returned no instance,
+and ``setDiodeLoc`` read its bounding box. f351190 renames the diodes
+``ANTENNA_1`` to ``ANTENNA_<count>`` in order when each ECO pass reads its
+database. On the setup pass's database it renamed 157 of 194.
+
+``make signoff`` was started a fourth time at f351190. The setup pass
+repeated, the fast pass routed, and its antenna round ran through::
+
+  eco: 0 of 194 ANTENNA_ diodes renamed to close gaps in their numbering
+  eco: antenna round 1, 0 nets break the antenna rules, 0 routing violations
+
+The fast pass's hold buffers and routes took the slow corner's setup from
+-0.076 ns after the setup pass to -0.574 ns. The first slow pass sized two
+cells and rerouted 14 nets, and read -0.030 ns after its route.
+
+Extraction of the trunk
+-----------------------
+
+The trunk taps and their output nets had the same names, and the timer read
+the trunk nets' inner SPEF nodes as pins of the taps and dropped the wire
+behind them (STA-1652, over 1,000 times in each ECO pass and in ``make
+check-clock-tree``). Every routed timing figure of r27, the ECO's and the
+clock check's, is therefore short on the trunk. Run record r28 gives the fix.
+
 Not checked
 -----------
 
