@@ -110,12 +110,21 @@ database. On the setup pass's database it renamed 157 of 194.
 ``make signoff`` was started a fourth time at f351190. The setup pass
 repeated, the fast pass routed, and its antenna round ran through::
 
-  eco: 0 of 194 ANTENNA_ diodes renamed to close gaps in their numbering
+  eco: 157 of 194 ANTENNA_ diodes renamed to close gaps in their numbering
   eco: antenna round 1, 0 nets break the antenna rules, 0 routing violations
 
 The fast pass's hold buffers and routes took the slow corner's setup from
 -0.076 ns after the setup pass to -0.574 ns. The first slow pass sized two
 cells and rerouted 14 nets, and read -0.030 ns after its route.
+
+The second slow pass changed no net, yet its guard step put 541 diodes on
+routed nets, since ``antenna_guard`` takes an empty list of nets as every
+net, and its route took 12.5 minutes for them. 47cb2f8 skips the step when no
+net is left to route. The ECO ended at -0.030 ns of setup at the slow corner
+(one endpoint) and +0.175 ns of hold, with 0 routing and 0 antenna
+violations. Run r27 was stopped in its finish stage, before the sign-off,
+since its extraction of the trunk was wrong (below) and run r29 was by then
+building the same flow with the fix.
 
 Extraction of the trunk
 -----------------------
@@ -129,5 +138,5 @@ clock check's, is therefore short on the trunk. Run record r28 gives the fix.
 Not checked
 -----------
 
-The ECO's slow passes, the routed skew of the corridor trunk after the ECO,
-and every sign-off check were not reached. r27's figures are the flow's own.
+The finish stage and every sign-off check were not reached. r27's figures are
+the flow's own.
