@@ -18,8 +18,9 @@ import make_decks  # noqa: E402
 TIMEOUT_S = 3600
 
 # Each case is a deck in this folder, written by make_decks.py with these arguments. A case
-# that describes the chip as built gates the exit status. The others try a change, or,
-# with --joined, model the single I/O ring that the rail cuts replaced.
+# that describes the chip as built gates the exit status. The others try a change, or model
+# an earlier design: the head link before its odd bits were staggered (_unstaggered), or,
+# with --joined, the single I/O ring that the rail cuts replaced.
 HEAD_EAST = ["head_clk"] + [f"head_data{bit}" for bit in range(31, 10, -1)]
 WEST_MOVED = ("IO_WEST=img_clk,img_valid,img_sol,img_data0,img_data1,img_data2,img_data3,img_data4,iovdd3,"
               "img_data5,img_data6,img_data7,img_data8,img_data9,img_data10,img_data11,vdd4,vss4,"
@@ -38,16 +39,32 @@ def east_order(insert):
     return "IO_EAST=" + ",".join(order)
 
 
+# The odd head_data bits leave this much after the even ones at the fast corner, through the
+# six stagger cells of flow/post_cts.tcl. It is the library's delay of those cells (about
+# 0.27 ns each) and stands until the routed design's delay is measured.
+ODD_BIT_STAGGER_NS = 1.6
+STAGGER = ["--stagger", f"{ODD_BIT_STAGGER_NS:g}"]
+UNSTAGGERED = "head_data bits not staggered"
+
 CASES = {
-    "east_16ma_3nh": (["--group", "east"], True),
-    "south_16ma_3nh": (["--group", "south"], True),
-    "all_16ma_3nh": (["--group", "all"], True),
-    "all_but_data0_16ma_3nh": (["--group", "all_but_data0"], True),
+    "east_16ma_3nh": (["--group", "east", *STAGGER], True),
+    "south_16ma_3nh": (["--group", "south", *STAGGER], True),
+    "all_16ma_3nh": (["--group", "all", *STAGGER], True),
+    "all_but_data0_16ma_3nh": (["--group", "all_but_data0", *STAGGER], True),
     "other_but_ring_fout_16ma_3nh": (["--group", "other_but_ring_fout", "--label", "ring_fout held low"], True),
     "other_but_ring_sout_16ma_3nh": (["--group", "other_but_ring_sout", "--label", "ring_sout held high"], True),
-    "all_16ma_3nh_quiet_2pf": (["--group", "all", "--quiet-load", "2", "--label", "quiet outputs into 2 pF"], True),
-    "all_16ma_3nh_core_2pf": (["--group", "all", "--core-pads", "--quiet-load", "2",
+    "all_16ma_3nh_quiet_2pf": (["--group", "all", *STAGGER, "--quiet-load", "2", "--label", "quiet outputs into 2 pF"],
+                               True),
+    "all_16ma_3nh_core_2pf": (["--group", "all", *STAGGER, "--core-pads", "--quiet-load", "2",
                                "--label", "core pads, quiet outputs into 2 pF"], True),
+    "east_16ma_3nh_unstaggered": (["--group", "east", "--label", UNSTAGGERED], False),
+    "south_16ma_3nh_unstaggered": (["--group", "south", "--label", UNSTAGGERED], False),
+    "all_16ma_3nh_unstaggered": (["--group", "all", "--label", UNSTAGGERED], False),
+    "all_but_data0_16ma_3nh_unstaggered": (["--group", "all_but_data0", "--label", UNSTAGGERED], False),
+    "all_16ma_3nh_quiet_2pf_unstaggered": (["--group", "all", "--quiet-load", "2",
+                                            "--label", f"quiet outputs into 2 pF, {UNSTAGGERED}"], False),
+    "all_16ma_3nh_core_2pf_unstaggered": (["--group", "all", "--core-pads", "--quiet-load", "2",
+                                           "--label", f"core pads, quiet outputs into 2 pF, {UNSTAGGERED}"], False),
     "all_16ma_3nh_joined": (["--group", "all", "--joined"], False),
     "all_16ma_3nh_joined_quiet_2pf": (["--group", "all", "--joined", "--quiet-load", "2",
                                        "--label", "quiet outputs into 2 pF"], False),
@@ -56,11 +73,9 @@ CASES = {
     "all_16ma_1nh": (["--group", "all", "--joined", "--bond-nh", "1"], False),
     "all_16ma_3nh_moved_iovss": (["--group", "all", "--joined", "--label", "IOVSS of the west moved into the east head pads",
                                   "--side", east_order(["iovss3"]), "--side", WEST_MOVED], False),
-    "all_16ma_3nh_stagger": (["--group", "all", "--joined", "--stagger", "1.5",
-                              "--label", "odd head_data bits 1.5 ns late"], False),
+    "all_16ma_3nh_joined_stagger_1p5ns": (["--group", "all", "--joined", "--stagger", "1.5"], False),
     "all_but_data0_16ma_3nh_joined": (["--group", "all_but_data0", "--joined"], False),
-    "all_but_data0_16ma_3nh_stagger": (["--group", "all_but_data0", "--stagger", "1.5",
-                                        "--label", "odd head_data bits 1.5 ns late"], False),
+    "all_but_data0_16ma_3nh_stagger_1p5ns": (["--group", "all_but_data0", "--stagger", "1.5"], False),
     "all_but_data0_16ma_3nh_supply_1p5nh": (["--group", "all_but_data0", "--supply-bond-nh", "1.5",
                                              "--label", "I/O supply bonds of 1.5 nH"], False),
     "all_but_data0_16ma_3nh_supply_2nh": (["--group", "all_but_data0", "--supply-bond-nh", "2",
