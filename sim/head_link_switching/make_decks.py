@@ -44,7 +44,13 @@ GROUPS = {
     "south": [f"head_data{bit}" for bit in range(0, 11)],
 }
 GROUPS["all"] = GROUPS["east"] + GROUPS["south"]
-GROUPS["all_but_data0"] = [name for name in GROUPS["all"] if name != "head_data0"]
+
+# every head link output but one data bit, which holds low
+# Hold an odd bit as well as an even one. With the odd bits staggered, head_clk and the
+# even bits switch first, so a held odd bit sees 17 outputs switch together and a held
+# even bit 16.
+for held in ("head_data0", "head_data1"):
+    GROUPS[f"all_but_{held[len('head_'):]}"] = [name for name in GROUPS["all"] if name != held]
 
 # outputs of the other rail segment, three switching while one ring output holds its level
 OTHER_OUTPUTS = ["tdo", "ring_fout", "ring_sout", "img_ready"]

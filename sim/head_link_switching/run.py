@@ -51,6 +51,7 @@ CASES = {
     "south_16ma_3nh": (["--group", "south", *STAGGER], True),
     "all_16ma_3nh": (["--group", "all", *STAGGER], True),
     "all_but_data0_16ma_3nh": (["--group", "all_but_data0", *STAGGER], True),
+    "all_but_data1_16ma_3nh": (["--group", "all_but_data1", *STAGGER], True),
     "other_but_ring_fout_16ma_3nh": (["--group", "other_but_ring_fout", "--label", "ring_fout held low"], True),
     "other_but_ring_sout_16ma_3nh": (["--group", "other_but_ring_sout", "--label", "ring_sout held high"], True),
     "all_16ma_3nh_quiet_2pf": (["--group", "all", *STAGGER, "--quiet-load", "2", "--label", "quiet outputs into 2 pF"],
