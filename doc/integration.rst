@@ -498,19 +498,25 @@ the switching noise on quiet outputs (see Head link switching).
 Head link switching
 -------------------
 
-Up to 33 outputs switch at one edge. The specification's simulated estimate
-(run r23, ngspice with the kit's I/O cells, 3 nH a bond, 10 pF loads) is
-1.53 V of bounce on IOVSS_HEAD with its three bonds. The other domain's
-outputs (``tdo``, ``ring_fout``, ``ring_sout``, ``img_ready``) stayed within
-0.09 V of their levels with 2 pF loads. A ``head_data`` bit that stays low
-while the other 32 outputs switch reached 0.655 V at its pin and fell back
-under 0.614 V only 0.34 ns before ``head_clk`` passed 2.0 V, so the head's
-receivers must take 0.66 V as low at that edge. The bounce is set by the
-I/O supply bonds and the outputs' edge rate. With 2 nH on each I/O supply pad
-the same bit reached 0.546 V, and with 1.5 nH 0.478 V, so a package that gives
-each of the head link's I/O supply pads 2 nH or less keeps it under 0.614 V.
+Up to 33 outputs can switch at one ``head_clk`` edge. Six delay cells ahead of
+each odd ``head_data`` pad split them into two groups. ``head_clk`` and the
+even bits switch first, and the odd bits follow about 1.6 ns later at the fast
+corner and 3.5 ns later at the slow corner. These delays are the library's
+figures until the routed design's are measured. At the head, the odd bits
+therefore change later than the even bits after each ``head_clk`` edge.
+
+The specification's simulated estimate (run r30, ngspice with the kit's I/O
+cells, 3 nH a bond, 10 pF loads, odd bits 1.6 ns late) is 1.14 V of bounce on
+IOVSS_HEAD with its three bonds, against 1.53 V without the stagger. The other
+domain's outputs (``tdo``, ``ring_fout``, ``ring_sout``, ``img_ready``) stayed
+within 0.04 V of their levels with 2 pF loads. A ``head_data`` bit that stays
+low while the other 32 outputs switch reached 0.472 V at its pin (0.655 V
+without the stagger), under the 0.614 V threshold of the kit's input pad. Your
+head's receivers must take 0.48 V as low. The bounce is set by the I/O supply
+bonds, the outputs' edge rate and the number of outputs that switch together,
+so a package with longer bonds on the head link's I/O supply pins raises it.
 Repeat the simulation with your package's model. Series resistors at the head
-outputs slow the edges and reduce the bounce.
+outputs slow the edges and reduce the bounce further.
 
 Reset and bring-up
 ------------------

@@ -800,51 +800,70 @@ cycles. The handshake takes about 6 (two synchronizer stages each way and the
 register access), and a read has 85 cycles from its address to its status.
 
 Simultaneous switching of the head link (estimate)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All 32 ``head_data`` outputs can change at one ``head_clk`` rising edge, with
 ``head_clk`` itself. The worst pattern goes from two empty slots to two
-commands of all ones (row 3, column 511, drop 3, line 3), and 33 outputs switch
-the same way. Run r23 simulated this pattern in ngspice with the kit's I/O cell
-netlist at the fast corner, where edges are fastest. The deck holds the whole
-pad ring of the 2,600 x 2,680 um die, with its rails cut where the pad script
-cuts them. No package has been chosen, so the deck assumes 3 nH and 0.1 Ohm per
-bond, and the figures are an estimate. ``make head-link-switching`` repeats the
-run, and its decks of the chip as built decide its exit status.
+commands of all ones (row 3, column 511, drop 3, line 3). To split that edge,
+each odd ``head_data`` bit passes six ``sg13g2_dlygate4sd3_1`` cells ahead of
+its pad, which the flow inserts after the clock tree. From the library these
+make the odd bits about 1.6 ns later than the even bits at the fast corner and
+about 3.5 ns later at the slow corner. ``head_clk`` and the 16 even bits
+therefore switch first, and the 16 odd bits follow. The cells are part of the
+netlist, so the timing of the head link outputs includes them.
+
+Run r30 simulated the worst pattern in ngspice with the kit's I/O cell netlist
+at the fast corner, where edges are fastest, with the odd bits 1.6 ns late. The
+deck holds the whole pad ring of the 2,600 x 2,680 um die, with its rails cut
+where the pad script cuts them. No package has been chosen, so the deck assumes
+3 nH and 0.1 Ohm per bond. The 1.6 ns is the library's figure and stands until
+the delay is measured on the routed design. The figures are therefore an
+estimate. ``make head-link-switching`` repeats the run, and its decks of the
+chip as built decide its exit status.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity (all 33 outputs switching, 3 nH bonds)
-     - split rails, as built
-     - one ring round the die
+     - split rails, odd bits 1.6 ns late (as built)
+     - split rails, no stagger
+     - one ring round the die, no stagger
    * - output slew into 10 pF, 10 to 90%
+     - 1.5 ns rising, 1.4 ns falling
      - 1.6 ns rising, 1.5 ns falling
      - 1.6 ns rising, 1.5 ns falling
    * - peak current from the IOVDD pins
+     - 0.45 A
      - 0.67 A
      - 0.69 A
    * - IOVSS rise on the die, head link pads
+     - 1.14 V
      - 1.53 V
      - 1.28 V
    * - IOVDD droop on the die, head link pads
+     - 0.74 V
      - 1.08 V
      - 0.87 V
    * - quiet low output at its pin, 10 pF load (2 pF load)
      - 0.00 V (0.00 V)
+     - 0.00 V (0.00 V)
      - 0.53 V (1.15 V)
    * - the same, 2 pF load, core fed through its pads
+     - 0.04 V
      - 0.09 V
      - 1.20 V
    * - quiet high output at its pin, 10 pF load
      - 3.60 V
+     - 3.60 V
      - 3.18 V
 
 The I/O rails of each segment bounce almost as one node. The bounce is
-therefore set by the number of I/O supply bonds on a segment rather than by
-their position. With the rails split, the head link's three pairs carry its
-current alone, and the other outputs, on the west pair, no longer see it. Every
-``head_clk`` edge still rose monotonically through 2.0 V. The chip's inputs are
+therefore set by the number of I/O supply bonds on a segment and by the number
+of outputs that switch together, rather than by their position. With the rails
+split, the head link's three pairs carry its current alone, and the other
+outputs, on the west pair, no longer see it. The stagger halves the number of
+outputs at each instant, which lowers the IOVSS_HEAD rise from 1.53 to 1.14 V.
+Every ``head_clk`` edge rose monotonically through 2.0 V. The chip's inputs are
 not at risk. The kit's input pad has its receiver on the core supply, with a
 threshold of 0.614 V against VSS at the fast corner, and every input pad kept
 its margin within 11 mV in the decks with an ideal core supply.
@@ -853,22 +872,40 @@ A quiet low output must stay below 0.614 V at its pin, since ``ring_fout``
 and ``ring_sout`` drive the same input pad on the next controller, and below
 the LVCMOS low level of 0.8 V. On one shared ring ``tdo`` met this only at the
 interface's 10 pF load, and with 2 pF it reached 1.15 V. On the split rails
-the other domain's outputs stay within 0.09 V of their levels while the head
+the other domain's outputs stay within 0.04 V of their levels while the head
 link switches, also with 2 pF and the core fed through its pads, where the
-core's VSS moved by 0.10 V. When three of the other domain's own outputs
+core's VSS moved by 0.06 V. When three of the other domain's own outputs
 switch together, ``ring_fout`` held low reaches 0.31 V and ``ring_sout`` held
 high stays at 3.34 V.
 
-The risk is on the head link's outputs instead. A ``head_data`` bit that stays
-low while others switch follows IOVSS_HEAD through its bond and load. With the
-22 east outputs switching and the 11 south bits low, ``head_data[0]`` reached
-0.504 V at its pin. With every other output switching it reached 0.655 V. It
-stays above 0.614 V from 0.89 to 0.34 ns before ``head_clk`` passes 2.0 V at
-the edge that samples it. A head whose setup time exceeds 0.34 ns can therefore
-take it as high. Because the interface document gives no input levels for the
-head, the runner applies the 0.614 V limit of the quiet outputs, and ``make
-head-link-switching`` fails on this case. The run record gives its cause and
-the arrangements that were tried.
+The margin is smallest on the head link's own outputs. A ``head_data`` bit
+that stays low while others switch follows IOVSS_HEAD through its bond and
+load. Because the interface document gives no input levels for the head, the
+runner holds these outputs to the same 0.614 V as the quiet outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``head_data`` bit held low, 3 nH bonds
+     - at its pin, odd bits 1.6 ns late (as built)
+     - at its pin, no stagger
+   * - ``head_data[1]``, the other 32 outputs switching
+     - 0.472 V
+     - not simulated
+   * - ``head_data[0]``, the other 32 outputs switching
+     - 0.451 V
+     - 0.655 V
+   * - ``head_data[0]``, the 22 east outputs switching
+     - 0.269 V
+     - 0.504 V
+
+An odd bit held low is the worst case, because ``head_clk`` and all 16 even
+bits then switch in the first group. Its peak comes 0.87 ns before ``head_clk``
+passes 2.0 V, at the falling edge of the first group, and leaves 0.142 V to the
+limit. The second group adds no higher peak. With a stagger of 1.5 ns
+``head_data[0]`` reached the same 0.451 V (run r23), but a routed delay well
+short of the estimate would let the two groups overlap again, so the run is
+repeated once the delay is measured.
 
 Floorplan
 ---------
