@@ -500,16 +500,16 @@ Head link switching
 
 Up to 33 outputs can switch at one ``head_clk`` edge. Six delay cells ahead of
 each odd ``head_data`` pad split them into two groups. ``head_clk`` and the
-even bits switch first, and the odd bits follow about 1.6 ns later at the fast
-corner and 3.5 ns later at the slow corner. These delays are the library's
-figures until the routed design's are measured. At the head, the odd bits
+even bits switch first, and the odd bits follow at least 1.28 ns later at the
+fast corner (the routed design of run r29) and about 3.5 ns later at the slow
+corner (from the library). At the head, the odd bits
 therefore change later than the even bits after each ``head_clk`` edge.
 
 The specification's simulated estimate (run r30, ngspice with the kit's I/O
-cells, 3 nH a bond, 10 pF loads, odd bits 1.6 ns late) is 1.14 V of bounce on
+cells, 3 nH a bond, 10 pF loads, odd bits 1.25 ns late) is 1.14 V of bounce on
 IOVSS_HEAD with its three bonds, against 1.53 V without the stagger. The other
 domain's outputs (``tdo``, ``ring_fout``, ``ring_sout``, ``img_ready``) stayed
-within 0.04 V of their levels with 2 pF loads. A ``head_data`` bit that stays
+within 0.08 V of their levels with 2 pF loads. A ``head_data`` bit that stays
 low while the other 32 outputs switch reached 0.472 V at its pin (0.655 V
 without the stagger), under the 0.614 V threshold of the kit's input pad. Your
 head's receivers must take 0.48 V as low. The bounce is set by the I/O supply

@@ -806,26 +806,27 @@ All 32 ``head_data`` outputs can change at one ``head_clk`` rising edge, with
 ``head_clk`` itself. The worst pattern goes from two empty slots to two
 commands of all ones (row 3, column 511, drop 3, line 3). To split that edge,
 each odd ``head_data`` bit passes six ``sg13g2_dlygate4sd3_1`` cells ahead of
-its pad, which the flow inserts after the clock tree. From the library these
-make the odd bits about 1.6 ns later than the even bits at the fast corner and
-about 3.5 ns later at the slow corner. ``head_clk`` and the 16 even bits
+its pad, which the flow inserts after the clock tree. In run r29's routed
+design, extracted at the fast corner, the earliest odd bit reaches its pad
+1.28 ns after the latest even bit, and each odd bit about 1.5 ns after its even
+neighbour. From the library the cells cost the odd bits about 3.5 ns at the
+slow corner. ``head_clk`` and the 16 even bits
 therefore switch first, and the 16 odd bits follow. The cells are part of the
 netlist, so the timing of the head link outputs includes them.
 
 Run r30 simulated the worst pattern in ngspice with the kit's I/O cell netlist
-at the fast corner, where edges are fastest, with the odd bits 1.6 ns late. The
+at the fast corner, where edges are fastest, with the odd bits 1.25 ns late. The
 deck holds the whole pad ring of the 2,600 x 2,680 um die, with its rails cut
 where the pad script cuts them. No package has been chosen, so the deck assumes
-3 nH and 0.1 Ohm per bond. The 1.6 ns is the library's figure and stands until
-the delay is measured on the routed design. The figures are therefore an
-estimate. ``make head-link-switching`` repeats the run, and its decks of the
+3 nH and 0.1 Ohm per bond. The 1.25 ns is the least gap of r29, taken down to
+the next 0.05 ns. The figures are an estimate, since the package is assumed. ``make head-link-switching`` repeats the run, and its decks of the
 chip as built decide its exit status.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity (all 33 outputs switching, 3 nH bonds)
-     - split rails, odd bits 1.6 ns late (as built)
+     - split rails, odd bits 1.25 ns late (as built)
      - split rails, no stagger
      - one ring round the die, no stagger
    * - output slew into 10 pF, 10 to 90%
@@ -833,7 +834,7 @@ chip as built decide its exit status.
      - 1.6 ns rising, 1.5 ns falling
      - 1.6 ns rising, 1.5 ns falling
    * - peak current from the IOVDD pins
-     - 0.45 A
+     - 0.54 A
      - 0.67 A
      - 0.69 A
    * - IOVSS rise on the die, head link pads
@@ -849,7 +850,7 @@ chip as built decide its exit status.
      - 0.00 V (0.00 V)
      - 0.53 V (1.15 V)
    * - the same, 2 pF load, core fed through its pads
-     - 0.04 V
+     - 0.08 V
      - 0.09 V
      - 1.20 V
    * - quiet high output at its pin, 10 pF load
@@ -872,7 +873,7 @@ A quiet low output must stay below 0.614 V at its pin, since ``ring_fout``
 and ``ring_sout`` drive the same input pad on the next controller, and below
 the LVCMOS low level of 0.8 V. On one shared ring ``tdo`` met this only at the
 interface's 10 pF load, and with 2 pF it reached 1.15 V. On the split rails
-the other domain's outputs stay within 0.04 V of their levels while the head
+the other domain's outputs stay within 0.08 V of their levels while the head
 link switches, also with 2 pF and the core fed through its pads, where the
 core's VSS moved by 0.06 V. When three of the other domain's own outputs
 switch together, ``ring_fout`` held low reaches 0.31 V and ``ring_sout`` held
@@ -887,7 +888,7 @@ runner holds these outputs to the same 0.614 V as the quiet outputs.
    :header-rows: 1
 
    * - ``head_data`` bit held low, 3 nH bonds
-     - at its pin, odd bits 1.6 ns late (as built)
+     - at its pin, odd bits 1.25 ns late (as built)
      - at its pin, no stagger
    * - ``head_data[1]``, the other 32 outputs switching
      - 0.472 V
@@ -902,10 +903,9 @@ runner holds these outputs to the same 0.614 V as the quiet outputs.
 An odd bit held low is the worst case, because ``head_clk`` and all 16 even
 bits then switch in the first group. Its peak comes 0.87 ns before ``head_clk``
 passes 2.0 V, at the falling edge of the first group, and leaves 0.142 V to the
-limit. The second group adds no higher peak. With a stagger of 1.5 ns
-``head_data[0]`` reached the same 0.451 V (run r23), but a routed delay well
-short of the estimate would let the two groups overlap again, so the run is
-repeated once the delay is measured.
+limit. The second group adds no higher peak. With staggers of 1.25, 1.5 and
+1.6 ns ``head_data[0]`` reached the same 0.451 V (runs r23 and r30), since its
+peak comes with the first group.
 
 Floorplan
 ---------

@@ -160,15 +160,34 @@ while the groups do not overlap. ``make head-link-switching`` therefore
 passes on the estimate, and the miss of r23 is closed as far as this model
 goes.
 
+The routed stagger
+------------------
+
+Release run r29 routed the cells. Its ECO's setup-pass database, extracted
+at the fast corner at 0.88 times the rules' capacitance and timed with the
+fast corner alone, gives the latest arrival at each pad's input::
+
+  STAG 27 c2p rise 2.954 3.825 fall 2.995 3.872 pad rise 5.788 fall 5.452
+  STAG 28 c2p rise 1.799 2.549 fall 1.810 2.562 pad rise 4.511 fall 4.141
+
+Each odd bit arrives about 1.5 ns after its even neighbour, and the earliest
+odd bit (``head_data[27]``, 3.825 ns rising) 1.28 ns after the latest even one
+(``head_data[28]``, 2.549 ns). ``ODD_BIT_STAGGER_NS`` was set to 1.25 ns, the
+decks were written again, and the seven staggered gating cases ran again with
+``--jobs 3`` and ended in ``PASS``. The held bits gave the same 0.451 V and
+0.472 V, and every IOVSS rise and droop was as at 1.6 ns. The peak current
+from the IOVDD_HEAD pins rose from 0.451 to 0.536 A with every output
+switching, and with the core fed through its pads ``ring_fout`` reached
+0.084 V instead of 0.038 V.
+
 Not checked
 -----------
 
-- The stagger on the routed design. The 1.6 ns is the library's delay and
-  only 1.5 and 1.6 ns were simulated. A delay much shorter than the estimate
-  would let the two groups overlap, so the decks must run again with the
-  measured delay in ``ODD_BIT_STAGGER_NS``.
+- Staggers below 1.25 ns. The gap on another routed design must be measured
+  again, and the decks run with it.
 - Timing. The cells cost the odd bits about 3.5 ns of setup slack at the slow
-  corner against the head link's output budget. No timing was run here.
+  corner against the head link's output budget. The sign-off of r29 times
+  them.
 - A ``head_data`` bit held high while the others fall. The decks hold every
   quiet head link output low, as before.
 - The one-ring, moved-IOVSS and bond decks, which describe earlier designs or

@@ -39,10 +39,11 @@ def east_order(insert):
     return "IO_EAST=" + ",".join(order)
 
 
-# The odd head_data bits leave this much after the even ones at the fast corner, through the
-# six stagger cells of flow/post_cts.tcl. It is the library's delay of those cells (about
-# 0.27 ns each) and stands until the routed design's delay is measured.
-ODD_BIT_STAGGER_NS = 1.6
+# The odd head_data bits leave at least this much after the even ones at the fast corner,
+# through the six stagger cells of flow/post_cts.tcl. Run r29's routed design, extracted at
+# the fast corner, reads the latest even bit at 2.549 ns and the earliest odd bit at
+# 3.825 ns at the pads' inputs (rising), a gap of 1.28 ns, taken down to 1.25 ns here.
+ODD_BIT_STAGGER_NS = 1.25
 STAGGER = ["--stagger", f"{ODD_BIT_STAGGER_NS:g}"]
 UNSTAGGERED = "head_data bits not staggered"
 
