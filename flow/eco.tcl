@@ -103,17 +103,9 @@ if {$antennas_before > 0} {
 # pass's buffering, judged on placement estimates, read -0.951 ns once routed, and
 # repair_design split nets whose guard diodes counted towards the fanout limit,
 # which left six diodes on the driver's side, far from any gate and unrouted.
-# The kit's platform settings keep every resize within the cell's own outline
-# (MATCH_CELL_FOOTPRINT), which leaves almost no larger cell to take: r29's slow passes
-# resized 2 cells and ended 41 ps short in u_phase. A hold pass lifts it for its setup
-# repair. A resized cell then counts as changed, so it is legalized and its nets are
-# routed again.
 if {$pass eq "hold" && $setup_fails} {
   eco_repair eco_buffer_long_nets sg13g2_buf_4
-  set footprint [expr {[info exists ::env(MATCH_CELL_FOOTPRINT)] ? $::env(MATCH_CELL_FOOTPRINT) : 0}]
-  set ::env(MATCH_CELL_FOOTPRINT) 0
   eco_repair repair_timing_helper -setup -sequence sizeup,swap
-  set ::env(MATCH_CELL_FOOTPRINT) $footprint
   eco_step "setup repaired by sizing"
 } elseif {$pass eq "setup"} {
   eco_repair repair_design_helper
