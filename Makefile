@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route eco finish signoff early ci ci-flow \
+.PHONY: all synth floorplan global-place place cts global-route route eco skew-eco finish signoff early ci ci-flow \
   check-floorplan check-floorplan-selftest check-floorplan-run check-floorplan-selftest-run \
   ir-sources check-ir-sources check-ir-sources-selftest report-place report-clock-route picture head-link-switching clean
 
@@ -131,7 +131,16 @@ GRID_MEND := GRID_ODB=$(RESULTS)/6_final.odb GRID_DEF=$(RESULTS)/6_final.def $(O
 FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flow/fill_keepout.py flow/fill_active.py \
   flow/fill_metal.py
 
-finish: eco
+# Designed clock offsets on the routed design (specification, "Designed clock offsets").
+# Each register named here, as base/bit, is clocked one leaf delay buffer earlier, with
+# every register on its leaf net. The stage writes over 5_route.odb, which the finish
+# stage reads, and keeps the ECO's own database as 5_4_eco_final.odb.
+SKEW_EARLY := u_core.u_phase.spare/32
+SKEW_MARKER := $(RESULTS)/5_5_skew.sha256
+skew-eco: eco
+	$(call stage,skew-eco,$(STAMPS)/eco $(SETTINGS) flow/eco_skew.tcl flow/eco_util.tcl,run,$(SKEW_MARKER),RUN_SCRIPT=flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_5_skew SKEW_ODB=$(RESULTS)/5_route.odb SKEW_ODB_KEPT=$(RESULTS)/5_4_eco_final.odb SKEW_MARKER=$(SKEW_MARKER) SKEW_EARLY="$(SKEW_EARLY)" ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco)
+
+finish: skew-eco
 	$(call stage,finish,$(RESULTS)/5_route.odb $(SETTINGS) views/fsc_pmon.lef $(FINISH_SCRIPTS),do-finish,$(RESULTS)/6_final.gds,,$(GRID_MEND); $(ORFS) GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" do-gds; $(SEAL_AND_FILL))
 
 # Targets that only read results never run a stage. They stop when the stage they read
@@ -147,7 +156,7 @@ placed:
 	$(call ready,place)
 
 routed:
-	$(call ready,place eco)
+	$(call ready,place skew-eco)
 
 final:
 	$(call ready,place finish)
