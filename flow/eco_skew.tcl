@@ -56,9 +56,11 @@ proc net_driver {net} {
 foreach register $::env(SKEW_EARLY) {
   lassign [split $register /] base bit
   set prefix "$base\[$bit\]"
+  set escaped "$base\\\[$bit\\\]"
   set inst ""
   foreach candidate [$block getInsts] {
-    if {[string first $prefix [$candidate getName]] == 0} {
+    set name [$candidate getName]
+    if {[string first $prefix $name] == 0 || [string first $escaped $name] == 0} {
       set inst $candidate
       break
     }
