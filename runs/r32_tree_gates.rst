@@ -15,8 +15,8 @@ threads gave r29's log lines exactly (median 2.307 ns after the taps, 2,790
 leaf delay buffers) before it was stopped.
 
 The trial commits are on branch ``x-tree`` (cfad0d6 to 4cb1e6e), which main
-has not taken: main's tree stays r29's, which release run r29 routed and
-signed off against, and a tree change needs a run of its own from the tree
+has not taken: main's tree stays the one that release run r29 routed,
+and a tree change needs a run of its own from the tree
 stage to sign-off.
 
 Cause
