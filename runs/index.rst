@@ -381,7 +381,7 @@ decided.
      -
      - r26
    * - r27: corridor trunk and sizing ECO, 35ed0c1 to 1dce04b (12 threads)
-     - routed, before the ECO; the ECO stopped in its fast pass's antenna round
+     - ECO done (slow setup -0.030 ns); stopped in the finish stage
      - -0.051 (ECO's extraction, slow)
      - -0.141
      - -0.073 (fast, one corner loaded)
@@ -389,3 +389,48 @@ decided.
      - 0 violations, 1 antenna net
      -
      - r27
+   * - r28: tree trials on r27's placement (12 threads)
+     - global route
+     - -0.440 (after repair, both corners)
+     - -6.113
+     -
+     - 0
+     -
+     -
+     - r28
+   * - r29: release run, 3c5769f to 5201a11 (12 threads)
+     - signed off (SIGNOFF PASS)
+     - +0.036 (sign-off, slow)
+     - 0.000
+     - +0.001 (fast, shift); +0.031 (fast, func)
+     - 0
+     - 0 DRC violations; LVS clean
+     - 974,177
+     - r29
+   * - r30: head link switching with the odd bits staggered
+     - ngspice decks
+     -
+     -
+     -
+     -
+     -
+     -
+     - r30
+   * - r31: ECO sizing beyond the cell outline, r29's route (12 threads)
+     - ECO
+     - -0.041 (ECO's extraction, slow)
+     - -0.042
+     - +0.187 (slow)
+     -
+     - 0 violations
+     -
+     - r31
+   * - r32: late clock gates and the delay pass, on r29's placement (3 threads)
+     - global route
+     - -0.464 (after repair, slow alone)
+     - -7.447
+     -
+     - 0
+     -
+     -
+     - r32

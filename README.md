@@ -13,7 +13,7 @@ one flat level with its 88-pad ring, from RTL to a GDS with seal ring and fill.
 
 ![routed layout, cells coloured by unit](runs/fsc_chip_routed.png)
 
-The picture is release run r25's routed layout (`runs/r25_release_run.rst`).
+The picture is release run r29's routed layout (`runs/r29_release_run.rst`).
 Registers take the unit of their RTL instance, gates and buffers the unit that
 owns most registers in their fan-out cone (else their fan-in cone), and clock
 tree, tie, spare, fill and antenna cells are grey. `make picture` draws it from
@@ -22,52 +22,50 @@ the latest placed and routed databases.
 ## Targets and results
 
 The table holds the specification's targets against the latest measured
-figure, with the run that gave it. Release run r25 (`runs/r25_release_run.rst`)
-is `make signoff` from a clean clone: its flow stages are those of commit
-9fb8059, and its full `signoff run` ended in **SIGNOFF FAIL** with 24 checks
-passed, `routing`, `lvs`, `parasitics` and `clocks` failed, and `slack` and
-`electrical` open (`runs/r25_signoff.txt`). `clocks` failed only on a pending
-row under which nothing failed any more. Runs named after a sign-off check are
-that check in r25's sign-off unless another commit is named. Only a SIGNOFF
-PASS of the full `signoff run` signs the design off, and the design is **not
-signed off**.
+figure, with the run that gave it. Release run r29 (`runs/r29_release_run.rst`)
+is `make signoff` from a clean clone, carried from 3c5769f to 5201a11 as the
+record describes, and its full `signoff run` ended in **SIGNOFF PASS** with 30
+checks passed (`runs/r29_signoff.txt`). Runs named after a sign-off check are
+that check in r29's sign-off. Three of the project's own targets are still
+missed (utilization, two insertion delays) and one check fails on the last ECO
+(decap sites), as the table shows.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| cells | about 32,000 (sign-off bar 64,000) | 30,503 cells, buffers and ties aside (37,112 in the synthesized netlist) | `size`, r25 | closed |
-| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r25 | closed |
-| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r25 | closed |
-| testbench on RTL | every run passes | 16 of 16 items | `bench`, r25 | closed |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%), one of each draw proved equivalent; four survivors, listed under "Surviving mutants and known weaknesses" | `mutants`, r25 | closed |
-| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage`, r25 | closed |
-| testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r25 | closed |
-| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r25 | closed |
-| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r25 | closed |
-| placed setup, func, slow corner | no worse than -0.43 ns | 0.00 ns after repair | placement stage, r25 | closed (flow's report) |
-| setup and hold, all modes and corners | no violation | setup -0.174 ns at slow in func and mbist (14 endpoints, TNS -1.868 ns, all in `u_phase`); shift met; hold met everywhere (+0.013 ns fast, output hold +0.008 ns at `head_data[29]`); recovery and removal met | `slack`, r25 | open |
-| slew, capacitance, fanout | Liberty's limits | 3 slew pins (2.72 ns against 2.51 ns behind an ECO buffer) and 2 SRAM outputs over 64 fF (71.7 fF); output pads under the board load are listed as such | `electrical`, r25 | open |
-| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r25 | closed |
-| clock pin slew | 150 ps at typical | worst 132.6 ps | `clocks`, r25 | closed |
-| utilization | 53% | 53.62% | `make check-clock-tree`, r25 final database | open |
-| die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r25 | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 1.038 ns and 3.299 ns, `img_clk` 0.172 ns and 1.981 ns (routed, extracted at 1.12 x C) | `make check-clock-tree`, r25 final database | open |
-| spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r25 final database | closed |
-| scan shift through every chain | every chain flushes | all eight chains flush (1,207, 1,200, 1,196, 1,197, 1,196, 1,192, 1,190 and 340 flops) | `make check-scan-shift`, r25 final netlist | closed |
-| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r25 final netlist | closed |
-| antennas | none | 0 nets | `antenna`, r25 | closed |
-| routing | no open, short or rule marker; no signal wire on TopMetal1 or TopMetal2 | 0 rule markers, 0 um on TopMetal1 and TopMetal2; 6 nets open, each at a guard diode that the ECO left unconnected | `routing`, `goals`, r25 | open |
-| LVS | clean | 24 of 26 items; the same 6 opens and one short between `_09376_` and `_09379_` | `lvs`, r25 | open |
-| DRC | clean, without waivers | 0 violations of 863 rules and the density deck; 1,040 markers of the recommended rule Pad.fR lie where a bond pad meets its I/O cell | `drc`, r25 | closed |
-| decap in free row sites | every free site under decap, fill only where no decap fits | 109,454 decap cells on 95.65% of 777,141 free sites, 0 empty, 0 missed | `make check-decap-sites`, r25 final database | closed |
-| fill on every layer | the kit's density limits | Activ 36.93%, GatPoly 15.78%, Metal1 to Metal5 45.39 to 50.89%, TopMetal1 45.06%, TopMetal2 35.97%, 0 density markers | `drc` density deck, r25 | closed |
-| seal ring | the kit's ring in the final GDS | closed on all 18 layers, 25.0 to 34.2 um inside the die edge | `make check-seal-ring`, r25 final GDS | closed |
-| static IR drop | at most 1.6% at the workload's power | 0.261% on VDD and 0.242% on VSS at 56.28 mW (typical corner) | `power`, `ir`, r25 | closed |
-| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | at most 31.3% of that limit (Metal1 of VSS) | `make check-supply-em`, r25 | closed |
-| head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | three I/O supply pairs on the head link's rails: the other domain's outputs within 0.09 V of their levels with 2 pF loads, `head_clk` monotonic; a `head_data` bit held low while the other 32 outputs switch reaches 0.655 V (0.504 V beside the 22 east outputs) | `make head-link-switching`, r23 | open |
-| hand-off views | every view of the integration notes | 20 views (GDS, netlists, LEF abstract, pad list, SPEF and Liberty at three corners, SDC of three modes, the monitor's LEF, Liberty at three corners, model and pin note), listed with their hashes in `runs/r25_handoff_manifest.sha256`; each Liberty read back with pg_pins, head link arcs from `clk_core`, `scan_en` checks and case values; the read-back's self-test finds 6 of 6 planted faults, and its `[[fault]]` entry passed in the sign-off | `make handoff` and `make handoff-readback-selftest`, r25 | closed |
+| cells | about 32,000 (sign-off bar 64,000) | 30,503 cells, buffers and ties aside (37,112 in the synthesized netlist) | `size`, r29 | closed |
+| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r29 | closed |
+| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r29 | closed |
+| testbench on RTL | every run passes | 16 of 16 items | `bench`, r29 | closed |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%), one of each draw proved equivalent; four survivors, listed under "Surviving mutants and known weaknesses" | `mutants`, r29 | closed |
+| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage`, r29 | closed |
+| testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r29 | closed |
+| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r29 | closed |
+| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r29 | closed |
+| setup and hold, all modes and corners | no violation | setup +0.036 ns at slow in func and mbist (+0.317 ns in shift); hold +0.031 ns at fast in func and mbist, +0.001 ns in shift; recovery and removal met; one designed clock offset (specification, "Designed clock offsets") | `slack`, r29 | closed |
+| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r29 | closed |
+| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r29 | closed |
+| clock pin slew | 150 ps at typical | worst 122.6 ps | `clocks`, r29 | closed |
+| utilization | 53% | 53.93% | `make check-clock-tree`, r29 final database | open |
+| die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r29 | closed |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.280 ns and 2.516 ns, `img_clk` 0.177 ns and 2.030 ns (routed, extracted at 1.12 x C); both skews met, both insertion delays missed | `make check-clock-tree`, r29 final database | open |
+| spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r29 final database | closed |
+| scan shift through every chain | every chain flushes | all eight chains flush | `make check-scan-shift`, r29 final netlist | closed |
+| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r29 final netlist | closed |
+| antennas | none | 0 nets | `antenna`, r29 | closed |
+| routing | no open, short or rule marker; no signal wire on TopMetal1 or TopMetal2 | 5 of 5 items, 0 router violations, 0 um on TopMetal1 and TopMetal2 | `routing`, `goals`, r29 | closed |
+| LVS | clean | 26 of 26 items | `lvs`, r29 | closed |
+| DRC | clean, without waivers | 0 violations (3 of 3 items) | `drc`, r29 | closed |
+| decap in free row sites | every free site under decap, fill only where no decap fits | 95.67% of 770,936 free sites under decap, 0 empty; 8 sites under fill where `skew-eco` took a buffer out | `make check-decap-sites`, r29 final database | open |
+| fill on every layer | the kit's density limits | density deck clean | `drc`, r29 | closed |
+| seal ring | the kit's ring in the final GDS | closed on all 18 layers | `make check-seal-ring`, r29 final GDS | closed |
+| static IR drop | at most 1.6% at the workload's power | 0.331% at 58.73 mW | `power`, `ir`, r29 | closed |
+| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | passes | `make check-supply-em`, r29 | closed |
+| head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | odd `head_data` bits at least 1.25 ns late at the fast corner (r29's routed design): a `head_data` bit held low while the other 32 outputs switch reaches 0.472 V (0.655 V without the stagger), the other domain's outputs within 0.08 V, `head_clk` monotonic; every gating case passes | `make head-link-switching` cases, r30 | closed (estimate) |
+| hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r29_handoff_manifest.sha256`; the read-back self-test was not run on them | `make handoff`, r29 | open (read-back not run) |
 
-The tapeout checklist record of r25 is `doc/checklist.rst` (`make checklist
-RUN=r25`), and the worst paths of each mode are in `runs/r25_worst_paths.rpt`.
+The tapeout checklist record of r29 is `doc/checklist.rst` (`make checklist
+RUN=r29`, 9 of 10 items met), and the worst paths of each mode are in
+`runs/r29_worst_paths.rpt`.
 
 ## Documents
 
@@ -77,7 +75,7 @@ RUN=r25`), and the worst paths of each mode are in `runs/r25_worst_paths.rpt`.
 | `doc/interface.rst` | pads and port timing, image format, head link, ring frames and registers, TAP and BIST status |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for the chip team: hand-off views, package, board and monitor merge |
-| `doc/checklist.rst` | tapeout checklist record of release run r25, generated by `make checklist RUN=r25` |
+| `doc/checklist.rst` | tapeout checklist record of release run r29, generated by `make checklist RUN=r29` |
 | `runs/` | run table and the records of runs that decided something |
 
 ## Tools
@@ -130,10 +128,9 @@ at 52.9%.
 
 ## State
 
-Release run r25 at 9fb8059 is the latest layout through the full sign-off,
-and release 1.0 is taken from it (below). Main has since taken the clock tree
-and ECO changes that its misses call for. Run r27 routed them, and its ECO
-stops in an antenna round (below).
+Release run r29 at 5201a11 is signed off (SIGNOFF PASS) and is the latest
+layout. Release 1.1 is taken from it (below). Release 1.0 (r25) was not signed
+off.
 
 ### RTL changes after the freeze
 
@@ -216,54 +213,52 @@ Release 1.0 is commit 50f5d4f (tag `release-1.0`), with the layout, the views of
 handoff` and the checklist record of run r25. It is **not signed off**: the
 misses above stand in `signoff/pending` and in the table.
 
-### After release 1.0: the corridor trunk and a sizing ECO
+### Release run r29 and release 1.1
 
-Main takes two changes after release 1.0 that r25's misses call for. Run
-record r26 (`runs/r26_clock_trunk.rst`) runs the `clk_core` trunk down the
-corridor of the macro rows, with a tap buffer in each band between the rows.
-On r25's placement at global route it took `clk_core` skew from 0.794 to
-0.297 ns and setup from -0.960 to -0.432 ns, with 0 overflow. The ECO's hold
-passes size cells only and leave repair_design out, and the setup pass drops
-guard diodes that stand 50 um or more from every gate of their net, with the
-buffers left driving nothing. A long net is buffered beside its driver, SRAM
-drivers included.
+Run r29 (`runs/r29_release_run.rst`) routed the corridor trunk of run r26 with
+three changes: each clock pad drives a buffer of its own at the core's edge,
+the trunk tap nets are named apart from the taps (their SPEF nodes had been
+read as missing pins, run r28), and six delay cells stagger each odd
+`head_data` bit. Its ECO ran through after f351190, which numbers the
+router's antenna diodes without gaps (r27's segmentation fault in
+`repair_antennas` came from a name already in use). The ECO ended 0.041 ns
+short of setup on two `u_phase` endpoints, which the ECO's sizing could not
+take (run r31). The `skew-eco` stage then clocked their launch register's
+leaf net one buffer earlier, a designed offset that the specification
+states, and the full sign-off passed. Release 1.1 is the commit that records
+r29 (tag `release-1.1`, local), whose flow stages are those of 5201a11, with
+the layout picture, hand-off manifest and checklist record of r29.
 
-Run r27 (`runs/r27_trunk_run.rst`) took these through routing. The routed
-design before the ECO read slow setup at -0.051 ns (TNS -0.141 ns), against
-r25's -1.089 ns, and fast hold at -0.073 ns. Its ECO stopped twice, first with
-DRT-0222 on a buffer whose only loads had been dropped diodes (fixed in
-d5b5dc3), then with a segmentation fault in the router's antenna repair after
-the fast pass had dropped a diode in the same session (1dce04b drops diodes in
-the setup pass alone).
-With no diode dropped in the fast pass, the third start stopped the same way,
-so the cause lies elsewhere, most likely in the instances that the setup pass
-destroyed. `make signoff` on main therefore stops in the ECO's fast pass, and
-r27 reached no sign-off.
+These stay open after r29:
+
+- Utilization is 53.93% against 53%, and the insertion delays of `clk_core`
+  (2.516 ns) and `img_clk` (2.030 ns) are over 2.5 and 1.5 ns. The leaf delay
+  pass raises every early leaf net towards the latest gated branches. Branch
+  `x-tree` (run r32) gives late clock gates buffers of their own from the tap
+  nets: at global route on r29's placement it took utilization to 52.96% and
+  `clk_core` insertion to 2.413 ns, with `img_clk` at 1.877 ns. It has not been
+  routed, and main does not take it.
+- `skew-eco` fills the sites it frees with fill cells, so
+  `make check-decap-sites` reads 8 sites without decap.
 
 ### Head link switching
 
 Run r17 simulated the head link's supply bounce in ngspice with the kit's I/O
-cells and an assumed package of 3 nH a bond. On one I/O ring the rails bounce
-as one node (1.29 V on IOVSS), and a quiet low output of another interface
-reaches 0.53 V at 10 pF and 1.15 V at 2 pF, against the 0.614 V threshold of
-the kit's input pad. The chip's own inputs, whose receivers run on the core
-supply, moved by at most 15 mV. b7205c4 cuts the I/O rails on both sides of
-the head link's pads, which now have IOVDD_HEAD and IOVSS_HEAD of their own
-(r22). 746c49f gives the head link the north edge's I/O supply pair as a third
-(r23). The other domain's outputs stay within 0.09 V of their levels, but a
-`head_data` bit that stays low while the other 32 outputs switch reaches
-0.655 V at its pin (0.796 V with two pairs), 0.34 ns before `head_clk`
-passes 2.0 V, so `make head-link-switching` still fails. The bounce is set by
-the three 3 nH IOVSS_HEAD bonds and the outputs' edge rate: with I/O supply
-bonds of 2 nH the same bit reaches 0.546 V, and with the odd data bits 1.5 ns
-late 0.451 V. The 88-pad ring has no spare pair. The cut was checked on the
-floorplan (grid, macros, floorplan check, supply trace, supply feed points and
-the kit's DRC around the new gap), not yet on a routed layout.
+cells and an assumed package of 3 nH a bond, and b7205c4 and 746c49f gave the
+head link I/O rails and three supply pairs of its own (r22, r23). A
+`head_data` bit that stays low while the other 32 outputs switch still reached
+0.655 V at its pin against 0.614 V. Six delay cells ahead of each odd
+`head_data` pad (3c5769f) now split the outputs into two groups. On r29's
+routed design the odd bits leave at least 1.28 ns after the even bits at the
+fast corner, and with 1.25 ns in the decks the held bit reaches 0.451 V
+(`head_data[0]`) and 0.472 V (`head_data[1]`), and every gating case of
+`make head-link-switching` passes (run r30). The other domain's outputs stay
+within 0.08 V of their levels. The figures rest on the assumed package.
 
 ## Surviving mutants and known weaknesses
 
-The sign-off of r25 at 9fb8059, whose bench runs all 12 macros on the kit's
-models, passes with
+The sign-off of r29, whose bench runs all 12 macros on the kit's models,
+passes with
 28 of 30 mutants caught in the whole draw and 18 of 20 in control logic, one
 of each draw proved equivalent, and 100% of lines and branches covered. Four
 mutants survive. The replicated release added lines ahead of the old mutant
