@@ -138,7 +138,7 @@ FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flo
 SKEW_EARLY := u_core.u_phase.spare/32
 SKEW_MARKER := $(RESULTS)/5_5_skew.sha256
 skew-eco: eco
-	$(call stage,skew-eco,$(STAMPS)/eco $(SETTINGS) flow/eco_skew.tcl flow/eco_util.tcl,run,$(SKEW_MARKER),RUN_SCRIPT=flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_5_skew SKEW_ODB=$(RESULTS)/5_route.odb SKEW_ODB_KEPT=$(RESULTS)/5_4_eco_final.odb SKEW_MARKER=$(SKEW_MARKER) SKEW_EARLY="$(SKEW_EARLY)" ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco)
+	$(call stage,skew-eco,$(STAMPS)/eco $(SETTINGS) flow/eco_skew.tcl flow/eco_util.tcl flow/decap.tcl,run,$(SKEW_MARKER),RUN_SCRIPT=flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_5_skew SKEW_ODB=$(RESULTS)/5_route.odb SKEW_ODB_KEPT=$(RESULTS)/5_4_eco_final.odb SKEW_MARKER=$(SKEW_MARKER) SKEW_EARLY="$(SKEW_EARLY)" ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco)
 
 finish: skew-eco
 	$(call stage,finish,$(RESULTS)/5_route.odb $(SETTINGS) views/fsc_pmon.lef $(FINISH_SCRIPTS),do-finish,$(RESULTS)/6_final.gds,,$(GRID_MEND); $(ORFS) GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" do-gds; $(SEAL_AND_FILL))

@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source flow/eco_util.tcl
 
 # Check the inputs
-foreach name {SKEW_ODB SKEW_ODB_KEPT SKEW_MARKER SKEW_EARLY ECO_WORK} {
+foreach name {SKEW_ODB SKEW_ODB_KEPT SKEW_MARKER SKEW_EARLY ECO_WORK PRE_DETAIL_ROUTE_TCL FILL_CELLS} {
   if {![env_var_exists_and_non_empty $name]} {
     error "eco_skew: $name is not set"
   }
@@ -90,6 +90,13 @@ foreach register $::env(SKEW_EARLY) {
 }
 eco_step "leaf delay buffers taken out"
 
+# Put decap in the freed sites
+# A removed buffer leaves free sites, which the fill step after routing would fill with
+# fill cells alone. The route stage's decap step fills them with decap first, as the
+# timing ECO does.
+source $::env(PRE_DETAIL_ROUTE_TCL)
+eco_step "decap placed"
+
 # Route the changed leaf nets
 source $::env(FASTROUTE_TCL)
 log_cmd global_route -verbose
@@ -98,7 +105,7 @@ set violations [eco_detailed_route]
 eco_step "detailed route"
 set antennas [check_antennas -report_file $::env(ECO_WORK)/eco_skew_antennas.rpt]
 
-# Fill the freed sites and check the result
+# Fill what is left and check the result
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
