@@ -434,3 +434,21 @@ decided.
      -
      -
      - r32
+   * - r33: r29's stages with decap in the skew ECO's freed sites, ba8209d (12 threads)
+     - signed off (SIGNOFF PASS)
+     - +0.036 (sign-off, slow)
+     - 0.000
+     - +0.001 (fast, shift); +0.031 (fast, func)
+     - 0
+     - 0 DRC violations; LVS clean
+     - 974,180
+     - r33
+   * - r34: lifted tree with ``img_clk`` beside the FIFO, branch ``x-b`` (3 threads)
+     - global route
+     - -3.044 (after repair, both corners)
+     -
+     -
+     - 0
+     -
+     - 939,975
+     - r34
