@@ -42,7 +42,7 @@ endef
 
 .PHONY: all synth floorplan global-place place cts global-route route eco skew-eco finish signoff early ci ci-flow \
   check-floorplan check-floorplan-selftest check-floorplan-run check-floorplan-selftest-run \
-  ir-sources check-ir-sources check-ir-sources-selftest report-place report-clock-route picture head-link-switching clean
+  ir-sources check-ir-sources check-ir-sources-selftest report-place report-clock-route picture worst-paths head-link-switching clean
 
 all: finish
 
@@ -268,6 +268,11 @@ report-clock-route:
 	  REPORT_ODB=$(RESULTS)/5_1_grt.odb REPORT_SDC=$(RESULTS)/5_1_grt.sdc run
 
 # pictures of the placed and routed layout for runs/, cells coloured by unit
+# worst path of each sign-off timing report, for runs/
+worst-paths:
+	@[[ -n "$(RUN)" ]] || { echo "worst-paths: name the run, as in make worst-paths RUN=r35"; exit 1; }
+	python3 scripts/worst_paths.py --timing build/signoff/fsc_chip/timing --run $(RUN) --output runs/$(RUN)_worst_paths.rpt
+
 picture: placed routed
 	mkdir -p $(WORK)/picture
 	openroad -no_init -exit -python scripts/cell_units.py $(RESULTS)/3_place.odb design.json $(WORK)/picture/3_place.units
