@@ -441,7 +441,7 @@ decided.
      - +0.001 (fast, shift); +0.031 (fast, func)
      - 0
      - 0 DRC violations; LVS clean
-     - 974,180
+     - 974,177
      - r33
    * - r34: lifted tree with ``img_clk`` beside the FIFO, branch ``x-b`` (3 threads)
      - global route
@@ -452,3 +452,12 @@ decided.
      -
      - 939,975
      - r34
+   * - r35: lifted tree with ``img_clk`` beside the FIFO, branch ``x-b`` 7c6d2ba and c58bdff (12 threads)
+     - sign-off (SIGNOFF FAIL: one open guard diode, shift hold)
+     - +0.050 (ECO, slow)
+     - 0.000
+     - -0.057 (sign-off, fast, shift)
+     - 0
+     - 1 open net
+     - 939,997
+     - r35

@@ -17,7 +17,7 @@ Sign-off figures
 ----------------
 
 Every figure that the sign-off writes to ``runs/signoff.csv`` is r29's:
-setup +0.036 ns and hold +0.001 ns (shift mode, fast corner), 974,180 um2 of
+setup +0.036 ns and hold +0.001 ns (shift mode, fast corner), 974,177 um2 of
 cells, 58.732 mW, 82,784 timed endpoints. The ``skew-eco`` log reads
 ``0 routing violations and 0 antenna violations``, as in r29.
 

@@ -13,7 +13,9 @@ one flat level with its 88-pad ring, from RTL to a GDS with seal ring and fill.
 
 ![routed layout, cells coloured by unit](runs/fsc_chip_routed.png)
 
-The picture is release run r29's routed layout (`runs/r29_release_run.rst`).
+The picture is release run r29's routed layout (`runs/r29_release_run.rst`),
+which release run r33 keeps apart from one leaf delay buffer's 8 sites, now
+under decap (`runs/r33_release_run.rst`).
 Registers take the unit of their RTL instance, gates and buffers the unit that
 owns most registers in their fan-out cone (else their fan-in cone), and clock
 tree, tie, spare, fill and antenna cells are grey. `make picture` draws it from
@@ -22,50 +24,53 @@ the latest placed and routed databases.
 ## Targets and results
 
 The table holds the specification's targets against the latest measured
-figure, with the run that gave it. Release run r29 (`runs/r29_release_run.rst`)
-is `make signoff` from a clean clone, carried from 3c5769f to 5201a11 as the
-record describes, and its full `signoff run` ended in **SIGNOFF PASS** with 30
-checks passed (`runs/r29_signoff.txt`). Runs named after a sign-off check are
-that check in r29's sign-off. Three of the project's own targets are still
-missed (utilization, two insertion delays) and one check fails on the last ECO
-(decap sites), as the table shows.
+figure, with the run that gave it. Release run r33 (`runs/r33_release_run.rst`)
+is `make signoff` from a clean clone of ba8209d, whose build folder started as
+a copy of release run r29's: `make` kept r29's stages up to the ECO and ran
+the `skew-eco` stage, which now places decap in the sites it frees, finish,
+the full sign-off and the project's checks. Its full `signoff run` ended in
+**SIGNOFF PASS** with 30 checks passed (`runs/r33_signoff.txt`), with every
+sign-off figure equal to r29's. Runs named after a sign-off check are that
+check in r33's sign-off. One project check still fails:
+`make check-clock-tree` (utilization and two insertion delays), after the
+three attempts that the clock tree row names.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| cells | about 32,000 (sign-off bar 64,000) | 30,503 cells, buffers and ties aside (37,112 in the synthesized netlist) | `size`, r29 | closed |
-| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r29 | closed |
-| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r29 | closed |
-| testbench on RTL | every run passes | 16 of 16 items | `bench`, r29 | closed |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%), one of each draw proved equivalent; four survivors, listed under "Surviving mutants and known weaknesses" | `mutants`, r29 | closed |
-| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage`, r29 | closed |
-| testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r29 | closed |
-| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r29 | closed |
-| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r29 | closed |
-| setup and hold, all modes and corners | no violation | setup +0.036 ns at slow in func and mbist (+0.317 ns in shift); hold +0.031 ns at fast in func and mbist, +0.001 ns in shift; recovery and removal met; one designed clock offset (specification, "Designed clock offsets") | `slack`, r29 | closed |
-| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r29 | closed |
-| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r29 | closed |
-| clock pin slew | 150 ps at typical | worst 122.6 ps | `clocks`, r29 | closed |
-| utilization | 53% | 53.93% | `make check-clock-tree`, r29 final database | open |
-| die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r29 | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.280 ns and 2.516 ns, `img_clk` 0.177 ns and 2.030 ns (routed, extracted at 1.12 x C); both skews met, both insertion delays missed | `make check-clock-tree`, r29 final database | open |
-| spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r29 final database | closed |
-| scan shift through every chain | every chain flushes | all eight chains flush | `make check-scan-shift`, r29 final netlist | closed |
-| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r29 final netlist | closed |
-| antennas | none | 0 nets | `antenna`, r29 | closed |
-| routing | no open, short or rule marker; no signal wire on TopMetal1 or TopMetal2 | 5 of 5 items, 0 router violations, 0 um on TopMetal1 and TopMetal2 | `routing`, `goals`, r29 | closed |
-| LVS | clean | 26 of 26 items | `lvs`, r29 | closed |
-| DRC | clean, without waivers | 0 violations (3 of 3 items) | `drc`, r29 | closed |
-| decap in free row sites | every free site under decap, fill only where no decap fits | 95.67% of 770,936 free sites under decap, 0 empty; 8 sites under fill where `skew-eco` took a buffer out | `make check-decap-sites`, r29 final database | open |
-| fill on every layer | the kit's density limits | density deck clean | `drc`, r29 | closed |
-| seal ring | the kit's ring in the final GDS | closed on all 18 layers | `make check-seal-ring`, r29 final GDS | closed |
-| static IR drop | at most 1.6% at the workload's power | 0.331% at 58.73 mW | `power`, `ir`, r29 | closed |
-| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | passes | `make check-supply-em`, r29 | closed |
+| cells | about 32,000 (sign-off bar 64,000) | 30,503 cells, buffers and ties aside (37,112 in the synthesized netlist) | `size`, r33 | closed |
+| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r33 | closed |
+| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r33 | closed |
+| testbench on RTL | every run passes | 16 of 16 items | `bench`, r33 | closed |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%), one of each draw proved equivalent; four survivors, listed under "Surviving mutants and known weaknesses" | `mutants`, r33 | closed |
+| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage`, r33 | closed |
+| testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r33 | closed |
+| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r33 | closed |
+| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r33 | closed |
+| setup and hold, all modes and corners | no violation | setup +0.036 ns at slow in func and mbist (+0.317 ns in shift); hold +0.031 ns at fast in func and mbist, +0.001 ns in shift; recovery and removal met; one designed clock offset (specification, "Designed clock offsets") | `slack`, r33 | closed |
+| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r33 | closed |
+| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r33 | closed |
+| clock pin slew | 150 ps at typical | worst 122.6 ps | `clocks`, r33 | closed |
+| utilization | 53% | 53.93% (r33); 53.00%, 75 um2 over, with the lifted tree of run r35, which failed its sign-off | `make check-clock-tree`, r33 and r35 final databases | open (pending) |
+| die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r33 | closed |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | r33: `clk_core` 0.280 ns and 2.516 ns, `img_clk` 0.177 ns and 2.030 ns (routed, extracted at 1.12 x C), both skews met, both insertion delays missed; r35 (lifted tree, `img_clk` pad beside the FIFO): `clk_core` 0.386 ns and 2.384 ns, `img_clk` 0.223 ns and 1.609 ns | `make check-clock-tree`, r33 and r35 final databases | open (pending) |
+| spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r33 final database | closed |
+| scan shift through every chain | every chain flushes | all eight chains flush | `make check-scan-shift`, r33 final netlist | closed |
+| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r33 final netlist | closed |
+| antennas | none | 0 nets | `antenna`, r33 | closed |
+| routing | no open, short or rule marker; no signal wire on TopMetal1 or TopMetal2 | 5 of 5 items, 0 router violations, 0 um on TopMetal1 and TopMetal2 | `routing`, `goals`, r33 | closed |
+| LVS | clean | 26 of 26 items | `lvs`, r33 | closed |
+| DRC | clean, without waivers | 0 violations (3 of 3 items) | `drc`, r33 | closed |
+| decap in free row sites | every free site under decap, fill only where no decap fits | 95.67% of 770,936 free sites under decap, 0 empty, 0 sites without decap where a decap cell fits | `make check-decap-sites`, r33 final database | closed |
+| fill on every layer | the kit's density limits | density deck clean | `drc`, r33 | closed |
+| seal ring | the kit's ring in the final GDS | closed on all 18 layers | `make check-seal-ring`, r33 final GDS | closed |
+| static IR drop | at most 1.6% at the workload's power | 0.331% at 58.73 mW | `power`, `ir`, r33 | closed |
+| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | passes | `make check-supply-em`, r33 | closed |
 | head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | odd `head_data` bits at least 1.25 ns late at the fast corner (r29's routed design): a `head_data` bit held low while the other 32 outputs switch reaches 0.472 V (0.655 V without the stagger), the other domain's outputs within 0.08 V, `head_clk` monotonic; every gating case passes | `make head-link-switching` cases, r30 | closed (estimate) |
-| hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r29_handoff_manifest.sha256`; the read-back self-test was not run on them | `make handoff`, r29 | open (read-back not run) |
+| hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r33_handoff_manifest.sha256`; the read-back passes on each corner's timing model, and its self-test finds all six planted faults (also on r29's views) | `make handoff`, `make handoff-readback-selftest`, r33 | closed |
 
-The tapeout checklist record of r29 is `doc/checklist.rst` (`make checklist
-RUN=r29`, 9 of 10 items met), and the worst paths of each mode are in
-`runs/r29_worst_paths.rpt`.
+The tapeout checklist record of r33 is `doc/checklist.rst` (`make checklist
+RUN=r33`, 10 of 10 items met), and the worst paths of each mode are in
+`runs/r33_worst_paths.rpt` (`make worst-paths RUN=r33`).
 
 ## Documents
 
@@ -75,7 +80,7 @@ RUN=r29`, 9 of 10 items met), and the worst paths of each mode are in
 | `doc/interface.rst` | pads and port timing, image format, head link, ring frames and registers, TAP and BIST status |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for the chip team: hand-off views, package, board and monitor merge |
-| `doc/checklist.rst` | tapeout checklist record of release run r29, generated by `make checklist RUN=r29` |
+| `doc/checklist.rst` | tapeout checklist record of release run r33, generated by `make checklist RUN=r33` |
 | `runs/` | run table and the records of runs that decided something |
 
 ## Tools
@@ -97,11 +102,11 @@ its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
-`HOME` it passed in 13 minutes 31 seconds at commit c8df304, run at the
+`HOME` it passed in 8 minutes 7 seconds at commit 363a026, run at the
 lowest priority beside a flow run on the Makefile's 12 threads.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
-(GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `picture`, `handoff` (the views that the integration
+(GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
 notes list under "Hand-off views"), `ir-sources` (the sign-off's supply feed
 points, written from the pad straps of the floorplan), `head-link-switching`
 (the ngspice decks of the head link's supply bounce), and `make signoff`, which rebuilds every
@@ -128,9 +133,12 @@ at 52.9%.
 
 ## State
 
-Release run r29 at 5201a11 is signed off (SIGNOFF PASS) and is the latest
-layout. Release 1.1 is taken from it (below). Release 1.0 (r25) was not signed
-off.
+Release run r33 at ba8209d is signed off (SIGNOFF PASS) and is the latest
+signed-off layout. Release 1.2 is taken from it (below), as release 1.1 was
+from r29. Release 1.0 (r25) was not signed off. Main has moved on since
+ba8209d by a5803d9 (the antenna guard keeps the diodes of earlier calls in
+place), which changes the global-route and ECO stages and has not been in a
+layout yet.
 
 ### RTL changes after the freeze
 
@@ -229,17 +237,45 @@ states, and the full sign-off passed. Release 1.1 is the commit that records
 r29 (tag `release-1.1`, local), whose flow stages are those of 5201a11, with
 the layout picture, hand-off manifest and checklist record of r29.
 
-These stay open after r29:
+### Release run r33 and release 1.2
 
-- Utilization is 53.93% against 53%, and the insertion delays of `clk_core`
-  (2.516 ns) and `img_clk` (2.030 ns) are over 2.5 and 1.5 ns. The leaf delay
-  pass raises every early leaf net towards the latest gated branches. Branch
-  `x-tree` (run r32) gives late clock gates buffers of their own from the tap
-  nets: at global route on r29's placement it took utilization to 52.96% and
-  `clk_core` insertion to 2.413 ns, with `img_clk` at 1.877 ns. It has not been
-  routed, and main does not take it.
-- `skew-eco` fills the sites it frees with fill cells, so
-  `make check-decap-sites` reads 8 sites without decap.
+Run r33 (`runs/r33_release_run.rst`) took r29's stages up to the ECO, ran the
+`skew-eco` stage of ba8209d, which places decap in the 8 sites that the
+removed leaf delay buffer frees, and ran finish, the full sign-off and
+`make checks`. The sign-off passed with r29's figures, and every project
+check but `check-clock-tree` passed, `check-decap-sites` among them. The
+hand-off views of r33 pass the read-back, and its self-test finds every
+planted fault. Release 1.2 is the commit that records r33 (tag
+`release-1.2`, local), with the checklist record (10 of 10), hand-off
+manifest and worst paths of r33. Its build was not started empty, so it
+stands on r29's stages, which ran from 3c5769f and 47cb2f8 with the same
+stage inputs as ba8209d; a clean build of ba8209d was not run.
+
+### Clock tree targets
+
+`make check-clock-tree` misses on every routed tree so far. Three attempts:
+
+- Run r28 fixed the leaf delay pass's bound and moved late clock gates up
+  the tree, on r27's placement at global route. 102 gates found every
+  ancestor net full and stayed late, the pass still raised the other leaf
+  nets towards them (2,334 delay buffers), and the `clk_core` skew rose to
+  0.351 ns.
+- Run r32 (branch `x-tree`) gave late clock gates lift buffers from the tap
+  nets and delayed early subtrees at their top: at global route 52.96%
+  utilization and `clk_core` insertion 2.413 ns, with `img_clk` at 1.877 ns.
+- Run r35 (branch `x-b`) routed that tree with `img_clk`'s pad moved beside
+  the image FIFO (run r34 at global route) and signed it off. Routed, it
+  read 53.00% (75 um2 over), `clk_core` skew 0.386 ns and insertion
+  2.384 ns, and `img_clk` insertion 1.609 ns. The lifts that brought the
+  insertion delay under its limit widened the skew past its own. `img_clk`
+  is held up by the FIFO row gate and its three buffer levels. Its sign-off
+  failed on an open guard diode (fixed on main by a5803d9) and a shift-mode
+  hold miss of 0.057 ns at `img_data[1]`, whose input register the moved
+  clock pad now reaches later.
+
+The best figures are r33's skews (0.280 and 0.177 ns) and r35's utilization
+and insertion delays; no tree has met all five limits. The item stays in
+`signoff/pending`. Main keeps r29's tree.
 
 ### Head link switching
 
@@ -292,6 +328,10 @@ These weaknesses remain. None has a test in the bench:
   keep `img_valid` low for 4 edges, and the bench does so.
 - A soft reset that is set and cleared while its clock is stopped has no
   effect. The interface states it.
+- The ECO repairs hold at the fast corner only in its fast pass, before that
+  pass's own route. A fast miss that the route leaves stays to the sign-off:
+  run r35 ended with -0.057 ns of shift-mode hold at `img_data[1]`. The
+  release runs r29 and r33 ended their fast pass at -0.000 ns and passed.
 - The `IMAGE_ERRORS` rule at the cut of an image soft reset leaves errors
   transferred 7 to about 12 `img_clk` cycles before the cut open, because the
   result depends on how many entries wait in the image FIFO.
