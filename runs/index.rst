@@ -458,6 +458,6 @@ decided.
      - 0.000
      - -0.057 (sign-off, fast, shift)
      - 0
-     - 1 open net
+     - 0 DRC violations; 1 open net in routing and LVS
      - 939,997
      - r35

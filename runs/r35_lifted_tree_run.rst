@@ -53,7 +53,11 @@ Flow
 Sign-off
 --------
 
-The full ``signoff run`` ended in **SIGNOFF FAIL**. The checks that failed:
+The full ``signoff run`` ended in **SIGNOFF FAIL** (``runs/r35_signoff.txt``)::
+
+  SIGNOFF FAIL fsc_chip (not signed off): 26 passed; failed: routing, lvs, parasitics, slack; not applicable: frozen, rebuilt, levels, record
+
+DRC passed with 0 violations. The checks that failed:
 
 - ``parasitics``, ``routing`` and ``lvs``: one net open, ``eco_long_net319635``
   (in two pieces in LVS), where

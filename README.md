@@ -102,8 +102,8 @@ its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
-`HOME` it passed in 8 minutes 7 seconds at commit 363a026, run at the
-lowest priority beside a flow run on the Makefile's 12 threads.
+`HOME` it passed in 9 minutes 22 seconds at commit 5875224, run at the
+lowest priority beside a sign-off run.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
