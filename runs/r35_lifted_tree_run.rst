@@ -119,6 +119,16 @@ its own. ``img_clk`` runs from 1.386 ns to 1.609 ns at
 levels (run record r34) still stand between the lift and the FIFO's
 registers.
 
+Other figures
+-------------
+
+The sign-off read setup +0.050 ns, 939,997 um2 of cells, 51.03 mW of power
+(clock 15.30 mW) against r33's 58.73 mW (clock 22.99 mW), worst clock pin
+slew 114.4 ps at typical and 0.237% of IR drop. ``make check-clock-tree``
+counted 41.3 pF of wire on 1,888 tree nets, against 26.5 pF on 1,917 in
+r33. The other project checks (scan shift, reset unknowns, supply EM, spare
+cells, decap sites, seal ring) passed on r35's final database.
+
 Result
 ------
 
