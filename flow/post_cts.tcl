@@ -285,47 +285,6 @@ proc tree_top {driver} {
   expr {[string match clock_trunk_tap* [$driver getName]] || [string match clock_entry_* [$driver getName]]}
 }
 
-proc top_net {net} {
-  while 1 {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    if {[tree_top $driver]} {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# Find the ancestor net below the top, with room under the fanout limit, that comes
-# nearest to taking back the excess of the load on iterm
-proc best_ancestor {iterm excess fanout_limit} {
-  set here [arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set best ""
-  set best_error $excess
-  set net [$iterm getNet]
-  while 1 {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [tree_top $driver]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-    if {[tree_top [net_driver $net]]} {
-      break
-    }
-    set gain [expr {$here - [arrival "[$driver getName]/A"]}]
-    if {$gain > $excess + 0.1} {
-      break
-    }
-    if {[load_count $net] < $fanout_limit && abs($gain - $excess) < $best_error} {
-      set best $net
-      set best_error [expr {abs($gain - $excess)}]
-    }
-  }
-  return [list $best $best_error]
-}
-
 # Give late gates a lift buffer of their own
 # In r28 every ancestor net of 102 late gates was at the fanout limit, the merge queue
 # entry gates among them, and every other leaf net was delayed towards them. The net of
@@ -393,8 +352,32 @@ foreach clock_name {clk_core img_clk} {
     lassign [$inst getLocation] gate_x gate_y
 
     # Try the ancestor nets below the top
-    set top [top_net [[$inst findITerm CLK] getNet]]
-    lassign [best_ancestor [$inst findITerm CLK] $excess $fanout_limit] best best_error
+    set best ""
+    set best_error $excess
+    set top ""
+    set net [[$inst findITerm CLK] getNet]
+    while 1 {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      if {[tree_top $driver]} {
+        set top $net
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      if {[tree_top [net_driver $net]]} {
+        continue
+      }
+      set gain [expr {$here - [arrival "[$driver getName]/A"]}]
+      if {$gain > $excess + 0.1} {
+        break
+      }
+      if {[load_count $net] < $fanout_limit && abs($gain - $excess) < $best_error} {
+        set best $net
+        set best_error [expr {abs($gain - $excess)}]
+      }
+    }
 
     # Try the lift buffers within reach
     foreach lift $lifts {
@@ -413,21 +396,14 @@ foreach clock_name {clk_core img_clk} {
     }
 
     # Make a lift buffer
-    # A lift is fed from the top net alone. Fed from the trunk net ahead of the tap, it
-    # slowed every tap, and fed from the nets below a full top net, 56 lifts came later
-    # than 29 from the top nets alone.
-    set source ""
     if {$best_error > 0.05 && $top ne "" && [load_count $top] < $fanout_limit} {
-      set source $top
-    }
-    if {$source ne ""} {
       set name "clock_gate_lift$lifted"
       set buffer [odb::dbInst_create [ord::get_db_block] $lift_master $name]
       $buffer setLocation $gate_x $gate_y
       $buffer setPlacementStatus PLACED
       set lift_net [odb::dbNet_create [ord::get_db_block] $name]
       $lift_net setSigType CLOCK
-      [$buffer findITerm A] connect $source
+      [$buffer findITerm A] connect $top
       [$buffer findITerm X] connect $lift_net
       set clk [$inst findITerm CLK]
       $clk disconnect
@@ -436,7 +412,7 @@ foreach clock_name {clk_core img_clk} {
       lappend lifts [list $buffer $top]
       incr lifted
       incr moved
-      puts [format "post_cts: %s lifted from %s by %s, %.3f ns for %.3f" [$inst getName] [$source getName] $name \
+      puts [format "post_cts: %s lifted from %s by %s, %.3f ns for %.3f" [$inst getName] [$top getName] $name \
         [expr {$here - [arrival $gate_pin]}] $excess]
       continue
     }
@@ -514,10 +490,8 @@ puts "post_cts: clk_core median arrival [format %.3f $median] ns, $delayed trunk
 # in ahead of the early register and SRAM pins of each leaf net. The arrivals are taken
 # again after each of at most eight passes. In r27 a bound that also followed the
 # median put 2,787 buffers on leaf nets, up to five in a row, and raised the median
-# by 0.34 ns. The window is 0.22 ns because global routing widened the spread of a
-# 0.25 ns window at placement to 0.315 ns. An sg13g2_buf_2 at the end of a chain left
-# 30 register clock pins at up to 182 ps of slew at the typical corner in r13, against
-# the 150 ps limit.
+# by 0.34 ns. An sg13g2_buf_2 at the end of a chain left 30 register clock pins at up
+# to 182 ps of slew at the typical corner in r13, against the 150 ps limit.
 proc sink_arrivals {clock_name} {
   set clock [get_clocks $clock_name]
   set pins [all_registers -rise_clock $clock -clock_pins]
@@ -584,7 +558,7 @@ proc early_loads {net arrivals bound} {
   return [list $latest $below]
 }
 
-set early_window 0.22
+set early_window 0.25
 foreach clock_name {clk_core img_clk} {
   # Start below the trunk taps, or below the entry buffer of a clock without a trunk
   set roots {}
