@@ -490,10 +490,8 @@ puts "post_cts: clk_core median arrival [format %.3f $median] ns, $delayed trunk
 # in ahead of the early register and SRAM pins of each leaf net. The arrivals are taken
 # again after each of at most eight passes. In r27 a bound that also followed the
 # median put 2,787 buffers on leaf nets, up to five in a row, and raised the median
-# by 0.34 ns. A delay for several loads of a tree net goes beside the net's driver
-# rather than at the loads' centre. An sg13g2_buf_2 at the end of a chain left 30
-# register clock pins at up to 182 ps of slew at the typical corner in r13, against
-# the 150 ps limit.
+# by 0.34 ns. An sg13g2_buf_2 at the end of a chain left 30 register clock pins at up
+# to 182 ps of slew at the typical corner in r13, against the 150 ps limit.
 proc sink_arrivals {clock_name} {
   set clock [get_clocks $clock_name]
   set pins [all_registers -rise_clock $clock -clock_pins]
@@ -612,10 +610,6 @@ foreach clock_name {clk_core img_clk} {
         }
       }
       set location [list [expr {$x / [llength $iterms] / $dbu}] [expr {$y / [llength $iterms] / $dbu}]]
-      if {!$leaf && [llength $iterms] > 1} {
-        lassign [[net_driver $net] getLocation] x y
-        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      }
       if {$leaf} {
         set name "leaf_delay_${clock_name}_${pass}_$leaf_buffers"
         incr leaf_buffers
