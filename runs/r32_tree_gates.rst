@@ -1,7 +1,7 @@
-Run r31: late clock gates and the delay pass
+Run r32: late clock gates and the delay pass
 ============================================
 
-Run r31 took r29's placement (``3_place.odb`` of 3c5769f) through the ORFS
+Run r32 took r29's placement (``3_place.odb`` of 3c5769f) through the ORFS
 steps of the cts and global-route stages by hand, with the variables of the
 Makefile's recipes but 3 threads, as run record r26 describes. Each
 ``5_1_grt.odb`` was then read by ``scripts/report_clock_route.tcl``, and in
