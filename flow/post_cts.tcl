@@ -240,10 +240,9 @@ set_dont_touch [get_cells head_data_stagger*]
 # Pull late clock gates up the tree
 # The tree builder takes a clock gate's CLK pin as one more leaf, so the registers
 # behind a large gate (341 behind each lane's u_drain_gate) arrive a gate delay and a
-# subtree later than the rest. Each gate whose latest register is more than 80 ps past
-# the clock's median is moved to the ancestor net of its leaf net that comes nearest to
-# taking the excess back, among those with room under the fanout limit. A gate stays
-# below its trunk tap, so that its wire stays in the band.
+# subtree later than the rest. Each gate whose latest register is more than 80 ps late
+# is moved up, and stays below its trunk tap or clock entry buffer, so that its wire
+# stays in the band.
 proc clock_sinks {net} {
   set sinks {}
   if {$net eq "NULL"} {
@@ -270,13 +269,41 @@ proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc tree_top {driver} {
+  if {$driver eq ""} {
+    return 0
+  }
+  expr {[string match clock_trunk_tap* [$driver getName]] || [string match clock_entry_* [$driver getName]]}
+}
+
+# Give late gates a lift buffer of their own
+# In r28 every ancestor net of 102 late gates was at the fanout limit, the merge queue
+# entry gates among them, and every other leaf net was delayed towards them. The net of
+# each trunk tap or clock entry buffer is kept for lift buffers: an sg13g2_buf_8 beside
+# a late gate, fed from that net, which later late gates within 400 um share. A gate
+# goes on the lift or ancestor net that comes nearest to taking its excess back. A lift
+# that takes back more than the excess leaves an early gate, which the delay pass below
+# delays at its CLK pin alone.
+# A gate is late against the median of the registers that no gate drives. Most img_clk
+# registers sit behind the 16 FIFO row gates, so the median of all of them lies in the
+# gated rows, and the ungated u_image_in registers were delayed up to them instead.
+set lift_reach [expr {400 * $dbu}]
+set lift_master [[ord::get_db] findMaster sg13g2_buf_8]
+set lifted 0
 estimate_parasitics -placement
 foreach clock_name {clk_core img_clk} {
-  set values [lsort -real [lmap pin [all_registers -rise_clock [get_clocks $clock_name] -clock_pins] {
-    get_property $pin arrival_max_rise
-  }]]
-  set median [lindex $values [expr {[llength $values] / 2}]]
-  set moved 0
+  # Find the gates and the median of the ungated registers
+  set gates {}
+  set gated [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
       continue
@@ -289,30 +316,59 @@ foreach clock_name {clk_core img_clk} {
     if {[llength $sinks] == 0} {
       continue
     }
+    lappend gates $inst $sinks
+    foreach sink $sinks {
+      dict set gated $sink 1
+    }
+  }
+  set values {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock_name] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $gated "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      lappend values [get_property $pin arrival_max_rise]
+    }
+  }
+  set values [lsort -real $values]
+  set median [lindex $values [expr {[llength $values] / 2}]]
+
+  # Order the late gates, latest first
+  set late {}
+  foreach {inst sinks} $gates {
     set latest 0.0
     foreach sink $sinks {
       set latest [expr {max($latest, [arrival $sink])}]
     }
-    set excess [expr {$latest - $median}]
-    if {$excess < 0.08} {
-      continue
+    if {$latest - $median >= 0.08} {
+      lappend late [list [expr {$latest - $median}] $inst]
     }
+  }
+
+  set moved 0
+  set lifts {}
+  foreach entry [lsort -real -decreasing -index 0 $late] {
+    lassign $entry excess inst
+    set gate_pin "[$inst getName]/CLK"
     set here [arrival $gate_pin]
+    lassign [$inst getLocation] gate_x gate_y
+
+    # Try the ancestor nets below the top
     set best ""
     set best_error $excess
+    set top ""
     set net [[$inst findITerm CLK] getNet]
     while 1 {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
       }
-      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
-          || [string match clock_trunk_tap* [$driver getName]]} {
+      if {[tree_top $driver]} {
+        set top $net
         break
       }
       set net [[$driver findITerm A] getNet]
+      if {[tree_top [net_driver $net]]} {
+        continue
+      }
       set gain [expr {$here - [arrival "[$driver getName]/A"]}]
       if {$gain > $excess + 0.1} {
         break
@@ -322,6 +378,45 @@ foreach clock_name {clk_core img_clk} {
         set best_error [expr {abs($gain - $excess)}]
       }
     }
+
+    # Try the lift buffers within reach
+    foreach lift $lifts {
+      lassign $lift lift_buffer lift_top
+      lassign [$lift_buffer getLocation] lift_x lift_y
+      set lift_net [[$lift_buffer findITerm X] getNet]
+      if {$lift_top ne $top || [load_count $lift_net] >= $fanout_limit
+          || abs($lift_x - $gate_x) + abs($lift_y - $gate_y) > $lift_reach} {
+        continue
+      }
+      set gain [expr {$here - [arrival "[$lift_buffer getName]/X"]}]
+      if {abs($gain - $excess) < $best_error} {
+        set best $lift_net
+        set best_error [expr {abs($gain - $excess)}]
+      }
+    }
+
+    # Make a lift buffer
+    if {$best_error > 0.05 && $top ne "" && [load_count $top] < $fanout_limit} {
+      set name "clock_gate_lift$lifted"
+      set buffer [odb::dbInst_create [ord::get_db_block] $lift_master $name]
+      $buffer setLocation $gate_x $gate_y
+      $buffer setPlacementStatus PLACED
+      set lift_net [odb::dbNet_create [ord::get_db_block] $name]
+      $lift_net setSigType CLOCK
+      [$buffer findITerm A] connect $top
+      [$buffer findITerm X] connect $lift_net
+      set clk [$inst findITerm CLK]
+      $clk disconnect
+      $clk connect $lift_net
+      estimate_parasitics -placement
+      lappend lifts [list $buffer $top]
+      incr lifted
+      incr moved
+      puts [format "post_cts: %s lifted from %s by %s, %.3f ns for %.3f" [$inst getName] [$top getName] $name \
+        [expr {$here - [arrival $gate_pin]}] $excess]
+      continue
+    }
+
     if {$best ne ""} {
       set clk [$inst findITerm CLK]
       $clk disconnect
@@ -329,9 +424,12 @@ foreach clock_name {clk_core img_clk} {
       incr moved
       puts [format "post_cts: %s moved to %s for %.3f ns of %.3f" [$inst getName] [$best getName] \
         [expr {$excess - $best_error}] $excess]
+    } else {
+      puts [format "post_cts: %s %.3f ns late, no net with room" [$inst getName] $excess]
     }
   }
-  puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $moved clock gates moved up"
+  estimate_parasitics -placement
+  puts "post_cts: $clock_name ungated median [format %.3f $median] ns, $moved clock gates moved up, [llength $lifts] lift buffers"
 }
 
 # Balance the trunk taps
@@ -385,20 +483,16 @@ foreach {tap tap_median} $medians {
 }
 puts "post_cts: clk_core median arrival [format %.3f $median] ns, $delayed trunk delay buffers"
 
-# Delay early leaf pins
-# The ungated image_in registers led the gated FIFO rows by 0.5 ns, and the lane fill
-# counters behind their gates trailed the bulk of clk_core by up to 0.4 ns. Every leaf
-# net whose own register and SRAM pins all arrive more than 0.05 ns before the clock's
-# median, or more than 0.30 ns before its latest pin, gets an sg13g2_buf_4 on those
-# pins, and the arrivals are taken again after each of at most eight passes. The second
-# bound holds the spread inside the 0.35 ns skew limit where the late gated branches
-# are too few to move the median: with the SRAMs on the register tree, four merge queue
-# entry gates still trailed the median by 0.33 ns, and the bulk did not follow them.
-# An sg13g2_buf_2 at the end of a chain left 30 register clock pins at up to 182 ps of
-# slew at the typical corner in r13, against the 150 ps limit. Resized to sg13g2_buf_4
-# after the passes, it made the nets that it had delayed early again: in r26 the spread
-# at placement was 0.32 ns that way and 0.25 ns with sg13g2_buf_4 from the start.
-proc early_leaf_nets {clock_name margin window} {
+# Delay early subtrees
+# Every sink is held within a window below the clock's latest sink, taken once before
+# the first pass. Where every sink below a tree buffer or clock gate lies below the
+# window, one sg13g2_buf_4 goes in ahead of that buffer or gate, and elsewhere one goes
+# in ahead of the early register and SRAM pins of each leaf net. The arrivals are taken
+# again after each of at most eight passes. In r27 a bound that also followed the
+# median put 2,787 buffers on leaf nets, up to five in a row, and raised the median
+# by 0.34 ns. An sg13g2_buf_2 at the end of a chain left 30 register clock pins at up
+# to 182 ps of slew at the typical corner in r13, against the 150 ps limit.
+proc sink_arrivals {clock_name} {
   set clock [get_clocks $clock_name]
   set pins [all_registers -rise_clock $clock -clock_pins]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -406,56 +500,132 @@ proc early_leaf_nets {clock_name margin window} {
       lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]
     }
   }
-  set arrivals {}
-  set groups [dict create]
+  set arrivals [dict create]
   foreach pin $pins {
-    if {$clock_name ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    lappend arrivals $arrival
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1 || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
-      continue
-    }
-    dict lappend groups [get_full_name $net] [list $arrival $pin]
-  }
-  set arrivals [lsort -real $arrivals]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set bound [expr {max($median - $margin, [lindex $arrivals end] - $window)}]
-  set early [dict create]
-  dict for {net members} $groups {
-    set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
-    if {$latest < $bound} {
-      dict set early $net [lmap member $members {lindex $member 1}]
+    if {$clock_name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [get_property $pin arrival_max_rise]
     }
   }
-  return [list $median $early]
+  return $arrivals
 }
 
-estimate_parasitics -placement
+# Find the latest sink below each load of the net, and the loads to delay
+# A load that is neither a buffer, a clock gate nor a sink of the clock (an inverter
+# for the falling edge) is never delayed, nor is anything above it.
+proc early_loads {net arrivals bound} {
+  set latest -1e9
+  set early {}
+  set below {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set output ""
+    if {[string match sg13g2_buf_* $master]} {
+      set output [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    }
+    if {$output eq "NULL"} {
+      continue
+    }
+    if {$output ne ""} {
+      lassign [early_loads $output $arrivals $bound] load_latest load_early
+      if {$load_latest == -1e9} {
+        continue
+      }
+    } elseif {[dict exists $arrivals $pin_name]} {
+      set load_latest [dict get $arrivals $pin_name]
+      set load_early {}
+    } else {
+      set load_latest 1e9
+      set load_early {}
+    }
+    set latest [expr {max($latest, $load_latest)}]
+    if {$load_latest < $bound} {
+      lappend early $iterm
+    } else {
+      lappend below {*}$load_early
+    }
+  }
+  if {[llength $early] > 0} {
+    lappend below [list $net $early]
+  }
+  return [list $latest $below]
+}
+
+set early_window 0.25
 foreach clock_name {clk_core img_clk} {
-  set inserted 0
+  # Start below the trunk taps, or below the entry buffer of a clock without a trunk
+  set roots {}
+  foreach pattern {clock_trunk_tap* clock_entry_*} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [$inst getName]]
+          && $clock_name in [lmap clock [get_property [get_pins "[$inst getName]/A"] clocks] {get_name $clock}]} {
+        lappend roots [[$inst findITerm X] getNet]
+      }
+    }
+    if {[llength $roots] > 0} {
+      break
+    }
+  }
+  if {[llength $roots] == 0} {
+    error "post_cts: no trunk tap or entry buffer of $clock_name"
+  }
+  estimate_parasitics -placement
+  set latest [tcl::mathfunc::max {*}[dict values [sink_arrivals $clock_name]]]
+  set bound [expr {$latest - $early_window}]
+  set leaf_buffers 0
+  set tree_buffers 0
   for {set pass 0} {$pass < 8} {incr pass} {
-    lassign [early_leaf_nets $clock_name 0.05 0.30] median early
-    if {[dict size $early] == 0} {
+    set arrivals [sink_arrivals $clock_name]
+    set groups {}
+    foreach root $roots {
+      lappend groups {*}[lindex [early_loads $root $arrivals $bound] 1]
+    }
+    if {[llength $groups] == 0} {
       break
     }
     # Name the new nets afresh: a name built on the leaf net's own, such as
     # clknet_4_8__leaf_u_core.u_lane0.g_drain\[3\].group_clock_delay0, kept its
     # escaped brackets, and sign-off matched none of 919 such nets in the SPEF.
-    dict for {net pins} $early {
-      set name "leaf_delay_${clock_name}_${pass}_$inserted"
-      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pins -buffer_name $name -net_name $name
-      incr inserted
+    foreach group $groups {
+      lassign $group net iterms
+      set pins {}
+      set x 0.0
+      set y 0.0
+      set leaf 1
+      foreach iterm $iterms {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend pins [get_pins $pin_name]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        if {![dict exists $arrivals $pin_name]} {
+          set leaf 0
+        }
+      }
+      set location [list [expr {$x / [llength $iterms] / $dbu}] [expr {$y / [llength $iterms] / $dbu}]]
+      if {$leaf} {
+        set name "leaf_delay_${clock_name}_${pass}_$leaf_buffers"
+        incr leaf_buffers
+      } else {
+        set name "tree_delay_${clock_name}_${pass}_$tree_buffers"
+        incr tree_buffers
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins -location $location \
+        -buffer_name $name -net_name $name
     }
     estimate_parasitics -placement
   }
-  puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $inserted leaf delay buffers"
+  set values [lsort -real [dict values [sink_arrivals $clock_name]]]
+  puts [format "post_cts: %s sinks %.3f to %.3f ns, median %.3f ns, %d leaf and %d tree delay buffers" \
+    $clock_name [lindex $values 0] [lindex $values end] [lindex $values [expr {[llength $values] / 2}]] \
+    $leaf_buffers $tree_buffers]
 }
 
 # Report the tree
