@@ -134,7 +134,8 @@ FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flo
 # Designed clock offsets on the routed design (specification, "Designed clock offsets").
 # Each register named here, as base/bit, is clocked one leaf delay buffer earlier, with
 # every register on its leaf net. The stage writes over 5_route.odb, which the finish
-# stage reads, and keeps the ECO's own database as 5_4_eco_final.odb.
+# stage reads, and keeps the ECO's own database as 5_4_eco_final.odb. With none, the
+# ECO's database passes through unchanged.
 SKEW_EARLY := u_core.u_phase.spare/32
 SKEW_MARKER := $(RESULTS)/5_5_skew.sha256
 skew-eco: eco

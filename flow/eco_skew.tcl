@@ -33,6 +33,16 @@ if {$current eq $earlier && [file readable $::env(SKEW_ODB_KEPT)]} {
 }
 file delete $::env(SKEW_MARKER)
 
+# With no designed offset, the ECO's database is the stage's result as it stands.
+if {$::env(SKEW_EARLY) eq "none"} {
+  puts "eco_skew: no designed clock offset, $::env(SKEW_ODB_KEPT) taken as it is"
+  file copy -force $::env(SKEW_ODB_KEPT) $::env(SKEW_ODB)
+  set channel [open $::env(SKEW_MARKER) w]
+  puts $channel [lindex [exec sha256sum $::env(SKEW_ODB)] 0]
+  close $channel
+  exit
+}
+
 # Read the routed design
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(SKEW_ODB_KEPT)
