@@ -681,9 +681,10 @@ Side assignment
        ``head_data[10]`` to ``[0]`` in the east half
    * - west (25.5 slots)
      - 20 image pads, VDD, VSS, IOVDD, IOVSS, 1.5 slots of filler
-     - from the south: ``img_clk``, ``img_valid``, ``img_sol``,
-       ``img_data[0]`` to ``[15]`` with IOVDD and IOVSS among them and the
-       VDD/VSS pair facing the line-buffer row, then ``img_ready``
+     - from the south: ``img_valid``, ``img_sol``, ``img_data[0]`` to
+       ``[15]`` with ``img_clk`` between ``[8]`` and ``[9]`` beside the
+       image FIFO, IOVDD and IOVSS among them and the VDD/VSS pair facing
+       the line-buffer row, then ``img_ready``
 
 The east side carries no core supply pad. An I/O supply pair sits in the
 middle of the east head pads, with the south pair beside the south head pads
