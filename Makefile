@@ -67,10 +67,13 @@ place: global-place
 # Tree builder arguments. Leaf clusters of 8 meet the kit's fanout limit, buffers every
 # 300 um and sg13g2_buf_4 at the leaves took 0.26 ns of insertion delay and 39,000 um2
 # of buffers off the tree with buffers every 100 um of sg13g2_buf_16 alone. Small trees
-# whose root then drives 16 are split in flow/post_cts.tcl.
+# whose root then drives 16 are split in flow/post_cts.tcl. The builder's dummy loads
+# (604 sg13g2_inv_1 and 70 larger cells, 4,674 um2 at global route on this branch's tree)
+# are left out: they balance the leaf nets' load, which the delay pass of
+# flow/post_cts.tcl balances by arrival after them.
 CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 300 \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 
 # Hold is repaired after the tree in a session of its own for each corner, with that
 # corner's views alone, and the typical session reports the clock pin slew.

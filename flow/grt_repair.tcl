@@ -43,10 +43,12 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/conge
 # Guard the gates that the router can leave exposed
 # r13's 15 antenna nets after detailed routing were all within the limit on their
 # global routes, where the driver's diffusion counted. Rated without it, each was
-# over 178 against the limit of 200, so every gate over 140 gets a diode beside it.
+# over 178 against the limit of 200, so every gate over 160 gets a diode beside it.
+# Over 140, 2,115 gates were exposed instead of 1,790, and their diodes took 1,971
+# sites at global route on the tree of this branch, about 10,700 um2.
 source flow/antenna_guard.tcl
 check_antennas -verbose -report_file $::env(REPORTS_DIR)/grt_antennas_guides.log
-antenna_guard $::env(REPORTS_DIR)/grt_antennas_guides.log 30 antenna_guard
+antenna_guard $::env(REPORTS_DIR)/grt_antennas_guides.log 20 antenna_guard
 file delete $::env(REPORTS_DIR)/grt_antennas_guides.log
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guard.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
