@@ -68,12 +68,11 @@ place: global-place
 # 300 um and sg13g2_buf_4 at the leaves took 0.26 ns of insertion delay and 39,000 um2
 # of buffers off the tree with buffers every 100 um of sg13g2_buf_16 alone. Small trees
 # whose root then drives 16 are split in flow/post_cts.tcl. The builder's dummy loads
-# (604 sg13g2_inv_1 and 70 larger cells, 4,674 um2 at global route on this branch's tree)
-# are left out: they balance the leaf nets' load, which the delay pass of
-# flow/post_cts.tcl balances by arrival after them.
+# (604 sg13g2_inv_1 and 70 larger cells, 4,674 um2) stay: without them the latest
+# clk_core sink after the delay pass moved from 2.673 to 2.895 ns at placement (run r34).
 CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 300 \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4
 
 # Hold is repaired after the tree in a session of its own for each corner, with that
 # corner's views alone, and the typical session reports the clock pin slew.
@@ -139,7 +138,7 @@ FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flo
 # every register on its leaf net. The stage writes over 5_route.odb, which the finish
 # stage reads, and keeps the ECO's own database as 5_4_eco_final.odb. With none, the
 # ECO's database passes through unchanged.
-SKEW_EARLY := u_core.u_phase.spare/32
+SKEW_EARLY := none
 SKEW_MARKER := $(RESULTS)/5_5_skew.sha256
 skew-eco: eco
 	$(call stage,skew-eco,$(STAMPS)/eco $(SETTINGS) flow/eco_skew.tcl flow/eco_util.tcl flow/decap.tcl,run,$(SKEW_MARKER),RUN_SCRIPT=flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_5_skew SKEW_ODB=$(RESULTS)/5_route.odb SKEW_ODB_KEPT=$(RESULTS)/5_4_eco_final.odb SKEW_MARKER=$(SKEW_MARKER) SKEW_EARLY="$(SKEW_EARLY)" ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco)

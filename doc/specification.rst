@@ -1099,28 +1099,20 @@ corner after routing.
 Designed clock offsets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-One offset is designed into ``clk_core``. It is applied on the routed design
-by the ``skew-eco`` stage, after the timing ECO, and the sign-off times it
-with every other path. The offset stays inside the skew limit above, which
-``make check-clock-tree`` measures.
+The ``skew-eco`` stage applies the offsets designed into ``clk_core`` on the
+routed design, after the timing ECO, and the sign-off times them with every
+other path. Each offset takes one leaf delay buffer out ahead of a named
+register, so that every register on its leaf net is clocked earlier, and
+each stays inside the skew limit above, which ``make check-clock-tree``
+measures. An offset is designed from the timing report of a routed run, and
+holds only for the tree that the run built.
 
-.. list-table::
-   :header-rows: 1
-
-   * - registers
-     - offset
-     - reason, from the timing report
-   * - the leaf net of ``u_phase.spare[32]``: ``u_phase.spare[30]`` to
-       ``spare[32]``, ``position[26]``, ``headroom[28]``,
-       ``edge_position[24]`` to ``edge_position[26]``
-     - one ``sg13g2_buf_4`` leaf delay buffer fewer, about 0.13 ns earlier
-       at the slow corner
-     - release run r29 missed setup by 0.041 ns and 0.001 ns at the slow
-       corner from ``spare[32]`` to ``position[34]`` and ``position[32]``,
-       whose launch clock arrived 0.35 ns after the capture clock. Before the
-       offset, the paths into these eight registers had at least 0.40 ns of
-       setup slack at the slow corner, and the paths out of them at least
-       0.16 ns of hold slack at the fast corner
+The present tree, with lift buffers for late clock gates, has no designed
+offset (``SKEW_EARLY`` is ``none`` in the Makefile). Release run r29's tree
+had one: the leaf net of ``u_phase.spare[32]`` was clocked one
+``sg13g2_buf_4`` earlier, about 0.13 ns at the slow corner, for its
+0.041 ns setup miss from ``spare[32]`` to ``position[34]``, whose launch
+clock arrived 0.35 ns after the capture clock.
 
 Scan and BIST
 -------------
