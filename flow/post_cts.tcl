@@ -401,7 +401,9 @@ foreach clock_name {clk_core img_clk} {
       set buffer [odb::dbInst_create [ord::get_db_block] $lift_master $name]
       $buffer setLocation $gate_x $gate_y
       $buffer setPlacementStatus PLACED
-      set lift_net [odb::dbNet_create [ord::get_db_block] $name]
+      # The net is named apart from the buffer, since extraction reads a net node
+      # named like an instance as that instance's pin (STA-1652).
+      set lift_net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
       $lift_net setSigType CLOCK
       [$buffer findITerm A] connect $top
       [$buffer findITerm X] connect $lift_net
