@@ -76,8 +76,10 @@ proc antenna_diode_beside {iterm reach} {
 
 # Put a diode beside every exposed gate of the given nets
 # Gates that already have a diode within 10 um are passed over. With no nets given,
-# every net of the report is guarded. Every other cell is locked while the diodes are
-# legalized, so that no repaired cell moves.
+# every net of the report is guarded. Every other cell is locked while the new diodes
+# are legalized, so that no repaired cell moves, and neither does a diode of an earlier
+# call with the same prefix: in run r35 the ECO's slow pass moved a guard diode of its
+# fast pass away from the routed wire of its net, which left that diode's pin open.
 proc antenna_guard {report margin prefix {nets {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -90,6 +92,7 @@ proc antenna_guard {report margin prefix {nets {}}} {
   set placed 0
   set covered 0
   set index 0
+  set new_diodes [dict create]
   dict for {pin net_name} [antenna_exposed_gates $report $margin] {
     if {[llength $nets] > 0 && ![dict exists $only $net_name]} {
       continue
@@ -120,13 +123,14 @@ proc antenna_guard {report margin prefix {nets {}}} {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect [$iterm getNet]
+    dict set new_diodes [$diode getName] 1
     incr placed
   }
   puts "antenna: $placed guard diodes placed, $covered gates already beside a diode"
 
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match $prefix* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_diodes [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
