@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow in ``build/flow`` on 8 threads, with the stage
-that it reached. Setup and hold are the functional mode at the slow corner
+Each row is one run of the flow in ``build/flow``, on 8 threads unless the row
+names its thread count, with the stage that it reached. Setup and hold are the functional mode at the slow corner
 (hold also at the fast corner where given), from ``make report-place`` before
 the clock tree and from the stage's own report after it. Area is the standard
 cells without fill and decap. The records beside this file say what each run
@@ -461,3 +461,12 @@ decided.
      - 0 DRC violations; 1 open net in routing and LVS
      - 939,997
      - r35
+   * - r38: leaf delay pass with a fixed bound, branch ``x-leaf`` 2a49a9e on r37's placement (3 threads)
+     - global route
+     - -2.972 (after repair, both corners)
+     - -39.790
+     -
+     - 0
+     -
+     - 965,114
+     - r38
