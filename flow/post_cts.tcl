@@ -388,17 +388,20 @@ puts "post_cts: clk_core median arrival [format %.3f $median] ns, $delayed trunk
 # Delay early leaf pins
 # The ungated image_in registers led the gated FIFO rows by 0.5 ns, and the lane fill
 # counters behind their gates trailed the bulk of clk_core by up to 0.4 ns. Every leaf
-# net whose own register and SRAM pins all arrive more than 0.05 ns before the clock's
-# median, or more than 0.30 ns before its latest pin, gets an sg13g2_buf_4 on those
-# pins, and the arrivals are taken again after each of at most eight passes. The second
-# bound holds the spread inside the 0.35 ns skew limit where the late gated branches
-# are too few to move the median: with the SRAMs on the register tree, four merge queue
-# entry gates still trailed the median by 0.33 ns, and the bulk did not follow them.
+# net whose own register and SRAM pins all arrive more than 0.30 ns before the clock's
+# latest pin gets an sg13g2_buf_4 on those pins, and the arrivals are taken again after
+# each of at most eight passes. The latest pin is taken once, before the first pass,
+# and the bound stays there: a net just under the bound comes out of its buffer up to
+# 0.13 ns above it, and with the bound taken again after each pass (and a second bound
+# 0.05 ns before the median) those nets raised the bound and the median in turn. In
+# r37 the median rose from 2.307 to 2.647 ns at placement over eight passes, 2,790
+# buffers (40,500 um2) went into the clk_core leaves, and a net with four of them
+# became the clock's latest pin after routing.
 # An sg13g2_buf_2 at the end of a chain left 30 register clock pins at up to 182 ps of
 # slew at the typical corner in r13, against the 150 ps limit. Resized to sg13g2_buf_4
 # after the passes, it made the nets that it had delayed early again: in r26 the spread
 # at placement was 0.32 ns that way and 0.25 ns with sg13g2_buf_4 from the start.
-proc early_leaf_nets {clock_name margin window} {
+proc early_leaf_nets {clock_name latest window} {
   set clock [get_clocks $clock_name]
   set pins [all_registers -rise_clock $clock -clock_pins]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -425,23 +428,29 @@ proc early_leaf_nets {clock_name margin window} {
     dict lappend groups [get_full_name $net] [list $arrival $pin]
   }
   set arrivals [lsort -real $arrivals]
+  if {$latest eq ""} {
+    set latest [lindex $arrivals end]
+  }
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set bound [expr {max($median - $margin, [lindex $arrivals end] - $window)}]
+  set bound [expr {$latest - $window}]
   set early [dict create]
   dict for {net members} $groups {
-    set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
-    if {$latest < $bound} {
+    set net_latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
+    if {$net_latest < $bound} {
       dict set early $net [lmap member $members {lindex $member 1}]
     }
   }
-  return [list $median $early]
+  return [list $latest $median [lindex $arrivals end] $early]
 }
 
 estimate_parasitics -placement
 foreach clock_name {clk_core img_clk} {
   set inserted 0
+  set latest ""
   for {set pass 0} {$pass < 8} {incr pass} {
-    lassign [early_leaf_nets $clock_name 0.05 0.30] median early
+    lassign [early_leaf_nets $clock_name $latest 0.30] latest median now_latest early
+    puts [format "post_cts: %s pass %d, median %.3f ns, latest %.3f ns, bound %.3f ns, %d early leaf nets" \
+      $clock_name $pass $median $now_latest [expr {$latest - 0.30}] [dict size $early]]
     if {[dict size $early] == 0} {
       break
     }
