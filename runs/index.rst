@@ -461,6 +461,15 @@ decided.
      - 0 DRC violations; 1 open net in routing and LVS
      - 939,997
      - r35
+   * - r37: clean build of 9a55a2d from an empty build folder (12 threads); build and log lost with the machine
+     - signed off (SIGNOFF PASS)
+     - not read
+     -
+     - not read
+     -
+     - 0 DRC violations (sign-off passed)
+     - not read
+     - r37
    * - r38: leaf delay pass with a fixed bound, branch ``x-leaf`` 2a49a9e on r37's placement (3 threads)
      - global route
      - -2.972 (after repair, both corners)
