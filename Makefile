@@ -42,7 +42,7 @@ endef
 
 .PHONY: all synth floorplan global-place place cts global-route route eco skew-eco finish signoff early ci ci-flow \
   check-floorplan check-floorplan-selftest check-floorplan-run check-floorplan-selftest-run \
-  ir-sources check-ir-sources check-ir-sources-selftest report-place report-clock-route picture worst-paths head-link-switching clean
+  ir-sources check-ir-sources check-ir-sources-selftest report-place report-clock-route report-grt-corners picture worst-paths head-link-switching clean
 
 all: finish
 
@@ -266,6 +266,15 @@ report-clock-route:
 	$(call ready,global-route)
 	$(ORFS) CORNERS=slow RUN_SCRIPT=scripts/report_clock_route.tcl RUN_LOG_NAME_STEM=5_report_clock_route \
 	  REPORT_ODB=$(RESULTS)/5_1_grt.odb REPORT_SDC=$(RESULTS)/5_1_grt.sdc run
+
+# setup and hold on the global routes, in a session for each corner
+report-grt-corners:
+	$(call ready,global-route)
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner REPORT_CORNER=$$corner RUN_SCRIPT=scripts/report_grt_corners.tcl \
+	    RUN_LOG_NAME_STEM=5_report_grt_$$corner REPORT_ODB=$(RESULTS)/5_1_grt.odb \
+	    REPORT_SDC=$(RESULTS)/5_1_grt.sdc run || exit 1; \
+	done
 
 # pictures of the placed and routed layout for runs/, cells coloured by unit
 # worst path of each sign-off timing report, for runs/

@@ -479,3 +479,12 @@ decided.
      -
      - 965,114
      - r38
+   * - r40: r39's global-route database read one corner a session, ``make report-grt-corners`` (12 threads)
+     - global route (read only)
+     - -0.513 (slow alone)
+     - -7.030
+     - met at both corners alone
+     - 0
+     -
+     -
+     - r40

@@ -1,21 +1,9 @@
 # clk_core tree on the global routes
 
-# The design is routed again here, since a database keeps no global routes, and
-# global_route stops on any overflow. Timing is read with the slow corner's views
-# alone, which ORFS's run target loads with CORNERS=slow.
+# Timing is read with the slow corner's views alone.
 source $::env(SCRIPTS_DIR)/util.tcl
-if {$::env(CORNERS) ne "slow"} {
-  error "report_clock_route: CORNERS must be slow alone, not '$::env(CORNERS)'"
-}
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(REPORT_ODB)
-read_sdc $::env(REPORT_SDC)
-set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-source $::env(FASTROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-puts "report_clock_route: global route of $::env(REPORT_ODB) ended without overflow"
-estimate_parasitics -global_routing
+source scripts/grt_session.tcl
+grt_session report_clock_route slow
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

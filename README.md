@@ -106,7 +106,7 @@ placed database.
 lowest priority beside a sign-off run.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
-(GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
+(GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `report-grt-corners` (setup and hold on the global routes, one corner a session; the stage's own two-corner figures read false `head_data` misses, run record r40), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
 notes list under "Hand-off views"), `ir-sources` (the sign-off's supply feed
 points, written from the pad straps of the floorplan), `head-link-switching`
 (the ngspice decks of the head link's supply bounce), and `make signoff`, which rebuilds every
