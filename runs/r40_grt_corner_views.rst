@@ -68,6 +68,19 @@ The 21 slow endpoints that fail are 20 ``u_phase.position`` bits (-0.18 to
 endpoints: the ECO is left a few hundred picoseconds on well under 1% of
 the endpoints.
 
+Against the routed extraction
+-----------------------------
+
+The ECO's own report of r39's routed database before repair
+(``5_3_fillcell.odb``, both corners loaded) reads the same fault: slow setup
+WNS -2.318 ns, fast hold WNS -1.978 ns. The same database was read once more
+with the ECO's slow extraction (``eco_before_slow.spef``, capacitance times
+1.12) and the slow corner alone, by an ad hoc script outside the repository
+on 1 thread: setup WNS -0.121 ns and TNS -0.548 ns, on 10 ``u_phase.position``
+endpoints, with hold met. The global-route estimate of the slow corner alone
+(-0.513 ns on the same ``u_phase.position`` bits) is 0.39 ns more pessimistic
+than the extraction, against the aim of about 0.3 ns.
+
 Left as it is
 -------------
 
@@ -75,6 +88,9 @@ The repair at global route still runs with both corners loaded
 (``flow/grt_repair.tcl``), so it works on the false ``head_data`` misses too:
 its log reads -3.904 ns before the repair and -3.100 ns after, and the
 paths that it changed there were not read. Moving it to one corner a session
-changes the global-route stage and every stage after it, and was not tried in
-this session. The stage's own figures stay in the runs table as they were
-read, with this record beside them.
+changes the global-route stage and every stage after it, and was not tried.
+The ECO's setup pass also loads both corners (its log reads -2.676 ns after
+its repair, worse than the -2.318 ns before it; which paths moved was not
+read), and was left as it is too. The ECO's hold passes load one corner
+each. The stage's own figures stay in the runs table as they were read,
+with this record beside them.
