@@ -4,7 +4,11 @@ Run r40: the global-route figures, one corner at a time
 Since release run r29 the global-route stage has reported about -3 ns of
 setup after its repair, with both corners loaded (r37 and r39: -3.100 ns,
 TNS -45.809 ns, hold -2.324 ns; trial r38: -2.972 ns), while the ECO that
-follows the route ends within 0.05 ns of setup. Run r40 reads those paths.
+follows the route ends within 0.05 ns of setup. Release run record r29
+already put the figure down to the staggered ``head_data`` outputs, with
+about -0.5 ns at the slow corner alone. Run r40 reads those paths, gives the
+flow a report that loads one corner a session, and compares it with the
+routed extraction.
 No flow stage was run again and no figure here is a release figure.
 
 Method
