@@ -479,6 +479,15 @@ decided.
      -
      - 965,114
      - r38
+   * - r39: clean build of 6c60795 from an empty build folder (12 threads), repeating r37
+     - finish; sign-off running when last recorded
+     - -0.041 (ECO, slow)
+     - -0.042
+     - -0.000 (ECO, fast alone)
+     - 0
+     - 0 routing violations
+     -
+     - r39
    * - r40: r39's global-route database read one corner a session, ``make report-grt-corners`` (12 threads)
      - global route (read only)
      - -0.513 (slow alone)

@@ -134,11 +134,21 @@ at 52.9%.
 ## State
 
 Release run r33 at ba8209d is signed off (SIGNOFF PASS) and is the latest
-signed-off layout. Release 1.2 is taken from it (below), as release 1.1 was
-from r29. Release 1.0 (r25) was not signed off. Main has moved on since
-ba8209d by a5803d9 (the antenna guard keeps the diodes of earlier calls in
-place), which changes the global-route and ECO stages and has not been in a
-layout yet.
+signed-off layout whose records are in `runs/`. Release 1.2 is taken from it
+(below), as release 1.1 was from r29. Release 1.0 (r25) was not signed off.
+
+Main's flow differs from ba8209d by a5803d9 (the antenna guard keeps the
+diodes of earlier calls in place), which changes the global-route and ECO
+stages. Two clean builds have run with it, each `make signoff` from a clean
+clone with an empty build folder:
+
+- Release run r37 at 9a55a2d ended in SIGNOFF PASS (30 passed), but its
+  machine was replaced before its build folder, log or figures were
+  committed (`runs/r37_release_run.rst`).
+- Release run r39 at 6c60795, whose stage inputs are 9a55a2d's, repeats it
+  (`runs/r39_release_run.rst`). Its stages to the final GDS repeat the ECO
+  figures of r29 and r33; its sign-off was still running when this README
+  was last written, so none of its figures is in the table below yet.
 
 ### RTL changes after the freeze
 
@@ -276,6 +286,16 @@ stage inputs as ba8209d; a clean build of ba8209d was not run.
 The best figures are r33's skews (0.280 and 0.177 ns) and r35's utilization
 and insertion delays; no tree has met all five limits. The item stays in
 `signoff/pending`. Main keeps r29's tree.
+
+Trial r38 (branch `x-leaf`, at global route only) read the cause of the late
+`clk_core` pins in r33: the leaf delay pass takes its bound again from the
+median after each pass, and each pass raises the median, so r33's latest pin
+sits behind four leaf delay buffers (0.55 ns). A bound fixed after the first
+pass took 0.20 points of utilization off at global route, but moved no
+insertion delay and widened the `clk_core` skew to 0.379 ns, so it was not
+routed. Not tried yet: lifting the late merge-queue gates in order of their
+excess, a one-level feed for the `img_clk` FIFO gate, and a larger core inside
+the fixed die (the core ring band holds 34 um of ring in 40 um).
 
 ### Head link switching
 
