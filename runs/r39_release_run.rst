@@ -61,8 +61,13 @@ Sign-off
 ``signoff run`` began at 16:30 UTC. When this record was last written its
 first checks had passed (``lock``, ``design``, ``size``, ``structure``,
 ``placement``) and the rest were running; its result is not in this record.
-The hand-off views were being written from the final database beside it, on
-3 threads at low priority. ``make checks`` runs after the sign-off, since
+Beside it, ``make handoff HANDOFF_THREADS=3`` wrote the 20 hand-off views
+from the final database at low priority (``runs/r39_handoff_manifest.sha256``,
+written by ``make handoff``); the read-back passed on each corner's timing
+model (103 timing arc sets each), and ``make handoff-readback-selftest``
+found every one of its six planted faults. 16 of the 20 views are r33's byte
+for byte. The three SPEF files differ, and each carries the date it was
+written in its header; the GDS differs too, and the cause was not read. ``make checks`` runs after the sign-off, since
 ``check-supply-em`` reads the sign-off's supply currents.
 
 The build folder stays under the build link of the clone. A later ``make
