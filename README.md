@@ -102,7 +102,7 @@ its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
-`HOME` it passed in 9 minutes 22 seconds at commit 5875224, run at the
+`HOME` it passed in 19 minutes 45 seconds at commit b6d3ff9, run at the
 lowest priority beside a sign-off run.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
