@@ -13,9 +13,9 @@ one flat level with its 88-pad ring, from RTL to a GDS with seal ring and fill.
 
 ![routed layout, cells coloured by unit](runs/fsc_chip_routed.png)
 
-The picture is release run r29's routed layout (`runs/r29_release_run.rst`),
-which release run r33 keeps apart from one leaf delay buffer's 8 sites, now
-under decap (`runs/r33_release_run.rst`).
+The picture is release run r39's routed layout (`runs/r39_release_run.rst`),
+drawn by `make picture` from its final databases. Its placed picture is byte
+for byte the one of release run r29.
 Registers take the unit of their RTL instance, gates and buffers the unit that
 owns most registers in their fan-out cone (else their fan-in cone), and clock
 tree, tie, spare, fill and antenna cells are grey. `make picture` draws it from
