@@ -14,7 +14,7 @@ one flat level with its 88-pad ring, from RTL to a GDS with seal ring and fill.
 ![routed layout, cells coloured by unit](runs/fsc_chip_routed.png)
 
 The picture is release run r39's routed layout (`runs/r39_release_run.rst`),
-drawn by `make picture` from its final databases. Its placed picture is byte
+drawn by `make picture` from its placed and routed databases. Its placed picture is byte
 for byte the one of release run r29.
 Registers take the unit of their RTL instance, gates and buffers the unit that
 owns most registers in their fan-out cone (else their fan-in cone), and clock
