@@ -480,13 +480,13 @@ decided.
      - 965,114
      - r38
    * - r39: clean build of 6c60795 from an empty build folder (12 threads), repeating r37
-     - finish; sign-off running when last recorded
-     - -0.041 (ECO, slow)
-     - -0.042
-     - -0.000 (ECO, fast alone)
+     - signed off (SIGNOFF PASS)
+     - +0.036 (sign-off, slow)
+     - 0.000
+     - +0.001 (fast, shift); +0.031 (fast, func)
      - 0
-     - 0 routing violations
-     -
+     - 0 DRC violations; LVS clean
+     - 974,177
      - r39
    * - r40: r39's global-route database read one corner a session, ``make report-grt-corners`` (12 threads)
      - global route (read only)

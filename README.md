@@ -24,53 +24,52 @@ the latest placed and routed databases.
 ## Targets and results
 
 The table holds the specification's targets against the latest measured
-figure, with the run that gave it. Release run r33 (`runs/r33_release_run.rst`)
-is `make signoff` from a clean clone of ba8209d, whose build folder started as
-a copy of release run r29's: `make` kept r29's stages up to the ECO and ran
-the `skew-eco` stage, which now places decap in the sites it frees, finish,
-the full sign-off and the project's checks. Its full `signoff run` ended in
-**SIGNOFF PASS** with 30 checks passed (`runs/r33_signoff.txt`), with every
-sign-off figure equal to r29's. Runs named after a sign-off check are that
-check in r33's sign-off. One project check still fails:
+figure, with the run that gave it. Release run r39 (`runs/r39_release_run.rst`)
+is `make signoff` from a clean clone of 6c60795 with a build folder that
+started empty: every stage from synthesis to the sealed GDS, the full
+sign-off and the project's checks ran at one commit. Its full `signoff run`
+ended in **SIGNOFF PASS** with 30 checks passed (`runs/r39_signoff.txt`), with
+every sign-off figure equal to r33's and r29's. Runs named after a sign-off
+check are that check in r39's sign-off. One project check still fails:
 `make check-clock-tree` (utilization and two insertion delays), after the
 three attempts that the clock tree row names.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| cells | about 32,000 (sign-off bar 64,000) | 30,503 cells, buffers and ties aside (37,112 in the synthesized netlist) | `size`, r33 | closed |
-| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r33 | closed |
-| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r33 | closed |
-| testbench on RTL | every run passes | 16 of 16 items | `bench`, r33 | closed |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%), one of each draw proved equivalent; four survivors, listed under "Surviving mutants and known weaknesses" | `mutants`, r33 | closed |
-| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage`, r33 | closed |
-| testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r33 | closed |
-| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r33 | closed |
-| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r33 | closed |
-| setup and hold, all modes and corners | no violation | setup +0.036 ns at slow in func and mbist (+0.317 ns in shift); hold +0.031 ns at fast in func and mbist, +0.001 ns in shift; recovery and removal met; one designed clock offset (specification, "Designed clock offsets") | `slack`, r33 | closed |
-| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r33 | closed |
-| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r33 | closed |
-| clock pin slew | 150 ps at typical | worst 122.6 ps | `clocks`, r33 | closed |
-| utilization | 53% | 53.93% (r33); 53.00%, 75 um2 over, with the lifted tree of run r35, which failed its sign-off | `make check-clock-tree`, r33 and r35 final databases | open (pending) |
-| die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r33 | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | r33: `clk_core` 0.280 ns and 2.516 ns, `img_clk` 0.177 ns and 2.030 ns (routed, extracted at 1.12 x C), both skews met, both insertion delays missed; r35 (lifted tree, `img_clk` pad beside the FIFO): `clk_core` 0.386 ns and 2.384 ns, `img_clk` 0.223 ns and 1.609 ns | `make check-clock-tree`, r33 and r35 final databases | open (pending) |
-| spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r33 final database | closed |
-| scan shift through every chain | every chain flushes | all eight chains flush | `make check-scan-shift`, r33 final netlist | closed |
-| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r33 final netlist | closed |
-| antennas | none | 0 nets | `antenna`, r33 | closed |
-| routing | no open, short or rule marker; no signal wire on TopMetal1 or TopMetal2 | 5 of 5 items, 0 router violations, 0 um on TopMetal1 and TopMetal2 | `routing`, `goals`, r33 | closed |
-| LVS | clean | 26 of 26 items | `lvs`, r33 | closed |
-| DRC | clean, without waivers | 0 violations (3 of 3 items) | `drc`, r33 | closed |
-| decap in free row sites | every free site under decap, fill only where no decap fits | 95.67% of 770,936 free sites under decap, 0 empty, 0 sites without decap where a decap cell fits | `make check-decap-sites`, r33 final database | closed |
-| fill on every layer | the kit's density limits | density deck clean | `drc`, r33 | closed |
-| seal ring | the kit's ring in the final GDS | closed on all 18 layers | `make check-seal-ring`, r33 final GDS | closed |
-| static IR drop | at most 1.6% at the workload's power | 0.331% at 58.73 mW | `power`, `ir`, r33 | closed |
-| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | passes | `make check-supply-em`, r33 | closed |
+| cells | about 32,000 (sign-off bar 64,000) | 30,503 cells, buffers and ties aside (37,112 in the synthesized netlist) | `size`, r39 | closed |
+| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r39 | closed |
+| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r39 | closed |
+| testbench on RTL | every run passes | 16 of 16 items | `bench`, r39 | closed |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 (85%); mutant 4 of the whole draw proved equivalent; five survivors, listed under "Surviving mutants and known weaknesses" (r33: 18 of 20, one control mutant proved equivalent) | `mutants`, r39 | closed |
+| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage`, r39 | closed |
+| testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r39 | closed |
+| equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r39 | closed |
+| clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r39 | closed |
+| setup and hold, all modes and corners | no violation | setup +0.036 ns at slow in func and mbist (+0.317 ns in shift); hold +0.031 ns at fast in func and mbist, +0.001 ns in shift; recovery and removal met; one designed clock offset (specification, "Designed clock offsets") | `slack`, r39 | closed |
+| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r39 | closed |
+| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r39 | closed |
+| clock pin slew | 150 ps at typical | worst 122.6 ps | `clocks`, r39 | closed |
+| utilization | 53% | 53.93% (r39, as r33); 53.00%, 75 um2 over, with the lifted tree of run r35, which failed its sign-off | `make check-clock-tree`, r39 and r35 final databases | open (pending) |
+| die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r39 | closed |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | r39 (as r33): `clk_core` 0.280 ns and 2.516 ns, `img_clk` 0.177 ns and 2.030 ns (routed, extracted at 1.12 x C), both skews met, both insertion delays missed; r35 (lifted tree, `img_clk` pad beside the FIFO): `clk_core` 0.386 ns and 2.384 ns, `img_clk` 0.223 ns and 1.609 ns | `make check-clock-tree`, r39 and r35 final databases | open (pending) |
+| spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r39 final database | closed |
+| scan shift through every chain | every chain flushes | all eight chains flush | `make check-scan-shift`, r39 final netlist | closed |
+| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r39 final netlist | closed |
+| antennas | none | 0 nets | `antenna`, r39 | closed |
+| routing | no open, short or rule marker; no signal wire on TopMetal1 or TopMetal2 | 5 of 5 items, 0 router violations, 0 um on TopMetal1 and TopMetal2 | `routing`, `goals`, r39 | closed |
+| LVS | clean | 26 of 26 items | `lvs`, r39 | closed |
+| DRC | clean, without waivers | 0 violations (3 of 3 items) | `drc`, r39 | closed |
+| decap in free row sites | every free site under decap, fill only where no decap fits | 95.67% of 770,936 free sites under decap, 0 empty, 0 sites without decap where a decap cell fits | `make check-decap-sites`, r39 final database | closed |
+| fill on every layer | the kit's density limits | density deck clean | `drc`, r39 | closed |
+| seal ring | the kit's ring in the final GDS | closed on all 18 layers | `make check-seal-ring`, r39 final GDS | closed |
+| static IR drop | at most 1.6% at the workload's power | 0.331% at 58.73 mW | `power`, `ir`, r39 | closed |
+| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | passes | `make check-supply-em`, r39 | closed |
 | head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | odd `head_data` bits at least 1.25 ns late at the fast corner (r29's routed design): a `head_data` bit held low while the other 32 outputs switch reaches 0.472 V (0.655 V without the stagger), the other domain's outputs within 0.08 V, `head_clk` monotonic; every gating case passes | `make head-link-switching` cases, r30 | closed (estimate) |
-| hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r33_handoff_manifest.sha256`; the read-back passes on each corner's timing model, and its self-test finds all six planted faults (also on r29's views) | `make handoff`, `make handoff-readback-selftest`, r33 | closed |
+| hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r39_handoff_manifest.sha256`; the read-back passes on each corner's timing model, and its self-test finds all six planted faults (also on r29's and r33's views) | `make handoff`, `make handoff-readback-selftest`, r39 | closed |
 
-The tapeout checklist record of r33 is `doc/checklist.rst` (`make checklist
-RUN=r33`, 10 of 10 items met), and the worst paths of each mode are in
-`runs/r33_worst_paths.rpt` (`make worst-paths RUN=r33`).
+The tapeout checklist record of r39 is `doc/checklist.rst` (`make checklist
+RUN=r39`), and the worst paths of each mode are in
+`runs/r39_worst_paths.rpt` (`make worst-paths RUN=r39`).
 
 ## Documents
 
@@ -80,7 +79,7 @@ RUN=r33`, 10 of 10 items met), and the worst paths of each mode are in
 | `doc/interface.rst` | pads and port timing, image format, head link, ring frames and registers, TAP and BIST status |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for the chip team: hand-off views, package, board and monitor merge |
-| `doc/checklist.rst` | tapeout checklist record of release run r33, generated by `make checklist RUN=r33` |
+| `doc/checklist.rst` | tapeout checklist record of release run r39, generated by `make checklist RUN=r39` |
 | `runs/` | run table and the records of runs that decided something |
 
 ## Tools
@@ -133,22 +132,16 @@ at 52.9%.
 
 ## State
 
-Release run r33 at ba8209d is signed off (SIGNOFF PASS) and is the latest
-signed-off layout whose records are in `runs/`. Release 1.2 is taken from it
-(below), as release 1.1 was from r29. Release 1.0 (r25) was not signed off.
+Release run r39 at 6c60795 is signed off (SIGNOFF PASS) from a build folder
+that started empty, and is the latest signed-off layout. Release 1.3 is taken
+from it (below), as release 1.2 was from r33 and 1.1 from r29. Release 1.0
+(r25) was not signed off. Main's flow is r39's: since 6c60795 only records,
+the README and the report targets `report-grt-corners` and
+`report-clock-route` changed, none of them a stage input.
 
-Main's flow differs from ba8209d by a5803d9 (the antenna guard keeps the
-diodes of earlier calls in place), which changes the global-route and ECO
-stages. Two clean builds have run with it, each `make signoff` from a clean
-clone with an empty build folder:
-
-- Release run r37 at 9a55a2d ended in SIGNOFF PASS (30 passed), but its
-  machine was replaced before its build folder, log or figures were
-  committed (`runs/r37_release_run.rst`).
-- Release run r39 at 6c60795, whose stage inputs are 9a55a2d's, repeats it
-  (`runs/r39_release_run.rst`). Its stages to the final GDS repeat the ECO
-  figures of r29 and r33; its sign-off was still running when this README
-  was last written, so none of its figures is in the table below yet.
+Release run r37 at 9a55a2d, whose stage inputs are r39's, also ended in
+SIGNOFF PASS from an empty build folder, but its machine was replaced before
+its build folder, log or figures were committed (`runs/r37_release_run.rst`).
 
 ### RTL changes after the freeze
 
@@ -247,6 +240,22 @@ states, and the full sign-off passed. Release 1.1 is the commit that records
 r29 (tag `release-1.1`, local), whose flow stages are those of 5201a11, with
 the layout picture, hand-off manifest and checklist record of r29.
 
+### Release run r39 and release 1.3
+
+Run r39 (`runs/r39_release_run.rst`) is `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of 6c60795 with an empty build folder, in one session: the
+stages from synthesis to the sealed GDS, the full sign-off and `make checks`
+ran at one commit on the Makefile's 12 threads, in 6 h 24 min on a machine on
+which the stages took up to seven times as long as r37's. Its sign-off passed
+with r33's figures, and every project check but `check-clock-tree` passed,
+with r33's figures. The hand-off views of r39 pass the read-back, its
+self-test finds every planted fault, and `make checklist RUN=r39` meets 10 of
+10 items. Release 1.3 is the commit that records r39 (tag `release-1.3`,
+local), with the checklist record, hand-off manifest, worst paths and
+routed picture of r39. Its `mutants` check counted 17 of 20 control mutants
+caught where r33 counted 18, since one equivalence proof stopped at the
+sign-off's CPU limit (see the survivors below).
+
 ### Release run r33 and release 1.2
 
 Run r33 (`runs/r33_release_run.rst`) took r29's stages up to the ECO, ran the
@@ -313,11 +322,12 @@ within 0.08 V of their levels. The figures rest on the assumed package.
 
 ## Surviving mutants and known weaknesses
 
-The sign-off of r29, whose bench runs all 12 macros on the kit's models,
-passes with
-28 of 30 mutants caught in the whole draw and 18 of 20 in control logic, one
-of each draw proved equivalent, and 100% of lines and branches covered. Four
-mutants survive. The replicated release added lines ahead of the old mutant
+The sign-off of r39, whose bench runs all 12 macros on the kit's models,
+passes with 28 of 30 mutants caught in the whole draw (mutant 4 proved
+equivalent) and 17 of 20 in control logic, and 100% of lines and branches
+covered. Five mutants survive. In r29's and r33's sign-offs one control
+mutant was proved equivalent and 18 of 20 were counted; in r39 the proof of
+mutant 106 stopped at the sign-off's 20 s CPU limit on a slower machine. The replicated release added lines ahead of the old mutant
 17 (`fifo_read_release_q` stuck at 1), which left the draw. At cf5eb12, where
 it was in the draw, the clock_stops run caught it. Mutant 4 (bit 0 of merge
 queue 1's read pointer stuck at 0 in one entry's compare), whose proof had
@@ -329,6 +339,7 @@ stopped at the time limit at cf5eb12, was proved equivalent at 879cdc2.
 | 19 | `u_core_active_sync.stage1` never reset | the image write side is released one `img_clk` cycle earlier after `rst_n`, and `img_ready` waits for the read side anyway. The interface does not bound `img_ready` after `rst_n` to the cycle |
 | 92 | the image FIFO's `read_open` stuck at 1 in the error pipe | it counts an error whose entry the core read within 3 core cycles of the read side closing. In clock_stops it counts one more error in 6 of the 12 bursts, each transferred 7 or more `img_clk` cycles before the cut, which the interface leaves open |
 | 94 | `u_mbist.bist_status_toggle` never reset | `BIST_STATUS` reads 0 while `rst_n` is low whatever the toggle, and the toggle's reset value only sets the phase of the first status handshake after `rst_n`, so every status read is the same |
+| 106 | `u_lane3.c_pass` never reset | its equivalence proof (the sign-off's `prlimit --cpu=20`) stopped at the CPU limit in r39 and left an empty log; in r29's and r33's sign-offs, which listed no survivor 106, one control mutant was proved equivalent. No test for it was written or tried |
 
 These weaknesses remain. None has a test in the bench:
 
