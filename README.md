@@ -101,8 +101,8 @@ its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
-`HOME` it passed in 19 minutes 45 seconds at commit b6d3ff9, run at the
-lowest priority beside a sign-off run.
+`HOME` it passed in 14 minutes 26 seconds at commit 9ea59bc, with no other
+run beside it.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `report-grt-corners` (setup and hold on the global routes, one corner a session; the stage's own two-corner figures read false `head_data` misses, run record r40), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
