@@ -83,8 +83,10 @@ cts: place
 # ORFS's own repair at global route reroutes the repaired nets incrementally, which left
 # 1-track overflows in gcells of no capacity where the first routing had none. The flow
 # repairs instead in flow/grt_repair.tcl, with the global-route parasitics, and routes the
-# whole design again.
-GRT_REPAIR := $(ORFS) RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
+# whole design again. It loads the slow corner alone: with both corners loaded, the
+# staggered head_data outputs read false setup misses of up to -3.1 ns (run r40), since
+# head_clk's capture path was timed with the fast corner's delays.
+GRT_REPAIR := $(ORFS) CORNERS=slow RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
 
 global-route: cts
 	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS) flow/set_rc.tcl flow/grt_repair.tcl flow/antenna_guard.tcl flow/repair.tcl flow/fastroute.tcl,do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1,$(GRT_REPAIR))
@@ -96,8 +98,8 @@ global-route: cts
 route: global-route
 	$(call stage,route,$(RESULTS)/5_1_grt.odb $(SETTINGS) flow/decap.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RESULTS)/5_route.odb,NUM_CORES=$(THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 
-# Timing ECO on the routed design, read from the extracted wires. A setup pass with both
-# corners loaded repairs the electrical limits and setup and legalizes. A hold pass at the
+# Timing ECO on the routed design, read from the extracted wires. A setup pass at the
+# slow corner alone repairs the electrical limits and setup and legalizes. A hold pass at the
 # fast corner alone, then one at the slow corner alone, repairs hold, and setup where it
 # fails at its corner, and routes every changed net. A pass with nothing to repair copies
 # its input. A second slow pass repairs what the first one's route took back: in r24 the
@@ -110,7 +112,7 @@ ECO_PASS = RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) ECO_PASS=$(2) 
   ECO_ODB_IN=$(RESULTS)/$(4).odb ECO_SDC_IN=$(RESULTS)/$(5).sdc \
   ECO_ODB_OUT=$(RESULTS)/$(6).odb ECO_SDC_OUT=$(RESULTS)/$(6).sdc \
   ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco ECO_RC_SCALE="$(ECO_RC_SCALE)"
-ECO_SETUP = $(call ECO_PASS,setup,setup,slow fast,5_3_fillcell,5_route,5_4_eco_setup)
+ECO_SETUP = $(call ECO_PASS,setup,setup,slow,5_3_fillcell,5_route,5_4_eco_setup)
 ECO_HOLD = $(ORFS) $(call ECO_PASS,$(4),hold,$(1),$(2),$(2),$(3)) run
 ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/set_rc.tcl flow/antenna_guard.tcl flow/repair.tcl flow/input_hold.tcl \
   flow/decap.tcl flow/fastroute.tcl

@@ -20,16 +20,17 @@ file mkdir $::env(ECO_WORK)
 set eco_start [clock seconds]
 
 # Choose the pass
-# The setup pass repairs the electrical limits and setup with both corners loaded, and
-# legalizes without routing. The hold pass repairs hold with one corner loaded, since
-# with both loaded head_clk_div takes the slow corner's latency up to its divider at the
-# fast corner too, and then routes every changed net.
+# Each pass loads one corner, since with both loaded head_clk_div takes the slow
+# corner's latency up to its divider at the fast corner too, and the staggered head_data
+# outputs read false setup misses. The setup pass repairs the electrical limits and setup
+# at the slow corner and legalizes without routing. The hold pass repairs hold and then
+# routes every changed net.
 set pass $::env(ECO_PASS)
 if {$pass ni {setup hold}} {
   error "eco: ECO_PASS must be setup or hold, not '$pass'"
 }
-if {$pass eq "hold" && [llength $::env(CORNERS)] != 1} {
-  error "eco: the hold pass loads one corner, not '$::env(CORNERS)'"
+if {[llength $::env(CORNERS)] != 1} {
+  error "eco: a pass loads one corner, not '$::env(CORNERS)'"
 }
 set checks [dict get {setup max hold min} $pass]
 puts "eco: $pass pass at $::env(CORNERS)"

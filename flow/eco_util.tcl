@@ -248,7 +248,7 @@ proc eco_repair {args} {
   }
 }
 
-# Count slew, capacitance and fanout violations over both corners
+# Count slew, capacitance and fanout violations over the corners loaded
 # The pins are listed in a report beside the SPEF files. The report goes first,
 # since the fanout count alone stopped openroad (SIGSEGV in CheckFanouts).
 proc eco_report_electrical {label} {

@@ -6,6 +6,9 @@
 # stopped with EST-0104. This session reads ORFS's result, repairs it, and routes the
 # whole design again.
 source $::env(SCRIPTS_DIR)/load.tcl
+if {[llength $::env(CORNERS)] != 1} {
+  error "grt_repair: CORNERS must name one corner, not '$::env(CORNERS)'"
+}
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(FASTROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
