@@ -72,13 +72,14 @@ CTS_ARGS := -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 300 \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_4
 
-# Hold is repaired after the tree in a session of its own for each corner, with that
-# corner's views alone, and the typical session reports the clock pin slew.
+# Setup and hold are repaired after the tree in a session of its own for each corner,
+# with that corner's views alone: the slow session repairs setup and then hold, the fast
+# session hold, and the typical session reports the clock pin slew.
 CTS_CORNER = $(ORFS) CORNERS=$(1) RUN_SCRIPT=flow/cts_corner.tcl RUN_LOG_NAME_STEM=4_2_cts_$(1) run
 CTS_SCRIPTS := flow/set_rc.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl flow/input_hold.tcl flow/cts_corner.tcl
 
 cts: place
-	$(call stage,cts,$(RESULTS)/3_place.odb $(SETTINGS) $(CTS_SCRIPTS),do-cts,$(RESULTS)/4_cts.odb,CTS_ARGS="$(CTS_ARGS)" PRE_CTS_TCL=flow/pre_cts.tcl,$(call CTS_CORNER,fast); $(call CTS_CORNER,slow); $(call CTS_CORNER,typ))
+	$(call stage,cts,$(RESULTS)/3_place.odb $(SETTINGS) $(CTS_SCRIPTS),do-cts,$(RESULTS)/4_cts.odb,CTS_ARGS="$(CTS_ARGS)" PRE_CTS_TCL=flow/pre_cts.tcl,$(call CTS_CORNER,slow); $(call CTS_CORNER,fast); $(call CTS_CORNER,typ))
 
 # ORFS's own repair at global route reroutes the repaired nets incrementally, which left
 # 1-track overflows in gcells of no capacity where the first routing had none. The flow

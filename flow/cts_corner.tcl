@@ -1,4 +1,4 @@
-# Hold repair at one corner after the tree
+# Setup and hold repair at one corner after the tree
 
 # Report setup and hold, with the head link and SRAM paths apart
 proc worst_pin_slack {pins kind} {
@@ -114,7 +114,11 @@ puts [format "cts_corner: %s: %d head_data pads delayed, output hold now %.3f ns
   [worst_path_slack min -to $outputs]]
 set_false_path -hold -to $outputs
 
-# Repair hold and legalize
+# Repair setup at the slow corner, then hold
+if {$corner eq "slow"} {
+  repair_setup_in_two_passes
+  report_tree_timing "slow, after setup repair"
+}
 repair_hold_at_one_corner
 detailed_placement
 check_placement -verbose

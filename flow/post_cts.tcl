@@ -237,6 +237,34 @@ puts "post_cts: $staggered head_data stagger cells inserted on the odd bits"
 set_dont_touch [get_cells head_data_delay*]
 set_dont_touch [get_cells head_data_stagger*]
 
+# Move each gated tree's root buffer beside its gate
+# The tree builder places the root of a gated tree among its sinks, up to 290 um from
+# the gate, and the sg13g2_slgcp_1 then drives that wire itself: 0.29 to 0.45 ns from
+# CLK to GCLK at the slow corner, where the sg13g2_buf_16 at the root drives it better.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  [lindex $loads 0] setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  incr moved
+}
+puts "post_cts: $moved gated tree roots moved beside their gates"
+
 # Pull late clock gates up the tree
 # The tree builder takes a clock gate's CLK pin as one more leaf, so the registers
 # behind a large gate (341 behind each lane's u_drain_gate) arrive a gate delay and a
@@ -270,13 +298,44 @@ proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
-estimate_parasitics -placement
+proc earliest_buffer_load {net} {
+  set earliest ""
+  set earliest_arrival 1e9
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$load getMaster] getName]]
+        || [string match gate_feed_* [$load getName]]} {
+      continue
+    }
+    set sinks [clock_sinks [[$load findITerm X] getNet]]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap sink $sinks {arrival $sink}]]
+    if {$latest < $earliest_arrival} {
+      set earliest $load
+      set earliest_arrival $latest
+    }
+  }
+  return $earliest
+}
+
+# A gate that finds every ancestor net full shares that net's earliest branch: a new
+# sg13g2_buf_16 ahead of the branch drives the gate too, and delays the branch, which
+# was early. A feed drives at most two gates, since eight gates of one merge queue on
+# one feed arrived 0.03 ns later than before. The feeds are placed after every direct
+# move, from one estimate.
+set feed_delay 0.12
+set feed_limit 3
+set fed 0
 foreach clock_name {clk_core img_clk} {
+  estimate_parasitics -placement
   set values [lsort -real [lmap pin [all_registers -rise_clock [get_clocks $clock_name] -clock_pins] {
     get_property $pin arrival_max_rise
   }]]
   set median [lindex $values [expr {[llength $values] / 2}]]
   set moved 0
+  set feeds {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
       continue
@@ -300,6 +359,7 @@ foreach clock_name {clk_core img_clk} {
     set here [arrival $gate_pin]
     set best ""
     set best_error $excess
+    set best_feed 0
     set net [[$inst findITerm CLK] getNet]
     while 1 {
       set driver ""
@@ -317,21 +377,71 @@ foreach clock_name {clk_core img_clk} {
       if {$gain > $excess + 0.1} {
         break
       }
-      if {[load_count $net] < $fanout_limit && abs($gain - $excess) < $best_error} {
+      if {[load_count $net] < $fanout_limit} {
+        if {abs($gain - $excess) < $best_error} {
+          set best $net
+          set best_error [expr {abs($gain - $excess)}]
+          set best_feed 0
+        }
+      } elseif {abs($gain - $feed_delay - $excess) < $best_error} {
         set best $net
-        set best_error [expr {abs($gain - $excess)}]
+        set best_error [expr {abs($gain - $feed_delay - $excess)}]
+        set best_feed 1
       }
     }
-    if {$best ne ""} {
-      set clk [$inst findITerm CLK]
-      $clk disconnect
-      $clk connect $best
-      incr moved
-      puts [format "post_cts: %s moved to %s for %.3f ns of %.3f" [$inst getName] [$best getName] \
-        [expr {$excess - $best_error}] $excess]
+    if {$best eq ""} {
+      continue
     }
+    if {$best_feed} {
+      lappend feeds [list $inst $best $excess $best_error]
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    $clk disconnect
+    $clk connect $best
+    incr moved
+    puts [format "post_cts: %s moved to %s for %.3f ns of %.3f" [$inst getName] [$best getName] \
+      [expr {$excess - $best_error}] $excess]
   }
-  puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $moved clock gates moved up"
+
+  # Feed the gates that found no room
+  estimate_parasitics -placement
+  set connections {}
+  set feed_nets [dict create]
+  foreach feed $feeds {
+    lassign $feed inst net excess error
+    if {[dict exists $feed_nets [$net getName]]} {
+      lassign [dict get $feed_nets [$net getName]] feed_net count
+      if {$count < $feed_limit} {
+        lappend connections $inst $feed_net
+        dict set feed_nets [$net getName] [list $feed_net [expr {$count + 1}]]
+        puts [format "post_cts: %s fed from %s for %.3f ns of %.3f" [$inst getName] [$feed_net getName] \
+          [expr {$excess - $error}] $excess]
+        continue
+      }
+    }
+    set branch [earliest_buffer_load $net]
+    if {$branch eq ""} {
+      continue
+    }
+    lassign [$branch getLocation] x y
+    set name "gate_feed_$fed"
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins [get_pins "[$branch getName]/A"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    set feed_net [[$branch findITerm A] getNet]
+    lappend connections $inst $feed_net
+    dict set feed_nets [$net getName] [list $feed_net 2]
+    incr fed
+    puts [format "post_cts: %s fed from %s beside %s for %.3f ns of %.3f" [$inst getName] [$feed_net getName] \
+      [$branch getName] [expr {$excess - $error}] $excess]
+  }
+  foreach {inst net} $connections {
+    set clk [$inst findITerm CLK]
+    $clk disconnect
+    $clk connect $net
+    incr moved
+  }
+  puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $moved clock gates moved up, $fed gate feed buffers"
 }
 
 # Balance the trunk taps
@@ -385,77 +495,115 @@ foreach {tap tap_median} $medians {
 }
 puts "post_cts: clk_core median arrival [format %.3f $median] ns, $delayed trunk delay buffers"
 
-# Delay early leaf pins
-# The ungated image_in registers led the gated FIFO rows by 0.5 ns, and the lane fill
-# counters behind their gates trailed the bulk of clk_core by up to 0.4 ns. Every leaf
-# net whose own register and SRAM pins all arrive more than 0.05 ns before the clock's
-# median, or more than 0.30 ns before its latest pin, gets an sg13g2_buf_4 on those
-# pins, and the arrivals are taken again after each of at most eight passes. The second
-# bound holds the spread inside the 0.35 ns skew limit where the late gated branches
-# are too few to move the median: with the SRAMs on the register tree, four merge queue
-# entry gates still trailed the median by 0.33 ns, and the bulk did not follow them.
-# An sg13g2_buf_2 at the end of a chain left 30 register clock pins at up to 182 ps of
-# slew at the typical corner in r13, against the 150 ps limit. Resized to sg13g2_buf_4
-# after the passes, it made the nets that it had delayed early again: in r26 the spread
-# at placement was 0.32 ns that way and 0.25 ns with sg13g2_buf_4 from the start.
-proc early_leaf_nets {clock_name margin window} {
-  set clock [get_clocks $clock_name]
-  set pins [all_registers -rise_clock $clock -clock_pins]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-    }
-  }
-  set arrivals {}
-  set groups [dict create]
-  foreach pin $pins {
-    if {$clock_name ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+# Delay early subtrees at their top
+# Each clock's tree is walked from its entry buffer down. A subtree whose every sink
+# arrives more than the window before the clock's latest sink, and whose own latest sink
+# can take one more buffer delay, gets an sg13g2_buf_2 ahead of its top buffer or gate;
+# a subtree with both early and late sinks is split into its branches. One buffer at a
+# subtree's top takes the place of one on every early leaf net, which cost r37's tree
+# 2,975 leaf delay buffers and raised the clk_core median by 0.34 ns.
+proc subtree_spread {net arrivals spreads_name} {
+  upvar 1 $spreads_name spreads
+  set earliest 1e9
+  set latest -1e9
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    lappend arrivals $arrival
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output ""
+    if {[string match sg13g2_buf_* $master]} {
+      set output [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
     }
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1 || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
-      continue
+    if {$output ne ""} {
+      if {$output eq "NULL"} {
+        continue
+      }
+      lassign [subtree_spread $output $arrivals spreads] low high
+      dict set spreads [$iterm getId] [list $low $high $iterm]
+    } else {
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $arrivals $pin]} {
+        continue
+      }
+      set low [dict get $arrivals $pin]
+      set high $low
     }
-    dict lappend groups [get_full_name $net] [list $arrival $pin]
+    set earliest [expr {min($earliest, $low)}]
+    set latest [expr {max($latest, $high)}]
   }
-  set arrivals [lsort -real $arrivals]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set bound [expr {max($median - $margin, [lindex $arrivals end] - $window)}]
-  set early [dict create]
-  dict for {net members} $groups {
-    set latest [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
-    if {$latest < $bound} {
-      dict set early $net [lmap member $members {lindex $member 1}]
-    }
-  }
-  return [list $median $early]
+  dict set spreads net:[$net getId] [list $earliest $latest]
+  return [list $earliest $latest]
 }
 
-estimate_parasitics -placement
+proc early_subtrees {net spreads limit step} {
+  set tops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![dict exists $spreads [$iterm getId]]} {
+      continue
+    }
+    lassign [dict get $spreads [$iterm getId]] low high
+    if {$low >= [lindex $limit 0]} {
+      continue
+    }
+    if {$high + $step <= [lindex $limit 1]} {
+      lappend tops $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    lappend tops {*}[early_subtrees [$output getNet] $spreads $limit $step]
+  }
+  return $tops
+}
+
+set subtree_window 0.25
+set subtree_step 0.15
 foreach clock_name {clk_core img_clk} {
+  set root [[ord::get_db_block] findNet ${clock_name}_entry]
+  if {$root eq "NULL"} {
+    error "post_cts: no net ${clock_name}_entry"
+  }
   set inserted 0
-  for {set pass 0} {$pass < 8} {incr pass} {
-    lassign [early_leaf_nets $clock_name 0.05 0.30] median early
-    if {[dict size $early] == 0} {
+  for {set pass 0} {$pass < 16} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    foreach sink [clock_sinks $root] {
+      set value [arrival $sink]
+      if {[string is double -strict $value]} {
+        dict set arrivals $sink $value
+      }
+    }
+    set spreads [dict create]
+    lassign [subtree_spread $root $arrivals spreads] earliest latest
+    if {$pass == 0} {
+      set target $latest
+    }
+    set limit [list [expr {$target - $subtree_window}] $target]
+    set tops [early_subtrees $root $spreads $limit $subtree_step]
+    if {[llength $tops] == 0} {
       break
     }
-    # Name the new nets afresh: a name built on the leaf net's own, such as
-    # clknet_4_8__leaf_u_core.u_lane0.g_drain\[3\].group_clock_delay0, kept its
-    # escaped brackets, and sign-off matched none of 919 such nets in the SPEF.
-    dict for {net pins} $early {
-      set name "leaf_delay_${clock_name}_${pass}_$inserted"
-      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pins -buffer_name $name -net_name $name
+    foreach iterm $tops {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      set name "subtree_delay_${clock_name}_$inserted"
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [[$iterm getNet] getName] \
+        -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name $name
       incr inserted
     }
-    estimate_parasitics -placement
+    puts [format "post_cts: %s pass %d, sinks %.3f to %.3f ns, %d subtrees delayed" $clock_name $pass \
+      $earliest $latest [llength $tops]]
   }
-  puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $inserted leaf delay buffers"
+  puts "post_cts: $clock_name $inserted subtree delay buffers"
 }
 
 # Report the tree
@@ -467,11 +615,10 @@ report_check_types -max_fanout -violators
 source flow/input_hold.tcl
 delay_input_hold 0.05 sg13g2_dlygate4sd3_1 0.6 4
 
-# Repair setup
-# Hold is repaired after this session, with one corner loaded at a time, by
-# flow/cts_corner.tcl.
-source flow/repair.tcl
-repair_setup_in_two_passes
+# Setup and hold are repaired after this session, with one corner loaded at a time,
+# by flow/cts_corner.tcl. With both corners loaded the staggered head_data outputs
+# read false setup misses of up to -3.2 ns here, where the slow corner alone read
+# -0.204 ns.
 
 # Legalize the new cells
 detailed_placement
