@@ -298,36 +298,6 @@ proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 
-proc earliest_buffer_load {net} {
-  set earliest ""
-  set earliest_arrival 1e9
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$load getMaster] getName]]
-        || [string match gate_feed_* [$load getName]]} {
-      continue
-    }
-    set sinks [clock_sinks [[$load findITerm X] getNet]]
-    if {[llength $sinks] == 0} {
-      continue
-    }
-    set latest [tcl::mathfunc::max {*}[lmap sink $sinks {arrival $sink}]]
-    if {$latest < $earliest_arrival} {
-      set earliest $load
-      set earliest_arrival $latest
-    }
-  }
-  return $earliest
-}
-
-# A gate that finds every ancestor net full shares that net's earliest branch: a new
-# sg13g2_buf_16 ahead of the branch drives the gate too, and delays the branch, which
-# was early. A feed drives at most two gates, since eight gates of one merge queue on
-# one feed arrived 0.03 ns later than before. The feeds are placed after every direct
-# move, from one estimate.
-set feed_delay 0.12
-set feed_limit 3
-set fed 0
 foreach clock_name {clk_core img_clk} {
   estimate_parasitics -placement
   set values [lsort -real [lmap pin [all_registers -rise_clock [get_clocks $clock_name] -clock_pins] {
@@ -335,7 +305,6 @@ foreach clock_name {clk_core img_clk} {
   }]]
   set median [lindex $values [expr {[llength $values] / 2}]]
   set moved 0
-  set feeds {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
       continue
@@ -359,7 +328,6 @@ foreach clock_name {clk_core img_clk} {
     set here [arrival $gate_pin]
     set best ""
     set best_error $excess
-    set best_feed 0
     set net [[$inst findITerm CLK] getNet]
     while 1 {
       set driver ""
@@ -377,23 +345,12 @@ foreach clock_name {clk_core img_clk} {
       if {$gain > $excess + 0.1} {
         break
       }
-      if {[load_count $net] < $fanout_limit} {
-        if {abs($gain - $excess) < $best_error} {
-          set best $net
-          set best_error [expr {abs($gain - $excess)}]
-          set best_feed 0
-        }
-      } elseif {abs($gain - $feed_delay - $excess) < $best_error} {
+      if {[load_count $net] < $fanout_limit && abs($gain - $excess) < $best_error} {
         set best $net
-        set best_error [expr {abs($gain - $feed_delay - $excess)}]
-        set best_feed 1
+        set best_error [expr {abs($gain - $excess)}]
       }
     }
     if {$best eq ""} {
-      continue
-    }
-    if {$best_feed} {
-      lappend feeds [list $inst $best $excess $best_error]
       continue
     }
     set clk [$inst findITerm CLK]
@@ -404,44 +361,7 @@ foreach clock_name {clk_core img_clk} {
       [expr {$excess - $best_error}] $excess]
   }
 
-  # Feed the gates that found no room
-  estimate_parasitics -placement
-  set connections {}
-  set feed_nets [dict create]
-  foreach feed $feeds {
-    lassign $feed inst net excess error
-    if {[dict exists $feed_nets [$net getName]]} {
-      lassign [dict get $feed_nets [$net getName]] feed_net count
-      if {$count < $feed_limit} {
-        lappend connections $inst $feed_net
-        dict set feed_nets [$net getName] [list $feed_net [expr {$count + 1}]]
-        puts [format "post_cts: %s fed from %s for %.3f ns of %.3f" [$inst getName] [$feed_net getName] \
-          [expr {$excess - $error}] $excess]
-        continue
-      }
-    }
-    set branch [earliest_buffer_load $net]
-    if {$branch eq ""} {
-      continue
-    }
-    lassign [$branch getLocation] x y
-    set name "gate_feed_$fed"
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins [get_pins "[$branch getName]/A"] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
-    set feed_net [[$branch findITerm A] getNet]
-    lappend connections $inst $feed_net
-    dict set feed_nets [$net getName] [list $feed_net 2]
-    incr fed
-    puts [format "post_cts: %s fed from %s beside %s for %.3f ns of %.3f" [$inst getName] [$feed_net getName] \
-      [$branch getName] [expr {$excess - $error}] $excess]
-  }
-  foreach {inst net} $connections {
-    set clk [$inst findITerm CLK]
-    $clk disconnect
-    $clk connect $net
-    incr moved
-  }
-  puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $moved clock gates moved up, $fed gate feed buffers"
+  puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $moved clock gates moved up"
 }
 
 # Balance the trunk taps
