@@ -419,7 +419,10 @@ puts "post_cts: clk_core median arrival [format %.3f $median] ns, $delayed trunk
 # Each clock's tree is walked from its entry buffer down. A subtree whose every sink
 # arrives more than the window before the clock's latest sink, and whose own latest sink
 # can take one more buffer delay, gets an sg13g2_buf_2 ahead of its top buffer or gate;
-# a subtree with both early and late sinks is split into its branches. One buffer at a
+# a subtree with both early and late sinks is split into its branches, and the early
+# sinks on a net beside later branches take one buffer together. The latest sink is
+# taken once, before the first pass, since a buffer can take up to 0.14 ns at the slow
+# corner and each pass would otherwise raise the bound for the next. One buffer at a
 # subtree's top takes the place of one on every early leaf net, which cost r37's tree
 # 2,975 leaf delay buffers and raised the clk_core median by 0.34 ns.
 proc subtree_spread {net arrivals spreads_name} {
@@ -459,10 +462,18 @@ proc subtree_spread {net arrivals spreads_name} {
   return [list $earliest $latest]
 }
 
-proc early_subtrees {net spreads limit step} {
+proc early_subtrees {net spreads arrivals limit step} {
   set tops {}
+  set direct {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![dict exists $spreads [$iterm getId]]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![dict exists $spreads [$iterm getId]]} {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $arrivals $pin]} {
+        lappend direct [list $iterm [dict get $arrivals $pin]]
+      }
       continue
     }
     lassign [dict get $spreads [$iterm getId]] low high
@@ -470,7 +481,7 @@ proc early_subtrees {net spreads limit step} {
       continue
     }
     if {$high + $step <= [lindex $limit 1]} {
-      lappend tops $iterm
+      lappend tops [list $iterm]
       continue
     }
     set inst [$iterm getInst]
@@ -478,13 +489,22 @@ proc early_subtrees {net spreads limit step} {
     if {$output eq "NULL"} {
       set output [$inst findITerm GCLK]
     }
-    lappend tops {*}[early_subtrees [$output getNet] $spreads $limit $step]
+    lappend tops {*}[early_subtrees [$output getNet] $spreads $arrivals $limit $step]
+  }
+
+  # Delay the sinks on a net beside later branches as one group
+  if {[llength $direct] > 0 && [llength $direct] < [load_count $net]} {
+    set values [lmap entry $direct {lindex $entry 1}]
+    if {[tcl::mathfunc::min {*}$values] < [lindex $limit 0]
+        && [tcl::mathfunc::max {*}$values] + $step <= [lindex $limit 1]} {
+      lappend tops [lmap entry $direct {lindex $entry 0}]
+    }
   }
   return $tops
 }
 
-set subtree_window 0.25
-set subtree_step 0.15
+set subtree_window 0.22
+set subtree_step 0.12
 foreach clock_name {clk_core img_clk} {
   set root [[ord::get_db_block] findNet ${clock_name}_entry]
   if {$root eq "NULL"} {
@@ -506,18 +526,34 @@ foreach clock_name {clk_core img_clk} {
       set target $latest
     }
     set limit [list [expr {$target - $subtree_window}] $target]
-    set tops [early_subtrees $root $spreads $limit $subtree_step]
+    set tops [early_subtrees $root $spreads $arrivals $limit $subtree_step]
     if {[llength $tops] == 0} {
       break
     }
-    foreach iterm $tops {
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
+    foreach group $tops {
+      set pins {}
+      set x 0
+      set y 0
+      foreach iterm $group {
+        set inst [$iterm getInst]
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      set x [expr {double($x) / [llength $group] / $dbu}]
+      set y [expr {double($y) / [llength $group] / $dbu}]
+      # A group of sinks takes an sg13g2_buf_4, since an sg13g2_buf_2 left register
+      # clock pins at up to 182 ps of slew at the typical corner in r13.
+      set cell sg13g2_buf_2
+      set master [[[lindex $group 0] getInst] getMaster]
+      if {[llength $group] > 1 || ![string match sg13g2_buf_* [$master getName]]
+          && ![string match sg13g2_slgcp_* [$master getName]]} {
+        set cell sg13g2_buf_4
+      }
       set name "subtree_delay_${clock_name}_$inserted"
-      insert_buffer -buffer_cell sg13g2_buf_2 -net [[$iterm getNet] getName] \
-        -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $name -net_name $name
+      insert_buffer -buffer_cell $cell -net [[[lindex $group 0] getNet] getName] -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name $name
       incr inserted
     }
     puts [format "post_cts: %s pass %d, sinks %.3f to %.3f ns, %d subtrees delayed" $clock_name $pass \
