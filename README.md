@@ -194,6 +194,18 @@ report, review finding or failing test that calls for it.
   reached the timer, so r13's skew of 0.655 ns and insertion of 1.771 ns
   were read without them.
 
+### Releases
+
+A release is the commit that records a release run. The repository holds no
+release tags, so each release is named here by its commit.
+
+| release | commit | release run | built from | sign-off |
+|---|---|---|---|---|
+| 1.0 | 50f5d4f | r25 | 0a97ca6, ECO commits 524e7fe and 55323ac | SIGNOFF FAIL, not signed off |
+| 1.1 | 8a9ef1b | r29 | stages of 5201a11 | SIGNOFF PASS |
+| 1.2 | 5875224 | r33 | r29's stages, skew ECO of ba8209d | SIGNOFF PASS |
+| 1.3 | 9ea59bc | r39 | 6c60795 from an empty build folder | SIGNOFF PASS |
+
 ### Release run r25 and release 1.0
 
 Run r25 (`runs/r25_release_run.rst`) is `make signoff` from a clean clone of
@@ -220,7 +232,7 @@ crossings pass. These remain open:
   net, and two SRAM outputs at 71.7 and 66.8 fF against 64 fF.
 - Utilization is 53.62% against 53%.
 
-Release 1.0 is commit 50f5d4f (tag `release-1.0`), with the layout, the views of `make
+Release 1.0 is commit 50f5d4f, with the layout, the views of `make
 handoff` and the checklist record of run r25. It is **not signed off**: the
 misses above stand in `signoff/pending` and in the table.
 
@@ -236,8 +248,8 @@ router's antenna diodes without gaps (r27's segmentation fault in
 short of setup on two `u_phase` endpoints, which the ECO's sizing could not
 take (run r31). The `skew-eco` stage then clocked their launch register's
 leaf net one buffer earlier, a designed offset that the specification
-states, and the full sign-off passed. Release 1.1 is the commit that records
-r29 (tag `release-1.1`, local), whose flow stages are those of 5201a11, with
+states, and the full sign-off passed. Release 1.1 is commit 8a9ef1b, which records
+r29, whose flow stages are those of 5201a11, with
 the layout picture, hand-off manifest and checklist record of r29.
 
 ### Release run r39 and release 1.3
@@ -250,8 +262,7 @@ which the stages took up to seven times as long as r37's. Its sign-off passed
 with r33's figures, and every project check but `check-clock-tree` passed,
 with r33's figures. The hand-off views of r39 pass the read-back, its
 self-test finds every planted fault, and `make checklist RUN=r39` meets 10 of
-10 items. Release 1.3 is the commit that records r39 (tag `release-1.3`,
-local), with the checklist record, hand-off manifest, worst paths and
+10 items. Release 1.3 is commit 9ea59bc, which records r39, with the checklist record, hand-off manifest, worst paths and
 routed picture of r39. Its `mutants` check counted 17 of 20 control mutants
 caught where r33 counted 18, since one equivalence proof stopped at the
 sign-off's CPU limit (see the survivors below).
@@ -264,8 +275,7 @@ removed leaf delay buffer frees, and ran finish, the full sign-off and
 `make checks`. The sign-off passed with r29's figures, and every project
 check but `check-clock-tree` passed, `check-decap-sites` among them. The
 hand-off views of r33 pass the read-back, and its self-test finds every
-planted fault. Release 1.2 is the commit that records r33 (tag
-`release-1.2`, local), with the checklist record (10 of 10), hand-off
+planted fault. Release 1.2 is commit 5875224, which records r33, with the checklist record (10 of 10), hand-off
 manifest and worst paths of r33. Its build was not started empty, so it
 stands on r29's stages, which ran from 3c5769f and 47cb2f8 with the same
 stage inputs as ba8209d; a clean build of ba8209d was not run.
