@@ -42,7 +42,7 @@ endef
 
 .PHONY: all synth floorplan global-place place cts global-route route eco skew-eco finish signoff early ci ci-flow \
   check-floorplan check-floorplan-selftest check-floorplan-run check-floorplan-selftest-run \
-  ir-sources check-ir-sources check-ir-sources-selftest report-place report-clock-route report-grt-corners picture worst-paths head-link-switching clean
+  ir-sources check-ir-sources check-ir-sources-selftest report-place report-clock-route report-grt-corners report-area picture worst-paths head-link-switching clean
 
 all: finish
 
@@ -275,6 +275,17 @@ report-grt-corners:
 	    RUN_LOG_NAME_STEM=5_report_grt_$$corner REPORT_ODB=$(RESULTS)/5_1_grt.odb \
 	    REPORT_SDC=$(RESULTS)/5_1_grt.sdc run || exit 1; \
 	done
+
+# standard-cell area by class and by the stage that added it, from the stage databases of
+# AREA_RESULTS up to AREA_STAGE, as a table for runs/
+AREA_RESULTS ?= $(RESULTS)
+AREA_LOGS ?= $(subst /results/,/logs/,$(AREA_RESULTS))
+AREA_STAGE ?= 6_final
+AREA_REPORT = openroad -no_init -threads 1 -exit -python scripts/report_area.py --logs $(AREA_LOGS) --stage $(AREA_STAGE)
+
+report-area:
+	mkdir -p $(CHECKS)
+	$(AREA_REPORT) --results $(AREA_RESULTS) --output $(CHECKS)/area_$(AREA_STAGE).rst 2>&1 | tee $(CHECKS)/area.log
 
 # pictures of the placed and routed layout for runs/, cells coloured by unit
 # worst path of each sign-off timing report, for runs/

@@ -47,6 +47,7 @@ SEAL_DEF ?= $(RESULTS)/6_final.def
   check-spare-cells check-spare-cells-selftest \
   check-decap-sites check-decap-sites-selftest \
   check-seal-ring check-seal-ring-selftest \
+  report-area-selftest \
   checklist checklist-selftest
 
 checks: check-scan-shift check-reset-unknowns check-clock-tree check-supply-em check-spare-cells \
@@ -54,7 +55,7 @@ checks: check-scan-shift check-reset-unknowns check-clock-tree check-supply-em c
 
 checks-selftest: check-scan-shift-selftest check-reset-unknowns-selftest check-clock-tree-selftest \
   check-supply-em-selftest check-supply-em-planted-selftest check-spare-cells-selftest check-decap-sites-selftest \
-  check-seal-ring-selftest checklist-selftest
+  check-seal-ring-selftest report-area-selftest checklist-selftest
 
 # scan shift through the eight chains of the final netlist
 check-scan-shift: $(CHECK_STAGE)
@@ -200,6 +201,25 @@ check-seal-ring-selftest: $(CHECK_STAGE)
 	  "^check_seal_ring: FAIL cell:" "^check_seal_ring: FAIL EdgeSeal: nothing within" -- env SEAL_GDS=$(CHECKS)/selftest/seal_removed.gds $(SEAL_CHECK)
 	$(EXPECT_FAILURE) check-seal-ring-selftest "a GDS with the seal ring cut" $(CHECKS)/selftest/seal_cut.log \
 	  "^check_seal_ring: FAIL Metal3: no closed ring" "^check_seal_ring: PASS Metal2:" -- env SEAL_GDS=$(CHECKS)/selftest/seal_cut.gds $(SEAL_CHECK)
+
+# One copy of the results lacks the placement repair database, and another has a cell that
+# no flow step adds planted in the database read last. The report must stop on both.
+AREA_SELFTEST := $(CHECKS)/selftest/area
+
+report-area-selftest:
+	rm -rf $(AREA_SELFTEST)
+	mkdir -p $(AREA_SELFTEST)/missing $(AREA_SELFTEST)/planted
+	ln -s $(abspath $(AREA_RESULTS))/*.odb $(AREA_SELFTEST)/missing/
+	rm $(AREA_SELFTEST)/missing/3_4_place_resized.odb
+	$(EXPECT_FAILURE) report-area-selftest "results without 3_4_place_resized.odb" $(AREA_SELFTEST)/missing.log \
+	  "^report_area: FAIL missing stage databases .*3_4_place_resized.odb" -- $(AREA_REPORT) --results $(AREA_SELFTEST)/missing
+	ln -s $(abspath $(AREA_RESULTS))/*.odb $(AREA_SELFTEST)/planted/
+	rm $(AREA_SELFTEST)/planted/$(AREA_STAGE).odb
+	FAULT_IN=$(AREA_RESULTS)/$(AREA_STAGE).odb FAULT_OUT=$(AREA_SELFTEST)/planted/$(AREA_STAGE).odb \
+	  $(CHECK_OPENROAD) scripts/plant_area_fault.tcl
+	$(EXPECT_FAILURE) report-area-selftest "a planted cell of no class" $(AREA_SELFTEST)/planted.log \
+	  "^report_area: no class for planted_inverter " "^report_area: FAIL 1 cells fall in no class" \
+	  -- $(AREA_REPORT) --results $(AREA_SELFTEST)/planted
 
 # Tapeout checklist record
 # Written from the sign-off report, the final GDS and database and the logs of the checks

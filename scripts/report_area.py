@@ -1,0 +1,405 @@
+"""Cell area by class and stage"""
+
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+import odb
+
+# Stage databases in flow order, each with the label of the step that wrote it.
+# 3_place.odb is a copy of 3_5_place_dp.odb, and the ECO's last slow pass wrote the
+# database that the skew ECO keeps as 5_4_eco_final.odb.
+STAGES = [
+    ("1_synth", "synthesis"),
+    ("2_floorplan", "floorplan"),
+    ("3_3_place_gp", "global placement"),
+    ("3_4_place_resized", "placement repair"),
+    ("3_5_place_dp", "placement setup"),
+    ("3_place", "placement setup"),
+    ("4_1_cts", "tree"),
+    ("4_cts", "tree hold"),
+    ("5_1_grt", "global route"),
+    ("5_2_route", "route"),
+    ("5_3_fillcell", "route"),
+    ("5_4_eco_setup", "ECO setup"),
+    ("5_4_eco_fast", "ECO fast hold"),
+    ("5_4_eco_slow", "ECO slow hold"),
+    ("5_4_eco_final", "ECO slow hold 2"),
+    ("5_route", "skew ECO"),
+    ("6_final", "finish"),
+]
+STAGE_ORDER = ["synthesis", "floorplan", "global placement", "placement repair", "placement setup", "tree",
+               "tree hold, fast", "tree hold, slow", "tree hold", "global route", "route", "ECO setup",
+               "ECO fast hold", "ECO slow hold", "ECO slow hold 2", "skew ECO", "finish"]
+TREE_HOLD = {"tree hold, fast", "tree hold, slow"}
+ECO = {"ECO setup", "ECO fast hold", "ECO slow hold", "ECO slow hold 2"}
+ECO_HOLD = ECO - {"ECO setup"}
+REPAIR_STAGES = {"global placement", "placement repair", "placement setup", "tree", "global route"} | ECO
+
+# Cells that the flow's own scripts add, by name, with the stages that add them
+NAMED = [
+    (r"spare_g\d+_(tie|nand2|nor2|inv|buf|mux2|a21oi|o21ai)", "spare cells", {"global placement"}),
+    (r"u_scan_in_gate\d", "scan-in gates", {"global placement"}),
+    (r"clock_entry_(clk_core|img_clk)", "clock entry buffers", {"tree"}),
+    (r"clock_trunk_tap\d+", "clk_core trunk taps", {"tree"}),
+    (r"clock_trunk_delay\d+", "clk_core trunk delay buffers", {"tree"}),
+    (r"leaf_delay_(clk_core|img_clk)_\d+_\d+", "leaf delay buffers", {"tree"}),
+    (r"sram_clock_\d+", "SRAM clock buffers", {"tree"}),
+    (r"clock_split_\d+_\d+", "clock split buffers", {"tree"}),
+    (r"head_data_delay\d+", "head link delay cells", {"tree"}),
+    (r"head_data_stagger\d+_\d", "head link stagger cells", {"tree"}),
+    (r"head_data_hold\d+", "head_data hold delay cells", TREE_HOLD),
+    (r"input_hold_\w+_\d+", "input pad hold delay cells", {"tree"} | ECO_HOLD),
+    (r"eco_hold_delay\d+", "hold mend delay cells", ECO_HOLD),
+    (r"eco_long_net\d+", "ECO long-net buffers", ECO),
+    (r"antenna_guard\d+", "antenna guard diodes", {"global route"}),
+    (r"eco_antenna_guard\d+", "antenna guard diodes", ECO_HOLD),
+    (r"ANTENNA_\d+", "router antenna diodes", {"global route"} | ECO),
+]
+
+# Cells that OpenROAD's resizer and tree builder name, by prefix
+TOOL_NAMED = [
+    (r"(place|fanout|wire|max_cap|load_slew|rebuffer|split|clone)\d+", "repair buffers", REPAIR_STAGES),
+    (r"(input|output)\d+", "port buffers", {"placement repair"}),
+    (r"hold\d+", "hold buffers", TREE_HOLD | ECO_HOLD),
+    (r"clkbuf_\w+", "tree builder buffers", {"tree"}),
+]
+
+# Row order of the classes
+CLASSES = [
+    "logic", "scan flop extra area", "clock gates", "tie cells", "scan-in gates", "SRAM macros",
+    "process monitor", "repair buffers", "port buffers", "ECO long-net buffers", "resizing",
+    "tree builder buffers", "clock entry buffers", "clk_core trunk taps", "clk_core trunk delay buffers",
+    "leaf delay buffers", "SRAM clock buffers", "clock split buffers", "hold buffers",
+    "hold mend delay cells", "input pad hold delay cells", "head_data hold delay cells",
+    "head link delay cells", "head link stagger cells", "spare cells", "antenna guard diodes",
+    "router antenna diodes",
+]
+
+# Plain flops for the scan flops that the scan swap puts in
+SCAN_TWIN = {
+    "sg13g2_sdfrbp_1": "sg13g2_dfrbp_1",
+    "sg13g2_sdfrbp_2": "sg13g2_dfrbp_2",
+    "sg13g2_sdfrbpq_1": "sg13g2_dfrbpq_1",
+    "sg13g2_sdfrbpq_2": "sg13g2_dfrbpq_2",
+}
+
+
+class AreaError(Exception):
+    pass
+
+
+class Cell:
+    def __init__(self, stage, ident, master, cell_area, location):
+        self.stage = stage
+        self.ident = ident
+        self.first_master = master
+        self.first_area = cell_area
+        self.master = master
+        self.area = cell_area
+        self.location = location
+        self.resizes = []
+
+
+def counted(master):
+    """Tell whether make check-clock-tree counts a master: row cells but fill and decap, and macros."""
+    if master.isBlock():
+        return True
+    name = master.getName()
+    return master.isCore() and not name.startswith("sg13g2_fill_") and not name.startswith("sg13g2_decap_")
+
+
+def area(master, dbu):
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+def read_stage(path):
+    """Return the database and its counted cells as {name: (id, master name, area, location)}."""
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    block = database.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    cells = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if counted(master):
+            cells[inst.getName()] = (inst.getId(), master.getName(), area(master, dbu), tuple(inst.getLocation()))
+    return database, cells
+
+
+def tree_hold_corners(log_folder):
+    """Return the hold buffer counts of the tree stage's fast and slow sessions from their logs."""
+    counts = {}
+    for corner in ("fast", "slow"):
+        path = os.path.join(log_folder, f"4_2_cts_{corner}.log")
+        if not os.path.isfile(path):
+            raise AreaError(f"no log {path} of the tree stage's {corner} hold session")
+        found = re.findall(r"^repair: (\d+) hold buffers inserted$", open(path).read(), flags=re.M)
+        if len(found) != 1:
+            raise AreaError(f"{path} has {len(found)} lines of hold buffers inserted, 1 expected")
+        counts[corner] = int(found[0])
+    return counts
+
+
+def split_tree_hold(cells, log_folder):
+    """Give each hold buffer that the tree stage's hold sessions added the corner of its session.
+
+    The sessions write over 4_cts.odb, so no database lies between them. The fast
+    session runs first and its resizer numbers its buffers below the slow session's,
+    so the lowest-numbered hold buffers, as many as the fast log counts, are the fast
+    session's. The cells are given as (name, cell) pairs, the removed ones among them.
+    """
+    counts = tree_hold_corners(log_folder)
+    holds = sorted((int(name[4:]), cell) for name, cell in cells
+                   if cell.stage == "tree hold" and re.fullmatch(r"hold\d+", name))
+    if len(holds) != counts["fast"] + counts["slow"]:
+        raise AreaError(f"4_cts.odb has {len(holds)} new hold buffers, the logs count "
+                        f"{counts['fast']} at fast and {counts['slow']} at slow")
+    for position, (number, cell) in enumerate(holds):
+        cell.stage = "tree hold, fast" if position < counts["fast"] else "tree hold, slow"
+    return counts
+
+
+def classify(name, cell):
+    """Return the class of a cell, or None when it falls in none."""
+    master = cell.first_master
+    if master.startswith("RM_IHPSG13_"):
+        return "SRAM macros" if cell.stage == "synthesis" else None
+    if master == "fsc_pmon":
+        return "process monitor" if cell.stage == "synthesis" else None
+    for pattern, cell_class, stages in NAMED + TOOL_NAMED:
+        if re.fullmatch(pattern, name):
+            return cell_class if cell.stage in stages else None
+    if master in ("sg13g2_tiehi", "sg13g2_tielo") and cell.stage in ("synthesis", "floorplan"):
+        return "tie cells"
+    if cell.stage == "synthesis":
+        return "clock gates" if master.startswith("sg13g2_slgcp_") else "logic"
+    return None
+
+
+def follow(results, chain):
+    """Follow every cell from the database that adds it to the last one of the chain.
+
+    Returns the cells of the last database as {name: Cell}, the removed cells as
+    (name, Cell, stage) and the last database.
+    """
+    cells = {}
+    removed = []
+    renamed = 0
+    replaced = 0
+    database = None
+    for stem, label in chain:
+        if database is not None:
+            odb.dbDatabase.destroy(database)
+        database, present = read_stage(os.path.join(results, f"{stem}.odb"))
+        added = [name for name in present if name not in cells]
+        gone = [name for name in cells if name not in present]
+
+        # Count a name that a new cell took as a removal and an addition.
+        for name in list(cells):
+            if name in present and present[name][0] != cells[name].ident:
+                gone.append(name)
+                added.append(name)
+                replaced += 1
+
+        # Follow a cell that keeps its id, master and place under a new name, as the
+        # ECO's renumbered router diodes do.
+        identities = {(cells[name].ident, cells[name].master, cells[name].location): name for name in gone}
+        for name in list(added):
+            ident, master, cell_area, location = present[name]
+            old = identities.pop((ident, master, location), None)
+            if old is not None:
+                cells[name] = cells.pop(old)
+                gone.remove(old)
+                added.remove(name)
+                renamed += 1
+
+        for name in gone:
+            removed.append((name, cells.pop(name), label))
+        for name in added:
+            cells[name] = Cell(label, *present[name])
+
+        # Charge a master change to the stage that made it
+        resized = 0
+        for name, (ident, master, cell_area, location) in present.items():
+            cell = cells[name]
+            if master != cell.master:
+                cell.resizes.append((label, cell_area - cell.area))
+                cell.master = master
+                cell.area = cell_area
+                resized += 1
+            cell.location = location
+        print(f"report_area: {stem}.odb: {len(present)} cells and macros, {len(added)} added, "
+              f"{len(gone)} removed, {resized} resized", flush=True)
+    return cells, removed, renamed, replaced, database
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--logs", required=True)
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--output")
+    arguments = parser.parse_args()
+
+    stems = [stem for stem, label in STAGES]
+    if arguments.stage not in stems:
+        raise AreaError(f"{arguments.stage} is no stage database of the flow ({', '.join(stems)})")
+    chain = STAGES[:stems.index(arguments.stage) + 1]
+    missing = [stem for stem, label in chain
+               if not os.path.isfile(os.path.join(arguments.results, f"{stem}.odb"))]
+    if missing:
+        raise AreaError(f"missing stage databases in {arguments.results}: "
+                        + ", ".join(f"{stem}.odb" for stem in missing))
+    cells, removed, renamed, replaced, database = follow(arguments.results, chain)
+
+    # Split the tree stage's hold buffers by corner
+    everything = list(cells.items()) + [(name, cell) for name, cell, label in removed]
+    if any(cell.stage == "tree hold" for name, cell in everything):
+        counts = split_tree_hold(everything, arguments.logs)
+        print(f"report_area: tree stage hold buffers from the logs: {counts['fast']} at fast, "
+              f"{counts['slow']} at slow", flush=True)
+
+    # Total as make check-clock-tree counts it
+    block = database.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / dbu / dbu
+    total = 0.0
+    instances = 0
+    fill_cells = 0
+    fill_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if counted(master):
+            total += area(master, dbu)
+            instances += 1
+        elif master.isCore():
+            fill_cells += 1
+            fill_area += area(master, dbu)
+
+    # Charge every cell's area to its class and the stage that added it
+    rows = defaultdict(lambda: [0, 0.0, False])
+    unclassified = []
+    for name, cell in cells.items():
+        cell_class = classify(name, cell)
+        if cell_class is None:
+            unclassified.append(f"{name} ({cell.master}, added at {cell.stage})")
+            continue
+        first_area = cell.first_area
+        if cell_class == "logic" and cell.first_master in SCAN_TWIN:
+            twin = database.findMaster(SCAN_TWIN[cell.first_master])
+            if twin is None:
+                raise AreaError(f"no master {SCAN_TWIN[cell.first_master]} in the kit")
+            extra = first_area - area(twin, dbu)
+            row = rows[("scan flop extra area", cell.stage)]
+            row[0] += 1
+            row[1] += extra
+            row[2] = True
+            first_area -= extra
+        row = rows[(cell_class, cell.stage)]
+        row[0] += 1
+        row[1] += first_area
+        for stage, change in cell.resizes:
+            row = rows[("resizing", stage)]
+            row[0] += 1
+            row[1] += change
+            row[2] = True
+
+    # Classify the removed cells as they were added
+    removals = defaultdict(lambda: [0, 0.0])
+    for name, cell, label in removed:
+        cell_class = classify(name, cell)
+        if cell_class is None:
+            unclassified.append(f"{name} ({cell.master}, added at {cell.stage}, removed at {label})")
+            continue
+        removal = removals[(cell_class, cell.stage, label)]
+        removal[0] += 1
+        removal[1] += cell.area
+
+    if unclassified:
+        for entry in unclassified[:20]:
+            print(f"report_area: no class for {entry}")
+        raise AreaError(f"{len(unclassified)} cells fall in no class")
+
+    # Check that the classes add up
+    summed = sum(row[1] for row in rows.values())
+    summed_cells = sum(row[0] for row in rows.values() if not row[2])
+    if abs(summed - total) > 0.01 or summed_cells != instances:
+        raise AreaError(f"the classes add up to {summed:.2f} um2 in {summed_cells} cells, "
+                        f"make check-clock-tree counts {total:.2f} um2 in {instances}")
+
+    lines = report(arguments.stage, arguments.results, chain, rows, removals, total, core_area)
+    notes = []
+    if fill_cells:
+        notes.append(f"Left out: {fill_cells:,} fill and decap cells ({fill_area:,.1f} um2).")
+    if renamed or replaced:
+        notes.append(f"{renamed} cells were followed under a new name with the same id, master and "
+                     f"place, and {replaced} names were taken by a new cell.")
+    text = "\n".join(lines + notes) + "\n"
+    print(text, end="")
+    if arguments.output:
+        with open(arguments.output, "w") as stream:
+            stream.write(text)
+        print(f"report_area: wrote {arguments.output}")
+    print(f"report_area: PASS {len(cells)} cells and macros in {len(rows)} rows, {total:.1f} um2")
+
+
+def simple_table(header, body, text_columns):
+    """Return the lines of a reStructuredText simple table, numbers set right."""
+    widths = [max(len(row[column]) for row in [header] + body) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(value.ljust(width) if column < text_columns else value.rjust(width)
+                         for column, (value, width) in enumerate(zip(row, widths))).rstrip()
+
+    return [rule, line(header), rule] + [line(row) for row in body] + [rule]
+
+
+def report(stage, results, chain, rows, removals, total, core_area):
+    """Return the lines of the report."""
+    def order(cell_class, added):
+        return CLASSES.index(cell_class), STAGE_ORDER.index(added)
+
+    body = []
+    for key in sorted(rows, key=lambda key: order(*key)):
+        cells, um2, adjustment = rows[key]
+        count = f"({cells:,})" if adjustment else f"{cells:,}"
+        body.append([key[0], key[1], count, f"{um2:,.1f}", f"{100 * um2 / total:.2f}%"])
+    cell_count = sum(row[0] for row in rows.values() if not row[2])
+    body.append(["total", "", f"{cell_count:,}", f"{total:,.1f}", "100.00%"])
+
+    title = f"Cell area of {stage}.odb"
+    lines = [title, "=" * len(title), ""]
+    lines.append(f"Read {chain[0][0]}.odb to {chain[-1][0]}.odb ({len(chain)} databases) in {results}. "
+                 f"The cells and macros add up to {total:,.1f} um2, {100 * total / core_area:.2f}% of "
+                 f"the {core_area:,.1f} um2 core, as make check-clock-tree counts them.")
+    lines.append("")
+    lines += simple_table(["class", "added at", "cells", "um2", "share"], body, 2)
+    lines.append("")
+    lines.append("Each cell is counted at the stage that added it, with the area of its master there. "
+                 "Counts in parentheses are cells counted in another row: the scan flop row holds "
+                 "each scan flop's area over its plain twin, and a resizing row the area change of "
+                 "the cells whose master that stage changed.")
+
+    if removals:
+        body = []
+        for key in sorted(removals, key=lambda key: (STAGE_ORDER.index(key[2]),) + order(*key[:2])):
+            cells, um2 = removals[key]
+            body.append([key[0], key[1], key[2], f"{cells:,}", f"{um2:,.1f}"])
+        lines += ["", "Cells removed before this database, outside the total, with the area of their "
+                  "last master:", ""]
+        lines += simple_table(["class", "added at", "removed at", "cells", "um2"], body, 3)
+        lines.append("")
+    return lines
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except AreaError as error:
+        print(f"report_area: FAIL {error}", flush=True)
+        sys.exit(1)

@@ -105,7 +105,7 @@ placed database.
 run beside it.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
-(GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `report-grt-corners` (setup and hold on the global routes, one corner a session; the stage's own two-corner figures read false `head_data` misses, run record r40), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
+(GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `report-grt-corners` (setup and hold on the global routes, one corner a session; the stage's own two-corner figures read false `head_data` misses, run record r40), `report-area` (the cell area of `AREA_STAGE`, by default `6_final`, by class and by the stage that added it, read from the stage databases in `AREA_RESULTS`; it stops when a database is missing, a cell falls in no class or the classes miss the total of `check-clock-tree`), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
 notes list under "Hand-off views"), `ir-sources` (the sign-off's supply feed
 points, written from the pad straps of the floorplan), `head-link-switching`
 (the ngspice decks of the head link's supply bounce), and `make signoff`, which rebuilds every
@@ -136,8 +136,8 @@ Release run r39 at 6c60795 is signed off (SIGNOFF PASS) from a build folder
 that started empty, and is the latest signed-off layout. Release 1.3 is taken
 from it (below), as release 1.2 was from r33 and 1.1 from r29. Release 1.0
 (r25) was not signed off. Main's flow is r39's: since 6c60795 only records,
-the README and the report targets `report-grt-corners` and
-`report-clock-route` changed, none of them a stage input.
+the README and the report targets `report-grt-corners`,
+`report-clock-route` and `report-area` changed, none of them a stage input.
 
 Release run r37 at 9a55a2d, whose stage inputs are r39's, also ended in
 SIGNOFF PASS from an empty build folder, but its machine was replaced before
