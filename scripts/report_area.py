@@ -49,8 +49,8 @@ NAMED = [
     (r"sram_clock_\d+", "SRAM clock buffers", {"tree"}),
     (r"clock_split_\d+_\d+", "clock split buffers", {"tree"}),
     (r"head_data_delay\d+", "head link delay cells", {"tree"}),
-    (r"head_data_stagger\d+_\d", "head link stagger cells", {"tree"}),
-    (r"head_data_hold\d+", "head_data hold delay cells", TREE_HOLD),
+    (r"head_data_stagger\d+_\d+", "head link stagger cells", {"tree"}),
+    (r"head_data_hold\d+", "head_data hold delay cells", TREE_HOLD | {"tree hold"}),
     (r"input_hold_\w+_\d+", "input pad hold delay cells", {"tree"} | ECO_HOLD),
     (r"eco_hold_delay\d+", "hold mend delay cells", ECO_HOLD),
     (r"eco_long_net\d+", "ECO long-net buffers", ECO),
@@ -62,16 +62,17 @@ NAMED = [
 # Cells that OpenROAD's resizer and tree builder name, by prefix
 TOOL_NAMED = [
     (r"(place|fanout|wire|max_cap|load_slew|rebuffer|split|clone)\d+", "repair buffers", REPAIR_STAGES),
-    (r"(input|output)\d+", "port buffers", {"placement repair"}),
+    (r"(input|output)\d+", "port buffers", {"global placement"}),
     (r"hold\d+", "hold buffers", TREE_HOLD | ECO_HOLD),
-    (r"clkbuf_\w+", "tree builder buffers", {"tree"}),
+    (r"clkbuf_.+", "tree builder buffers", {"tree"}),
+    (r"clkload\d+", "tree builder dummy loads", {"tree"}),
 ]
 
 # Row order of the classes
 CLASSES = [
     "logic", "scan flop extra area", "clock gates", "tie cells", "scan-in gates", "SRAM macros",
     "process monitor", "repair buffers", "port buffers", "ECO long-net buffers", "resizing",
-    "tree builder buffers", "clock entry buffers", "clk_core trunk taps", "clk_core trunk delay buffers",
+    "tree builder buffers", "tree builder dummy loads", "clock inverter copies", "clock entry buffers", "clk_core trunk taps", "clk_core trunk delay buffers",
     "leaf delay buffers", "SRAM clock buffers", "clock split buffers", "hold buffers",
     "hold mend delay cells", "input pad hold delay cells", "head_data hold delay cells",
     "head link delay cells", "head link stagger cells", "spare cells", "antenna guard diodes",
@@ -101,6 +102,7 @@ class Cell:
         self.area = cell_area
         self.location = location
         self.resizes = []
+        self.copy_of = None
 
 
 def counted(master):
@@ -129,36 +131,52 @@ def read_stage(path):
     return database, cells
 
 
-def tree_hold_corners(log_folder):
-    """Return the hold buffer counts of the tree stage's fast and slow sessions from their logs."""
+def tree_hold_counts(log_folder):
+    """Return the hold buffers and head_data delay cells of the tree stage's hold sessions.
+
+    Each count is read from the session's log, as {corner: (hold buffers, delay cells)}.
+    """
     counts = {}
     for corner in ("fast", "slow"):
         path = os.path.join(log_folder, f"4_2_cts_{corner}.log")
         if not os.path.isfile(path):
             raise AreaError(f"no log {path} of the tree stage's {corner} hold session")
-        found = re.findall(r"^repair: (\d+) hold buffers inserted$", open(path).read(), flags=re.M)
-        if len(found) != 1:
-            raise AreaError(f"{path} has {len(found)} lines of hold buffers inserted, 1 expected")
-        counts[corner] = int(found[0])
+        text = open(path).read()
+        holds = re.findall(r"^repair: (\d+) hold buffers inserted$", text, flags=re.M)
+        pads = re.findall(rf"^cts_corner: {corner}: (\d+) head_data pads delayed", text, flags=re.M)
+        if len(holds) != 1 or len(pads) != 1:
+            raise AreaError(f"{path} has {len(holds)} lines of hold buffers inserted and {len(pads)} "
+                            f"of head_data pads delayed, 1 of each expected")
+        counts[corner] = (int(holds[0]), int(pads[0]))
     return counts
 
 
 def split_tree_hold(cells, log_folder):
-    """Give each hold buffer that the tree stage's hold sessions added the corner of its session.
+    """Give each cell that the tree stage's hold sessions added the corner of its session.
 
     The sessions write over 4_cts.odb, so no database lies between them. The fast
-    session runs first and its resizer numbers its buffers below the slow session's,
+    session runs first and the resizer numbers its buffers below the slow session's,
     so the lowest-numbered hold buffers, as many as the fast log counts, are the fast
-    session's. The cells are given as (name, cell) pairs, the removed ones among them.
+    session's. The head_data delay cells are named by bit alone, so they take a corner
+    only when one session added none. The cells are given as (name, Cell) pairs, the
+    removed ones among them.
     """
-    counts = tree_hold_corners(log_folder)
-    holds = sorted((int(name[4:]), cell) for name, cell in cells
-                   if cell.stage == "tree hold" and re.fullmatch(r"hold\d+", name))
-    if len(holds) != counts["fast"] + counts["slow"]:
-        raise AreaError(f"4_cts.odb has {len(holds)} new hold buffers, the logs count "
-                        f"{counts['fast']} at fast and {counts['slow']} at slow")
+    counts = tree_hold_counts(log_folder)
+    added = [(name, cell) for name, cell in cells if cell.stage == "tree hold"]
+    holds = sorted((int(name[4:]), cell) for name, cell in added if re.fullmatch(r"hold\d+", name))
+    pads = [cell for name, cell in added if re.fullmatch(r"head_data_hold\d+", name)]
+    fast, slow = counts["fast"], counts["slow"]
+    if len(holds) != fast[0] + slow[0] or len(pads) != fast[1] + slow[1]:
+        raise AreaError(f"4_cts.odb has {len(holds)} hold buffers and {len(pads)} head_data delay cells "
+                        f"of the hold sessions, their logs count {fast[0]} and {fast[1]} at fast, "
+                        f"{slow[0]} and {slow[1]} at slow")
     for position, (number, cell) in enumerate(holds):
-        cell.stage = "tree hold, fast" if position < counts["fast"] else "tree hold, slow"
+        cell.stage = "tree hold, fast" if position < fast[0] else "tree hold, slow"
+    for cell in pads:
+        if slow[1] == 0:
+            cell.stage = "tree hold, fast"
+        elif fast[1] == 0:
+            cell.stage = "tree hold, slow"
     return counts
 
 
@@ -172,6 +190,8 @@ def classify(name, cell):
     for pattern, cell_class, stages in NAMED + TOOL_NAMED:
         if re.fullmatch(pattern, name):
             return cell_class if cell.stage in stages else None
+    if cell.copy_of and master.startswith("sg13g2_inv_"):
+        return "clock inverter copies" if cell.stage == "tree" else None
     if master in ("sg13g2_tiehi", "sg13g2_tielo") and cell.stage in ("synthesis", "floorplan"):
         return "tie cells"
     if cell.stage == "synthesis":
@@ -216,10 +236,15 @@ def follow(results, chain):
                 added.remove(name)
                 renamed += 1
 
+        # Note the copies that repair_clock_inverters makes of a clock inverter, each named
+        # after the inverter, which goes.
         for name in gone:
             removed.append((name, cells.pop(name), label))
         for name in added:
             cells[name] = Cell(label, *present[name])
+            original = re.fullmatch(r"(.+)_\d+", name)
+            if original and original.group(1) in gone:
+                cells[name].copy_of = original.group(1)
 
         # Charge a master change to the stage that made it
         resized = 0
@@ -259,8 +284,9 @@ def main():
     everything = list(cells.items()) + [(name, cell) for name, cell, label in removed]
     if any(cell.stage == "tree hold" for name, cell in everything):
         counts = split_tree_hold(everything, arguments.logs)
-        print(f"report_area: tree stage hold buffers from the logs: {counts['fast']} at fast, "
-              f"{counts['slow']} at slow", flush=True)
+        print(f"report_area: tree stage hold sessions from their logs: {counts['fast'][0]} hold buffers "
+              f"and {counts['fast'][1]} head_data delay cells at fast, {counts['slow'][0]} and "
+              f"{counts['slow'][1]} at slow", flush=True)
 
     # Total as make check-clock-tree counts it
     block = database.getChip().getBlock()
