@@ -366,11 +366,17 @@ def report(stage, results, chain, rows, removals, totals, notes):
 
     title = f"Cell area of {stage}.odb"
     lines = [title, "=" * len(title), ""]
-    lines += paragraph(f"Read from {chain[0][0]}.odb to {chain[-1][0]}.odb, {len(chain)} databases in "
-                       f"{results}. The cells ({totals['cell area']:,.1f} um2) and macros "
-                       f"({totals['macro area']:,.1f} um2) add up to {total:,.1f} um2, "
-                       f"{100 * total / totals['core area']:.2f}% of the {totals['core area']:,.1f} um2 "
-                       f"core, as make check-clock-tree counts them.")
+    if totals["core area"] > 0:
+        share = f"{100 * total / totals['core area']:.2f}% of the {totals['core area']:,.1f} um2 core"
+    else:
+        share = "in a database without a core area yet"
+    if len(chain) == 1:
+        read = f"Read {chain[0][0]}.odb in {results}."
+    else:
+        read = f"Read the {len(chain)} databases from {chain[0][0]}.odb to {chain[-1][0]}.odb in {results}."
+    lines += paragraph(f"{read} The cells ({totals['cell area']:,.1f} um2) and macros "
+                       f"({totals['macro area']:,.1f} um2) add up to {total:,.1f} um2, {share}, "
+                       f"as make check-clock-tree counts them.")
     lines += simple_table(["class", "added at", "cells", "um2", "share"], body, 2) + [""]
     lines += paragraph("Each cell is counted at the stage that added it, with the area of its master there. "
                        "Counts in parentheses are cells of other rows: the scan flop row holds each scan "
