@@ -285,7 +285,7 @@ AREA_REPORT = openroad -no_init -threads 1 -exit -python scripts/report_area.py 
 
 report-area:
 	mkdir -p $(CHECKS)
-	$(AREA_REPORT) --results $(AREA_RESULTS) --output $(CHECKS)/area_$(AREA_STAGE).rst 2>&1 | tee $(CHECKS)/area.log
+	$(AREA_REPORT) --results $(AREA_RESULTS) --output $(CHECKS)/area_$(AREA_STAGE).rst 2>&1 | tee $(CHECKS)/area_$(AREA_STAGE).log
 
 # pictures of the placed and routed layout for runs/, cells coloured by unit
 # worst path of each sign-off timing report, for runs/
