@@ -360,7 +360,7 @@ def report(stage, results, chain, rows, removals, totals, notes):
     body = []
     for key in sorted(rows, key=lambda key: order(*key)):
         cells, um2, elsewhere = rows[key]
-        count = f"({cells:,} cells)" if elsewhere else f"{cells:,}"
+        count = f"({cells:,} {'cell' if cells == 1 else 'cells'})" if elsewhere else f"{cells:,}"
         body.append([key[0], key[1], count, f"{um2:,.1f}", f"{100 * um2 / total:.2f}%"])
     body.append(["total", "", f"{totals['cells']:,}", f"{total:,.1f}", "100.00%"])
 
