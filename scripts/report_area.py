@@ -158,13 +158,15 @@ def follow(results, chain):
         # ECO's renumbered router diodes do. An id alone is no proof, since odb gives the
         # id of a removed cell to the next new one.
         identities = {(cell.ident, cell.master, cell.location): name for name, cell in gone.items()}
+        names = []
         for name in list(added):
             ident, master, cell_area, location = present[name]
             old = identities.pop((ident, master, location), None)
             if old is not None:
                 cells[name] = gone.pop(old)
                 added.remove(name)
-                renamed += 1
+                names.append(re.sub(r"\d+", "N", name))
+        renamed += len(names)
         replaced += sum(1 for name in gone if name in present)
 
         # Note the copies that repair_clock_inverters makes of a clock inverter, each named
@@ -189,6 +191,9 @@ def follow(results, chain):
             cell.location = location
         print(f"report_area: {stem}.odb: {len(present)} cells and macros, {len(added)} added, "
               f"{len(gone)} removed, {resized} resized", flush=True)
+        if names:
+            print(f"report_area: {stem}.odb: {len(names)} renamed, as " + ", ".join(sorted(set(names))),
+                  flush=True)
     return cells, removed, renamed, replaced, database
 
 
