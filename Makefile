@@ -276,8 +276,8 @@ report-grt-corners:
 	    REPORT_SDC=$(RESULTS)/5_1_grt.sdc run || exit 1; \
 	done
 
-# standard-cell area by class and by the stage that added it, from the stage databases of
-# AREA_RESULTS up to AREA_STAGE, as a table for runs/
+# cell and macro area of AREA_STAGE by class and by the stage that added it, as a table for
+# runs/, read from the stage databases in AREA_RESULTS and the tree stage's hold logs
 AREA_RESULTS ?= $(RESULTS)
 AREA_LOGS ?= $(subst /results/,/logs/,$(AREA_RESULTS))
 AREA_STAGE ?= 6_final
