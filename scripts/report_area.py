@@ -37,7 +37,7 @@ STAGE_ORDER = ["synthesis", "floorplan", "global placement", "placement repair",
 TREE_HOLD = {"tree hold, fast", "tree hold, slow"}
 ECO_HOLD = {"ECO fast hold", "ECO slow hold", "ECO second slow hold"}
 ECO = ECO_HOLD | {"ECO setup"}
-REPAIR = {"global placement", "placement repair", "placement setup", "tree", "global route"} | ECO
+REPAIR = {"global placement", "placement repair", "placement setup", "tree", "tree hold", "global route"} | ECO
 
 # Cells that the flow's own scripts add, by name, and the stages that add them
 NAMED = [
@@ -47,6 +47,7 @@ NAMED = [
     (r"clock_trunk_tap\d+", "clk_core trunk taps", {"tree"}),
     (r"clock_trunk_delay\d+", "clk_core trunk delay buffers", {"tree"}),
     (r"leaf_delay_(clk_core|img_clk)_\d+_\d+", "leaf delay buffers", {"tree"}),
+    (r"subtree_delay_(clk_core|img_clk)_\d+", "subtree delay buffers", {"tree"}),
     (r"sram_clock_\d+", "SRAM clock buffers", {"tree"}),
     (r"clock_split_\d+_\d+", "clock split buffers", {"tree"}),
     (r"head_data_delay\d+", "head link delay cells", {"tree"}),
@@ -74,7 +75,8 @@ CLASSES = [
     "logic", "scan flop extra area", "clock gates", "tie cells", "scan-in gates", "SRAM macros",
     "process monitor", "repair buffers", "port buffers", "ECO long-net buffers", "resizing",
     "tree builder buffers", "tree builder dummy loads", "clock inverter copies", "clock entry buffers",
-    "clk_core trunk taps", "clk_core trunk delay buffers", "leaf delay buffers", "SRAM clock buffers",
+    "clk_core trunk taps", "clk_core trunk delay buffers", "leaf delay buffers", "subtree delay buffers",
+    "SRAM clock buffers",
     "clock split buffers", "hold buffers", "hold mend delay cells", "input pad hold delay cells",
     "head_data hold delay cells", "head link delay cells", "head link stagger cells", "spare cells",
     "antenna guard diodes", "router antenna diodes",
@@ -220,10 +222,10 @@ def tree_hold_counts(log_folder):
 def split_tree_hold(cells, log_folder):
     """Give the cells of the tree stage's hold sessions the corner of their session.
 
-    The sessions write over 4_cts.odb, so no database lies between them. The fast
-    session runs first and the resizer numbers its buffers below the slow session's,
-    so the lowest-numbered hold buffers, as many as the fast log counts, are the fast
-    session's. The head_data delay cells are named by bit alone, so they take a corner
+    The sessions write over 4_cts.odb, so no database lies between them. The resizer
+    numbers the buffers of the session that ran first below the other's, so the
+    lowest-numbered hold buffers, as many as the first session's log counts, are that
+    session's. The session whose log is older ran first. The head_data delay cells are named by bit alone, so they take a corner
     only when the other session added none. The cells are given as (name, Cell) pairs,
     the removed ones among them.
     """
@@ -236,8 +238,10 @@ def split_tree_hold(cells, log_folder):
         raise AreaError(f"4_cts.odb has {len(holds)} hold buffers and {len(pads)} head_data delay cells "
                         f"of the hold sessions, and their logs count {fast[0]} and {fast[1]} at fast, "
                         f"{slow[0]} and {slow[1]} at slow")
+    first, second = sorted(("fast", "slow"), key=lambda corner: os.path.getmtime(
+        os.path.join(log_folder, f"4_2_cts_{corner}.log")))
     for position, (number, cell) in enumerate(holds):
-        cell.stage = "tree hold, fast" if position < fast[0] else "tree hold, slow"
+        cell.stage = f"tree hold, {first}" if position < counts[first][0] else f"tree hold, {second}"
     for cell in pads:
         if slow[1] == 0:
             cell.stage = "tree hold, fast"
