@@ -42,7 +42,7 @@ endef
 
 .PHONY: all synth floorplan global-place place cts global-route route eco skew-eco finish signoff early ci ci-flow \
   check-floorplan check-floorplan-selftest check-floorplan-run check-floorplan-selftest-run \
-  ir-sources check-ir-sources check-ir-sources-selftest report-place report-clock-route report-grt-corners report-area picture worst-paths head-link-switching clean
+  ir-sources check-ir-sources check-ir-sources-selftest report-place report-clock-route report-grt-corners report-area report-gds picture worst-paths head-link-switching clean
 
 all: finish
 
@@ -289,6 +289,11 @@ AREA_REPORT = openroad -no_init -threads 1 -exit -python scripts/report_area.py 
 report-area:
 	mkdir -p $(CHECKS)
 	$(AREA_REPORT) --results $(AREA_RESULTS) --output $(CHECKS)/area_$(AREA_STAGE).rst 2>&1 | tee $(CHECKS)/area_$(AREA_STAGE).log
+
+# SHA-256 of the final GDS with the date fields of its records cleared, since each write
+# stamps the file with its own date
+report-gds: final
+	python3 scripts/gds_content_hash.py $(RESULTS)/6_final.gds
 
 # pictures of the placed and routed layout for runs/, cells coloured by unit
 # worst path of each sign-off timing report, for runs/
