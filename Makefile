@@ -137,8 +137,10 @@ FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flo
 # Designed clock offsets on the routed design (specification, "Designed clock offsets").
 # Each register named here, as base/bit, is clocked one leaf delay buffer earlier, with
 # every register on its leaf net. The stage writes over 5_route.odb, which the finish
-# stage reads, and keeps the ECO's own database as 5_4_eco_final.odb.
-SKEW_EARLY := u_core.u_phase.spare/32
+# stage reads, and keeps the ECO's own database as 5_4_eco_final.odb. The tree of run
+# r43 has no leaf delay buffers, and no offset is designed on it, so the stage keeps the
+# ECO's database.
+SKEW_EARLY :=
 SKEW_MARKER := $(RESULTS)/5_5_skew.sha256
 skew-eco: eco
 	$(call stage,skew-eco,$(STAMPS)/eco $(SETTINGS) flow/eco_skew.tcl flow/eco_util.tcl flow/decap.tcl,run,$(SKEW_MARKER),RUN_SCRIPT=flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_5_skew SKEW_ODB=$(RESULTS)/5_route.odb SKEW_ODB_KEPT=$(RESULTS)/5_4_eco_final.odb SKEW_MARKER=$(SKEW_MARKER) SKEW_EARLY="$(SKEW_EARLY)" ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco)

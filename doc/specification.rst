@@ -1098,10 +1098,13 @@ corner after routing.
 Designed clock offsets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-One offset is designed into ``clk_core``. It is applied on the routed design
-by the ``skew-eco`` stage, after the timing ECO, and the sign-off times it
-with every other path. The offset stays inside the skew limit above, which
-``make check-clock-tree`` measures.
+The ``skew-eco`` stage can clock named registers one leaf delay buffer
+earlier on the routed design, after the timing ECO, and the sign-off times
+such an offset with every other path. The tree built since run r43 delays
+early subtrees at their top and has no leaf delay buffers, and no offset is
+designed on it: the stage's list is empty, and it keeps the ECO's database.
+Releases 1.1 to 1.3 (runs r29, r33 and r39) carried the one offset below, on
+the tree of r29, inside the skew limit above.
 
 .. list-table::
    :header-rows: 1

@@ -4,10 +4,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source flow/eco_util.tcl
 
 # Check the inputs
-foreach name {SKEW_ODB SKEW_ODB_KEPT SKEW_MARKER SKEW_EARLY ECO_WORK PRE_DETAIL_ROUTE_TCL FILL_CELLS} {
+foreach name {SKEW_ODB SKEW_ODB_KEPT SKEW_MARKER ECO_WORK PRE_DETAIL_ROUTE_TCL FILL_CELLS} {
   if {![env_var_exists_and_non_empty $name]} {
     error "eco_skew: $name is not set"
   }
+}
+if {![info exists ::env(SKEW_EARLY)]} {
+  error "eco_skew: SKEW_EARLY is not set"
 }
 if {![file readable $::env(SKEW_ODB)]} {
   error "eco_skew: SKEW_ODB $::env(SKEW_ODB) cannot be read"
@@ -32,6 +35,16 @@ if {$current eq $earlier && [file readable $::env(SKEW_ODB_KEPT)]} {
   file copy -force $::env(SKEW_ODB) $::env(SKEW_ODB_KEPT)
 }
 file delete $::env(SKEW_MARKER)
+
+# Keep the ECO's database when no offset is designed
+if {[llength $::env(SKEW_EARLY)] == 0} {
+  file copy -force $::env(SKEW_ODB_KEPT) $::env(SKEW_ODB)
+  set channel [open $::env(SKEW_MARKER) w]
+  puts $channel [lindex [exec sha256sum $::env(SKEW_ODB)] 0]
+  close $channel
+  puts "eco_skew: no designed clock offset, the ECO's database kept as $::env(SKEW_ODB)"
+  exit
+}
 
 # Read the routed design
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
