@@ -135,9 +135,18 @@ at 52.9%.
 Release run r39 at 6c60795 is signed off (SIGNOFF PASS) from a build folder
 that started empty, and is the latest signed-off layout. Release 1.3 is taken
 from it (below), as release 1.2 was from r33 and 1.1 from r29. Release 1.0
-(r25) was not signed off. Main's flow is r39's: since 6c60795 only records,
-the README and the report targets `report-grt-corners`,
-`report-clock-route` and `report-area` changed, none of them a stage input.
+(r25) was not signed off. The targets table holds r39's figures.
+
+Main's flow is no longer r39's. Since 49d48dd the tree stage builds a tree
+balanced by its structure, with 151 subtree delay buffers in place of r39's
+2,974 leaf delay buffers (run record r43), the repairs at the tree stage, at
+global route and in the ECO's setup pass load the slow corner alone (run
+record r42), and the skew ECO applies no designed offset. On release run
+r44's global-route database utilization reads 52.71% (53.88% for r39's tree
+there), on placement estimates. Release run r45, `make signoff` from a clean
+clone of 03cc5d8 with an empty build folder, was started to sign this flow
+off; r44, the same flow at 3125269, cannot pass its skew ECO stage, which
+looks for the old offset's leaf delay buffer.
 
 Release run r37 at 9a55a2d, whose stage inputs are r39's, also ended in
 SIGNOFF PASS from an empty build folder, but its machine was replaced before
