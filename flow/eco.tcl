@@ -64,12 +64,15 @@ puts "eco: $antennas_before nets break the antenna rules before the ECO"
 
 # Copy the design unchanged when the pass has nothing to do
 # The setup pass judges setup, the electrical limits and the antennas, and the hold pass
-# hold, setup at its own corner and the nets that the setup pass left without wires.
+# hold, setup at its own corner, the nets that the setup pass left without wires and
+# the nets over the slew or capacitance limit that a cell or an SRAM drives.
 set setup_fails [eco_fails $before max]
 if {$pass eq "setup"} {
   set clean [expr {!$setup_fails && [tcl::mathop::+ {*}$electrical_before] == 0 && $antennas_before == 0}]
 } else {
-  set clean [expr {!$setup_fails && ![eco_fails $before min] && $unrouted == 0}]
+  set repairable [eco_repairable_nets]
+  puts "eco: [dict size $repairable] nets over the slew or capacitance limit that the pass may repair"
+  set clean [expr {!$setup_fails && ![eco_fails $before min] && $unrouted == 0 && [dict size $repairable] == 0}]
 }
 if {$clean} {
   puts "eco: nothing for the $pass pass to repair, $::env(ECO_ODB_IN) copied unchanged"
@@ -143,6 +146,10 @@ if {$pass eq "hold"} {
   # those gets a delay cell ahead of it when its setup slack can pay for one.
   eco_mend_hold
   eco_step "hold endpoints mended"
+
+  # Mend the slew and capacitance that earlier routing broke
+  eco_repair eco_mend_electrical $repairable
+  eco_step "electrical limits mended"
 }
 
 # Remove diodes that a repair left away from every gate of their net

@@ -435,16 +435,8 @@ proc eco_detailed_route {} {
   return [drt::detailed_route_num_drvs]
 }
 
-# Buffer the routed nets that repair left over the slew or capacitance limit
-# repair_design judges a net by its own estimate of the wire, so it leaves a routed net
-# whose extracted wire is longer: u_registers.late_drop_total[3] kept 0.386 pF against the
-# 0.3 pF limit through r12's ECO, though the timer read the SPEF's value. Each such net
-# that a standard cell or an SRAM drives, and that reaches no port, gets a buffer beside
-# its driver, which then drives all of its loads. In r25 a buffer at the middle of the
-# loads left the 838 um of wire from an sg13g2_o21ai_1 to it at a 2.72 ns slew, and an
-# SRAM output kept 71.7 fF against its 64 fF limit, since SRAM drivers were passed over.
-proc eco_buffer_long_nets {buffer_cell} {
-  set report $::env(ECO_WORK)/eco_long_nets.rpt
+# Read the nets over the slew or capacitance limit
+proc eco_violating_nets {report} {
   report_check_types -max_slew -max_capacitance -violators > $report
   set block [ord::get_db_block]
   set nets [dict create]
@@ -479,28 +471,52 @@ proc eco_buffer_long_nets {buffer_cell} {
     }
   }
   close $stream
+  return $nets
+}
 
+# Return the driver and the loads of a net that the ECO may repair, or nothing for a
+# pad's net, a port's net and nets other than signals
+proc eco_repairable_net {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || $driver eq "" || [llength $loads] == 0} {
+    return {}
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match sg13g2_IOPad* $master]
+      || !([string match sg13g2_* $master] || [string match RM_IHPSG13_* $master])} {
+    return {}
+  }
+  return [list $driver $loads]
+}
+
+# Buffer the routed nets that repair left over the slew or capacitance limit
+# repair_design judges a net by its own estimate of the wire, so it leaves a routed net
+# whose extracted wire is longer: u_registers.late_drop_total[3] kept 0.386 pF against the
+# 0.3 pF limit through r12's ECO, though the timer read the SPEF's value. Each such net
+# that a standard cell or an SRAM drives, and that reaches no port, gets a buffer beside
+# its driver, which then drives all of its loads. In r25 a buffer at the middle of the
+# loads left the 838 um of wire from an sg13g2_o21ai_1 to it at a 2.72 ns slew, and an
+# SRAM output kept 71.7 fF against its 64 fF limit, since SRAM drivers were passed over.
+proc eco_buffer_long_nets {buffer_cell} {
+  set nets [eco_violating_nets $::env(ECO_WORK)/eco_long_nets.rpt]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set buffered 0
   set skipped 0
   dict for {name net} $nets {
-    set driver ""
-    set driver_pin ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        set driver_pin $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || $driver eq "" || [llength $loads] == 0
-        || [string match sg13g2_IOPad* [[$driver getMaster] getName]]
-        || !([string match sg13g2_* [[$driver getMaster] getName]] || [string match RM_IHPSG13_* [[$driver getMaster] getName]])} {
+    set repairable [eco_repairable_net $net]
+    if {[llength $repairable] == 0} {
       incr skipped
       continue
     }
+    lassign $repairable driver_pin loads
     set pins {}
     foreach iterm $loads {
       lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -512,6 +528,70 @@ proc eco_buffer_long_nets {buffer_cell} {
     incr buffered
   }
   puts "eco: [dict size $nets] nets over the slew or capacitance limit after repair, $buffered given a $buffer_cell, $skipped left"
+}
+
+# Mend the electrical limits that a pass's own routing broke
+# A hold pass adds guard diodes and routes after the setup pass's repair, and the hold
+# passes leave repair_design out (r25). In r44 the fast pass's diodes left an
+# sg13g2_buf_1 at 355 fF against 300 fF, an SRAM output at 66.8 fF against 64 fF and an
+# SRAM BIST input at 0.604 ns of slew against 0.595 ns. A cell that drives such a net
+# takes the next size of its kind, and a macro output a buffer beside the pin. The nets
+# are read from the extracted wires before the pass's other repairs.
+proc eco_mend_electrical {nets} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set resized 0
+  set buffered 0
+  set left 0
+  dict for {name net} $nets {
+    set repairable [eco_repairable_net $net]
+    if {[llength $repairable] == 0} {
+      incr left
+      continue
+    }
+    lassign $repairable driver_pin loads
+    set driver [$driver_pin getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match RM_IHPSG13_* $master]} {
+      set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      lassign [$driver_pin getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_macro_buffer$buffered -net_name eco_macro_buffered$buffered
+      incr buffered
+      continue
+    }
+    set bigger ""
+    if {[regexp {^(sg13g2_\w+_)(\d+)$} $master match stem size]} {
+      foreach next {2 4 8 16} {
+        if {$next > $size && [[ord::get_db] findMaster $stem$next] ne "NULL"} {
+          set bigger $stem$next
+          break
+        }
+      }
+    }
+    if {$bigger eq ""} {
+      puts "eco: [$net getName] over its limit, driven by $master, left"
+      incr left
+      continue
+    }
+    replace_cell [$driver getName] $bigger
+    incr resized
+  }
+  puts "eco: [dict size $nets] nets over the slew or capacitance limit, $resized drivers sized up,\
+    $buffered macro outputs buffered, $left left"
+  return [expr {$resized + $buffered}]
+}
+
+# Return the nets over the slew or capacitance limit that the ECO may repair
+# Read them before any repair, which times the design on placement estimates.
+proc eco_repairable_nets {} {
+  set repairable [dict create]
+  dict for {name net} [eco_violating_nets $::env(ECO_WORK)/eco_repairable_electrical.rpt] {
+    if {[llength [eco_repairable_net $net]] > 0} {
+      dict set repairable $name $net
+    }
+  }
+  return $repairable
 }
 
 # Remove the diodes that stand beside no gate of their net
