@@ -497,3 +497,39 @@ decided.
      -
      -
      - r40
+   * - r41: clean build of 49d48dd (r39's stage inputs) to the sealed GDS (12 threads); area by class, GDS streamed twice
+     - final GDS
+     - not read
+     -
+     -
+     - 0
+     -
+     - 974,177
+     - r41
+   * - r42: global-route repair at the slow corner alone, on r41's tree stage (12 threads)
+     - global route
+     - -0.571 (slow alone)
+     - -7.864
+     - +0.177 (slow)
+     - 0
+     -
+     - 972,469 (two corners, r41)
+     - r42
+   * - r43: structural clock tree at the tree stage (scratch, 2 threads) and at global route (fe850e1, 12 threads)
+     - global route
+     - -0.248 (slow alone)
+     -
+     -
+     - 0
+     -
+     - 929,000
+     - r43
+   * - r44: clean build of 3125269 with its skew ECO and later at 76377b9 (12 threads)
+     - signed off, SIGNOFF FAIL (electrical, 3 pins)
+     - +0.081 (sign-off, slow)
+     - 0.000
+     - +0.029 (fast, func); +0.028 (fast, shift)
+     - 0
+     - 0 routing violations; LVS clean
+     - 931,208
+     - r44

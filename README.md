@@ -32,7 +32,10 @@ ended in **SIGNOFF PASS** with 30 checks passed (`runs/r39_signoff.txt`), with
 every sign-off figure equal to r33's and r29's. Runs named after a sign-off
 check are that check in r39's sign-off. One project check still fails:
 `make check-clock-tree` (utilization and two insertion delays), after the
-three attempts that the clock tree row names.
+three attempts that the clock tree row names. Run r44 (`runs/r44_release_run.rst`)
+routed the clock tree of run record r43 and met utilization and four of the
+five clock limits on its ECO's final database, but its sign-off failed on
+three slew and capacitance pins; those rows name r44 beside r39.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -40,18 +43,18 @@ three attempts that the clock tree row names.
 | throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r39 | closed |
 | release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r39 | closed |
 | testbench on RTL | every run passes | 16 of 16 items | `bench`, r39 | closed |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 (85%); mutant 4 of the whole draw proved equivalent; five survivors, listed under "Surviving mutants and known weaknesses" (r33: 18 of 20, one control mutant proved equivalent) | `mutants`, r39 | closed |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 (85%); mutant 4 of the whole draw proved equivalent; five survivors, listed under "Surviving mutants and known weaknesses" (r33 and r44: 18 of 20, the control mutant 106 proved equivalent in r44 and in the rerun of run record r41) | `mutants`, r39 | closed |
 | coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage`, r39 | closed |
 | testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r39 | closed |
 | equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r39 | closed |
 | clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r39 | closed |
 | setup and hold, all modes and corners | no violation | setup +0.036 ns at slow in func and mbist (+0.317 ns in shift); hold +0.031 ns at fast in func and mbist, +0.001 ns in shift; recovery and removal met; one designed clock offset (specification, "Designed clock offsets") | `slack`, r39 | closed |
-| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r39 | closed |
+| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r39 | closed in r39; r44 failed on 3 pins, mended in the ECO by c47e738 (run record r44) |
 | port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r39 | closed |
 | clock pin slew | 150 ps at typical | worst 122.6 ps | `clocks`, r39 | closed |
-| utilization | 53% | 53.93% (r39, as r33); 53.00%, 75 um2 over, with the lifted tree of run r35, which failed its sign-off | `make check-clock-tree`, r39 and r35 final databases | open (pending) |
+| utilization | 53% | 52.76% on r44's ECO database (routed, SIGNOFF FAIL on electrical); 53.93% in r39, the latest signed-off layout | `scripts/check_clock_tree.tcl`, r44; `make check-clock-tree`, r39 | open (met in r44, not yet in a signed-off layout) |
 | die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r39 | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | r39 (as r33): `clk_core` 0.280 ns and 2.516 ns, `img_clk` 0.177 ns and 2.030 ns (routed, extracted at 1.12 x C), both skews met, both insertion delays missed; r35 (lifted tree, `img_clk` pad beside the FIFO): `clk_core` 0.386 ns and 2.384 ns, `img_clk` 0.223 ns and 1.609 ns | `make check-clock-tree`, r39 and r35 final databases | open (pending) |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | r44 (routed, extracted at 1.12 x C): `clk_core` 0.323 ns and 2.464 ns, `img_clk` 0.137 ns and 1.783 ns, so `img_clk` insertion is 0.283 ns over; r39: `clk_core` 0.280 ns and 2.516 ns, `img_clk` 0.177 ns and 2.030 ns | `scripts/check_clock_tree.tcl`, r44; `make check-clock-tree`, r39 | open (pending) |
 | spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r39 final database | closed |
 | scan shift through every chain | every chain flushes | all eight chains flush | `make check-scan-shift`, r39 final netlist | closed |
 | no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r39 final netlist | closed |
@@ -135,18 +138,22 @@ at 52.9%.
 Release run r39 at 6c60795 is signed off (SIGNOFF PASS) from a build folder
 that started empty, and is the latest signed-off layout. Release 1.3 is taken
 from it (below), as release 1.2 was from r33 and 1.1 from r29. Release 1.0
-(r25) was not signed off. The targets table holds r39's figures.
+(r25) was not signed off. The targets table holds r39's figures, and r44's
+where a row names r44.
 
 Main's flow is no longer r39's. Since 49d48dd the tree stage builds a tree
 balanced by its structure, with 151 subtree delay buffers in place of r39's
 2,974 leaf delay buffers (run record r43), the repairs at the tree stage, at
 global route and in the ECO's setup pass load the slow corner alone (run
-record r42), and the skew ECO applies no designed offset. On release run
-r44's global-route database utilization reads 52.71% (53.88% for r39's tree
-there), on placement estimates. Release run r45, `make signoff` from a clean
-clone of 03cc5d8 with an empty build folder, was started to sign this flow
-off; r44, the same flow at 3125269, cannot pass its skew ECO stage, which
-looks for the old offset's leaf delay buffer.
+record r42), and the skew ECO applies no designed offset. Run r44, this flow built from an empty folder (its skew ECO and
+later stages at 76377b9, whose stage inputs are 03cc5d8's), met utilization
+(52.76%) and four of the five clock limits on its routed database, and setup
+and hold in every mode with more margin than r39, but its sign-off failed on
+three slew and capacitance pins that the ECO's fast pass left with its guard
+diodes (`runs/r44_release_run.rst`). Commit c47e738 mends such nets in the
+ECO's hold passes. Release run r46, `make signoff` from a clean clone of
+c47e738 with an empty build folder, was started at 02:04 to sign the flow
+off; until it is recorded, r39 stays the latest signed-off layout.
 
 Release run r37 at 9a55a2d, whose stage inputs are r39's, also ended in
 SIGNOFF PASS from an empty build folder, but its machine was replaced before
@@ -291,39 +298,41 @@ stage inputs as ba8209d; a clean build of ba8209d was not run.
 
 ### Clock tree targets
 
-`make check-clock-tree` misses on every routed tree so far. Three attempts:
+`make check-clock-tree` has missed on every signed-off tree. r39's tree
+(from r29) met both skews, but its leaf delay pass put in 2,974 buffers
+(43,168 um2, run record r41) and raised the `clk_core` median by 0.34 ns,
+and utilization read 53.93%.
 
-- Run r28 fixed the leaf delay pass's bound and moved late clock gates up
-  the tree, on r27's placement at global route. 102 gates found every
-  ancestor net full and stayed late, the pass still raised the other leaf
-  nets towards them (2,334 delay buffers), and the `clk_core` skew rose to
-  0.351 ns.
-- Run r32 (branch `x-tree`) gave late clock gates lift buffers from the tap
-  nets and delayed early subtrees at their top: at global route 52.96%
-  utilization and `clk_core` insertion 2.413 ns, with `img_clk` at 1.877 ns.
-- Run r35 (branch `x-b`) routed that tree with `img_clk`'s pad moved beside
-  the image FIFO (run r34 at global route) and signed it off. Routed, it
-  read 53.00% (75 um2 over), `clk_core` skew 0.386 ns and insertion
-  2.384 ns, and `img_clk` insertion 1.609 ns. The lifts that brought the
-  insertion delay under its limit widened the skew past its own. `img_clk`
-  is held up by the FIFO row gate and its three buffer levels. Its sign-off
-  failed on an open guard diode (fixed on main by a5803d9) and a shift-mode
-  hold miss of 0.057 ns at `img_data[1]`, whose input register the moved
-  clock pad now reaches later.
+The tree of run record r43, which main builds since 3125269, is balanced by
+its structure:
 
-The best figures are r33's skews (0.280 and 0.177 ns) and r35's utilization
-and insertion delays; no tree has met all five limits. The item stays in
-`signoff/pending`. Main keeps r29's tree.
+- the root buffer of each gated tree sits beside its gate, so the
+  `sg13g2_slgcp_1` no longer drives up to 290 um of wire (0.28 to 0.45 ns
+  from CLK to GCLK at the slow corner);
+- late gates are lifted to an earlier net where one has room, as before;
+- early subtrees take a delay buffer at their top, and early sinks beside
+  later branches one buffer together, against a bound taken once: 151
+  buffers in place of 2,974.
 
-Trial r38 (branch `x-leaf`, at global route only) read the cause of the late
-`clk_core` pins in r33: the leaf delay pass takes its bound again from the
-median after each pass, and each pass raises the median, so r33's latest pin
-sits behind four leaf delay buffers (0.55 ns). A bound fixed after the first
-pass took 0.20 points of utilization off at global route, but moved no
-insertion delay and widened the `clk_core` skew to 0.379 ns, so it was not
-routed. Not tried yet: lifting the late merge-queue gates in order of their
-excess, a one-level feed for the `img_clk` FIFO gate, and a larger core inside
-the fixed die (the core ring band holds 34 um of ring in 40 um).
+Routed in r44, it read 52.76% utilization, `clk_core` skew 0.323 ns and
+insertion 2.464 ns, and `img_clk` skew 0.137 ns, all within their limits, and
+`img_clk` insertion 1.783 ns against 1.5 ns. That last miss is set by the
+floorplan: the `img_clk` pad sits at the south end of the west edge and the
+image FIFO beside the middle of the data pads, about 1 mm away, which costs
+0.5 ns at the slow corner before the tree starts. A placement region for the
+image input and FIFO beside the pad was tried (branch `fence`, commits on it
+name the trial): the timing-driven global placer stopped twice with RSZ-2008
+("wire step options empty") while rebuffering nets into the region
+(`u_core.img_rst_n`, then `u_pad_scan_en/p2c`), so the trial never reached
+global route. Gate feed buffers for late gates with no room were tried and
+dropped (run record r43).
+
+Earlier attempts on r29's tree: run r28 (a fixed leaf delay bound and gate
+lifts, `clk_core` skew 0.351 ns), run r32 (lift buffers, 52.96% at global
+route) and run r35 (that tree routed with `img_clk`'s pad moved beside the
+FIFO, which the pad order does not allow: 53.00%, `clk_core` skew 0.386 ns,
+insertion 2.384 ns, `img_clk` 1.609 ns, SIGNOFF FAIL). Trial r38 read why
+the leaf delay pass raised the median.
 
 ### Head link switching
 
@@ -344,9 +353,13 @@ within 0.08 V of their levels. The figures rest on the assumed package.
 The sign-off of r39, whose bench runs all 12 macros on the kit's models,
 passes with 28 of 30 mutants caught in the whole draw (mutant 4 proved
 equivalent) and 17 of 20 in control logic, and 100% of lines and branches
-covered. Five mutants survive. In r29's and r33's sign-offs one control
-mutant was proved equivalent and 18 of 20 were counted; in r39 the proof of
-mutant 106 stopped at the sign-off's 20 s CPU limit on a slower machine. The replicated release added lines ahead of the old mutant
+covered. Five mutants survive there. In r29's and r33's sign-offs one control
+mutant was proved equivalent and 18 of 20 were counted; their reports went
+with their machines. In r39 the proof of mutant 106 stopped at the sign-off's
+20 s CPU limit on a slower machine. The `mutants` check run again at r39's
+RTL (run record r41) and r44's sign-off both proved mutant 106 equivalent and
+counted 18 of 20, so it is the control mutant that r29 and r33 most likely
+proved, and four survivors remain in those runs. The replicated release added lines ahead of the old mutant
 17 (`fifo_read_release_q` stuck at 1), which left the draw. At cf5eb12, where
 it was in the draw, the clock_stops run caught it. Mutant 4 (bit 0 of merge
 queue 1's read pointer stuck at 0 in one entry's compare), whose proof had
@@ -358,7 +371,7 @@ stopped at the time limit at cf5eb12, was proved equivalent at 879cdc2.
 | 19 | `u_core_active_sync.stage1` never reset | the image write side is released one `img_clk` cycle earlier after `rst_n`, and `img_ready` waits for the read side anyway. The interface does not bound `img_ready` after `rst_n` to the cycle |
 | 92 | the image FIFO's `read_open` stuck at 1 in the error pipe | it counts an error whose entry the core read within 3 core cycles of the read side closing. In clock_stops it counts one more error in 6 of the 12 bursts, each transferred 7 or more `img_clk` cycles before the cut, which the interface leaves open |
 | 94 | `u_mbist.bist_status_toggle` never reset | `BIST_STATUS` reads 0 while `rst_n` is low whatever the toggle, and the toggle's reset value only sets the phase of the first status handshake after `rst_n`, so every status read is the same |
-| 106 | `u_lane3.c_pass` never reset | its equivalence proof (the sign-off's `prlimit --cpu=20`) stopped at the CPU limit in r39 and left an empty log; in r29's and r33's sign-offs, which listed no survivor 106, one control mutant was proved equivalent. No test for it was written or tried |
+| 106 | `u_lane3.c_pass` never reset | survivor in r39 only: its equivalence proof (the sign-off's `prlimit --cpu=20`) stopped at the CPU limit there and left an empty log. The rerun of run record r41 and r44's sign-off proved it equivalent |
 
 These weaknesses remain. None has a test in the bench:
 
