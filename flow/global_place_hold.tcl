@@ -9,3 +9,6 @@ set_dont_touch [get_nets u_core.head_toggle]
 # Hold the nets from the reset release registers to their regions' reset nets.
 source flow/reset_place.tcl
 reset_hold_nets 1
+
+# Keep the image domain beside its clock pad
+source flow/image_region.tcl
