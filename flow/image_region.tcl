@@ -20,3 +20,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "image_region: $members cells kept within 440 um of the core's south-west corner"
+
+# Hold the image resets while the timing-driven placer rebuffers
+# With the region, rebuffering u_core.img_rst_n stopped the placer with RSZ-2008 (wire
+# step options empty). The nets are freed in flow/post_global_place.tcl.
+set_dont_touch [get_nets {u_core.img_rst_n u_core.fifo_write_rst_n}]

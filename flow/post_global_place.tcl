@@ -2,6 +2,7 @@
 
 # Free the nets that flow/global_place_hold.tcl held for the placer.
 unset_dont_touch [get_nets u_core.head_toggle]
+unset_dont_touch [get_nets {u_core.img_rst_n u_core.fifo_write_rst_n}]
 source flow/reset_place.tcl
 reset_hold_nets 0
 
