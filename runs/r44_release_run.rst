@@ -49,9 +49,13 @@ Stages
 Sign-off
 --------
 
-The full ``signoff run`` ended in SIGNOFF FAIL on one check, ``electrical``
-(19 of 28 items); every other check that ran passed, routing and LVS
-among them::
+The full ``signoff run`` ended in ``SIGNOFF FAIL fsc_chip (not signed off): 29
+passed; failed: electrical; not applicable: frozen, rebuilt, levels,
+record``. DRC, LVS, routing, antennas, IR drop, gate-level simulation,
+equivalence and the timing checks passed. It recorded 931,210 um2 of cells,
+49.60 mW (r39: 58.73 mW, with 2,974 more clock buffers), 3,103,000 um of wire
+and 82,777 timed endpoints. ``make checks`` passed every project check but
+``check-clock-tree`` (below). The electrical check failed on three pins::
 
   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_lane0.u_event1.u_macro/A_BIST_REN
     0.604 ns (at most 0.5952)
@@ -101,8 +105,8 @@ clone):
 Clock tree
 ----------
 
-``scripts/check_clock_tree.tcl`` on the ECO's final database, routed and
-extracted at 1.12 x C:
+``make check-clock-tree`` on the final database, routed and extracted at
+1.12 x C (the same figures as on the ECO's final database):
 
 .. list-table::
    :header-rows: 1

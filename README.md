@@ -52,9 +52,9 @@ three slew and capacitance pins; those rows name r44 beside r39.
 | slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r39 | closed in r39; r44 failed on 3 pins, mended in the ECO by c47e738 (run record r44) |
 | port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r39 | closed |
 | clock pin slew | 150 ps at typical | worst 122.6 ps | `clocks`, r39 | closed |
-| utilization | 53% | 52.76% on r44's ECO database (routed, SIGNOFF FAIL on electrical); 53.93% in r39, the latest signed-off layout | `scripts/check_clock_tree.tcl`, r44; `make check-clock-tree`, r39 | open (met in r44, not yet in a signed-off layout) |
+| utilization | 53% | 52.76% on r44's final database (SIGNOFF FAIL on electrical); 53.93% in r39, the latest signed-off layout | `make check-clock-tree`, r44 and r39 final databases | open (met in r44, not yet in a signed-off layout) |
 | die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r39 | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | r44 (routed, extracted at 1.12 x C): `clk_core` 0.323 ns and 2.464 ns, `img_clk` 0.137 ns and 1.783 ns, so `img_clk` insertion is 0.283 ns over; r39: `clk_core` 0.280 ns and 2.516 ns, `img_clk` 0.177 ns and 2.030 ns | `scripts/check_clock_tree.tcl`, r44; `make check-clock-tree`, r39 | open (pending) |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | r44 (routed, extracted at 1.12 x C): `clk_core` 0.323 ns and 2.464 ns, `img_clk` 0.137 ns and 1.783 ns, so `img_clk` insertion is 0.283 ns over; r39: `clk_core` 0.280 ns and 2.516 ns, `img_clk` 0.177 ns and 2.030 ns | `make check-clock-tree`, r44 and r39 final databases | open (pending) |
 | spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r39 final database | closed |
 | scan shift through every chain | every chain flushes | all eight chains flush | `make check-scan-shift`, r39 final netlist | closed |
 | no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r39 final netlist | closed |
@@ -104,8 +104,9 @@ its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
-`HOME` it passed in 14 minutes 26 seconds at commit 9ea59bc, with no other
-run beside it.
+`HOME` it passed in 8 minutes 15 seconds at commit 07b8fde, beside a release
+run's tree stage (14 minutes 26 seconds at 9ea59bc with no other run beside
+it).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `report-grt-corners` (setup and hold on the global routes, one corner a session; the stage's own two-corner figures read false `head_data` misses, run record r40), `report-area` (the cell area of `AREA_STAGE`, by default `6_final`, by class and by the stage that added it, read from the stage databases in `AREA_RESULTS` and the tree stage's hold logs; it stops when a database is missing, a cell falls in no class or the classes miss the total of `check-clock-tree`, and `report-area-selftest` requires it to stop on a missing database and on a planted cell), `report-gds` (the SHA-256 of the final GDS with the date of each record cleared, since every write stamps the file anew, run record r41), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
