@@ -533,3 +533,12 @@ decided.
      - 0 routing violations; LVS clean
      - 931,208
      - r44
+   * - r45: clean build of 03cc5d8 (12 threads), stopped in its ECO to free the machine once r44 had shown the electrical fault
+     - ECO (stopped)
+     - -0.340 (global route, slow alone)
+     -
+     -
+     - 0
+     -
+     -
+     - r44
