@@ -131,6 +131,17 @@ Clock tree
 Four of the five limits are met. ``img_clk`` insertion is 0.28 ns over its
 limit, set by the distance from its pad to the image FIFO (run record r43).
 
+Repeatability
+-------------
+
+r45 and r46, clean builds of commits whose stages up to global route have
+r44's inputs, wrote ``3_place.odb`` and ``4_cts.odb`` byte for byte as r44
+did, and ``5_1_grt.odb`` byte for byte as each other, but r44's
+``5_1_grt.odb`` differs from theirs, with the same slack after the stage's
+repair (-0.340 ns, TNS -2.642 ns). r44's global route ran while the machine
+carried two other builds and trials; what differs in the database was not
+read.
+
 Not finished
 ------------
 
