@@ -56,6 +56,7 @@ NAMED = [
     (r"input_hold_\w+_\d+", "input pad hold delay cells", {"tree"} | ECO_HOLD),
     (r"eco_hold_delay\d+", "hold mend delay cells", ECO_HOLD),
     (r"eco_long_net\d+", "ECO long-net buffers", ECO),
+    (r"eco_macro_buffer\d+", "ECO macro output buffers", ECO_HOLD),
     (r"antenna_guard\d+", "antenna guard diodes", {"global route"}),
     (r"eco_antenna_guard\d+", "antenna guard diodes", ECO_HOLD),
     (r"ANTENNA_\d+", "router antenna diodes", {"global route"} | ECO),
@@ -73,7 +74,8 @@ TOOL_NAMED = [
 # Row order of the classes
 CLASSES = [
     "logic", "scan flop extra area", "clock gates", "tie cells", "scan-in gates", "SRAM macros",
-    "process monitor", "repair buffers", "port buffers", "ECO long-net buffers", "resizing",
+    "process monitor", "repair buffers", "port buffers", "ECO long-net buffers", "ECO macro output buffers",
+    "resizing",
     "tree builder buffers", "tree builder dummy loads", "clock inverter copies", "clock entry buffers",
     "clk_core trunk taps", "clk_core trunk delay buffers", "leaf delay buffers", "subtree delay buffers",
     "SRAM clock buffers",
