@@ -542,3 +542,12 @@ decided.
      -
      -
      - r44
+   * - r46: clean build of c47e738 from an empty build folder (12 threads)
+     - signed off (SIGNOFF PASS)
+     - +0.081 (sign-off, slow)
+     - 0.000
+     - +0.029 (fast, func); +0.028 (fast, shift)
+     - 0
+     - 0 DRC violations; LVS clean
+     - 931,250
+     - r46

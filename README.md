@@ -13,9 +13,8 @@ one flat level with its 88-pad ring, from RTL to a GDS with seal ring and fill.
 
 ![routed layout, cells coloured by unit](runs/fsc_chip_routed.png)
 
-The picture is release run r39's routed layout (`runs/r39_release_run.rst`),
-drawn by `make picture` from its placed and routed databases. Its placed picture is byte
-for byte the one of release run r29.
+The picture is release run r46's routed layout (`runs/r46_release_run.rst`),
+drawn by `make picture` from its placed and routed databases.
 Registers take the unit of their RTL instance, gates and buffers the unit that
 owns most registers in their fan-out cone (else their fan-in cone), and clock
 tree, tie, spare, fill and antenna cells are grey. `make picture` draws it from
@@ -24,18 +23,15 @@ the latest placed and routed databases.
 ## Targets and results
 
 The table holds the specification's targets against the latest measured
-figure, with the run that gave it. Release run r39 (`runs/r39_release_run.rst`)
-is `make signoff` from a clean clone of 6c60795 with a build folder that
+figure, with the run that gave it. Release run r46 (`runs/r46_release_run.rst`)
+is `make signoff` from a clean clone of c47e738 with a build folder that
 started empty: every stage from synthesis to the sealed GDS, the full
 sign-off and the project's checks ran at one commit. Its full `signoff run`
-ended in **SIGNOFF PASS** with 30 checks passed (`runs/r39_signoff.txt`), with
-every sign-off figure equal to r33's and r29's. Runs named after a sign-off
-check are that check in r39's sign-off. One project check still fails:
-`make check-clock-tree` (utilization and two insertion delays), after the
-three attempts that the clock tree row names. Run r44 (`runs/r44_release_run.rst`)
-routed the clock tree of run record r43 and met utilization and four of the
-five clock limits on its ECO's final database, but its sign-off failed on
-three slew and capacitance pins; those rows name r44 beside r39.
+ended in **SIGNOFF PASS** with 30 checks passed (`runs/r46_signoff.txt`). The
+rows that name r46 were read from it; the others name release run r39
+(`runs/r39_release_run.rst`, SIGNOFF PASS at 6c60795), whose RTL, bench and
+pads r46 shares and whose figures there were not read again. One limit
+still fails: `img_clk` insertion in `make check-clock-tree`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -43,18 +39,18 @@ three slew and capacitance pins; those rows name r44 beside r39.
 | throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r39 | closed |
 | release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r39 | closed |
 | testbench on RTL | every run passes | 16 of 16 items | `bench`, r39 | closed |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 (85%); mutant 4 of the whole draw proved equivalent; five survivors, listed under "Surviving mutants and known weaknesses" (r33 and r44: 18 of 20, the control mutant 106 proved equivalent in r44 and in the rerun of run record r41) | `mutants`, r39 | closed |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%); mutants 4 and 106 proved equivalent; four survivors, listed under "Surviving mutants and known weaknesses" (r39: 17 of 20, the proof of 106 stopped at the CPU limit) | `mutants`, r46 | closed |
 | coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage`, r39 | closed |
 | testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r39 | closed |
 | equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r39 | closed |
 | clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r39 | closed |
-| setup and hold, all modes and corners | no violation | setup +0.036 ns at slow in func and mbist (+0.317 ns in shift); hold +0.031 ns at fast in func and mbist, +0.001 ns in shift; recovery and removal met; one designed clock offset (specification, "Designed clock offsets") | `slack`, r39 | closed |
-| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r39 | closed in r39; r44 failed on 3 pins, mended in the ECO by c47e738 (run record r44) |
+| setup and hold, all modes and corners | no violation | setup +0.081 ns at slow in func and mbist (+0.560 ns in shift); hold +0.029 ns at fast in func and mbist, +0.028 ns in shift; recovery and removal met; no designed clock offset | `slack`, r46 | closed |
+| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such (r44 failed on 3 pins, which the ECO now mends) | `electrical`, r46 | closed |
 | port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r39 | closed |
 | clock pin slew | 150 ps at typical | worst 122.6 ps | `clocks`, r39 | closed |
-| utilization | 53% | 52.76% on r44's final database (SIGNOFF FAIL on electrical); 53.93% in r39, the latest signed-off layout | `make check-clock-tree`, r44 and r39 final databases | open (met in r44, not yet in a signed-off layout) |
+| utilization | 53% | 52.76% (r39: 53.93%) | `make check-clock-tree`, r46 final database | closed |
 | die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r39 | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | r44 (routed, extracted at 1.12 x C): `clk_core` 0.323 ns and 2.464 ns, `img_clk` 0.137 ns and 1.783 ns, so `img_clk` insertion is 0.283 ns over; r39: `clk_core` 0.280 ns and 2.516 ns, `img_clk` 0.177 ns and 2.030 ns | `make check-clock-tree`, r44 and r39 final databases | open (pending) |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.324 ns and 2.464 ns, `img_clk` 0.137 ns and 1.782 ns (routed, extracted at 1.12 x C): `img_clk` insertion is 0.282 ns over, set by the distance from its pad to the image FIFO (r39: 0.280 / 2.516 ns and 0.177 / 2.030 ns) | `make check-clock-tree`, r46 final database | open (pending) |
 | spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r39 final database | closed |
 | scan shift through every chain | every chain flushes | all eight chains flush | `make check-scan-shift`, r39 final netlist | closed |
 | no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r39 final netlist | closed |
@@ -68,7 +64,7 @@ three slew and capacitance pins; those rows name r44 beside r39.
 | static IR drop | at most 1.6% at the workload's power | 0.331% at 58.73 mW | `power`, `ir`, r39 | closed |
 | supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | passes | `make check-supply-em`, r39 | closed |
 | head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | odd `head_data` bits at least 1.25 ns late at the fast corner (r29's routed design): a `head_data` bit held low while the other 32 outputs switch reaches 0.472 V (0.655 V without the stagger), the other domain's outputs within 0.08 V, `head_clk` monotonic; every gating case passes | `make head-link-switching` cases, r30 | closed (estimate) |
-| hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r39_handoff_manifest.sha256`; the read-back passes on each corner's timing model, and its self-test finds all six planted faults (also on r29's and r33's views) | `make handoff`, `make handoff-readback-selftest`, r39 | closed |
+| hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r46_handoff_manifest.sha256`; the read-back passes on each corner's timing model, and its self-test finds all six planted faults | `make handoff`, `make handoff-readback-selftest`, r46 | closed |
 
 The tapeout checklist record of r39 is `doc/checklist.rst` (`make checklist
 RUN=r39`), and the worst paths of each mode are in
@@ -82,7 +78,7 @@ RUN=r39`), and the worst paths of each mode are in
 | `doc/interface.rst` | pads and port timing, image format, head link, ring frames and registers, TAP and BIST status |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for the chip team: hand-off views, package, board and monitor merge |
-| `doc/checklist.rst` | tapeout checklist record of release run r39, generated by `make checklist RUN=r39` |
+| `doc/checklist.rst` | tapeout checklist record of release run r46, generated by `make checklist RUN=r46` |
 | `runs/` | run table and the records of runs that decided something |
 
 ## Tools
@@ -136,25 +132,21 @@ at 52.9%.
 
 ## State
 
-Release run r39 at 6c60795 is signed off (SIGNOFF PASS) from a build folder
-that started empty, and is the latest signed-off layout. Release 1.3 is taken
-from it (below), as release 1.2 was from r33 and 1.1 from r29. Release 1.0
-(r25) was not signed off. The targets table holds r39's figures, and r44's
-where a row names r44.
+Release run r46 at c47e738 is signed off (SIGNOFF PASS) from a build folder
+that started empty, and is the latest signed-off layout; release 1.4 is taken
+from it (below). Its tree is balanced by its structure (run record r43), with
+151 subtree delay buffers in place of r39's 2,974 leaf delay buffers, the
+repairs at the tree stage, at global route and in the ECO's setup pass load
+the slow corner alone (run record r42), the ECO's hold passes mend the slew
+and capacitance that earlier routing broke (run record r44), and no clock
+offset is designed. Utilization is 52.76%, and four of the five clock limits
+are met; `img_clk` insertion (1.782 ns against 1.5 ns) is the one open item.
+Main's flow is r46's: after c47e738 only records, the README and the area
+report changed, none of them a stage input.
 
-Main's flow is no longer r39's. Since 49d48dd the tree stage builds a tree
-balanced by its structure, with 151 subtree delay buffers in place of r39's
-2,974 leaf delay buffers (run record r43), the repairs at the tree stage, at
-global route and in the ECO's setup pass load the slow corner alone (run
-record r42), and the skew ECO applies no designed offset. Run r44, this flow built from an empty folder (its skew ECO and
-later stages at 76377b9, whose stage inputs are 03cc5d8's), met utilization
-(52.76%) and four of the five clock limits on its routed database, and setup
-and hold in every mode with more margin than r39, but its sign-off failed on
-three slew and capacitance pins that the ECO's fast pass left with its guard
-diodes (`runs/r44_release_run.rst`). Commit c47e738 mends such nets in the
-ECO's hold passes. Release run r46, `make signoff` from a clean clone of
-c47e738 with an empty build folder, was started at 02:04 to sign the flow
-off; until it is recorded, r39 stays the latest signed-off layout.
+Run r44, the same flow before the ECO's mend, failed its sign-off on three
+slew and capacitance pins (`runs/r44_release_run.rst`). Releases 1.1 to 1.3
+(r29, r33, r39) were signed off on r29's tree.
 
 Release run r37 at 9a55a2d, whose stage inputs are r39's, also ended in
 SIGNOFF PASS from an empty build folder, but its machine was replaced before
@@ -222,6 +214,7 @@ release tags, so each release is named here by its commit.
 | 1.1 | 8a9ef1b | r29 | stages of 5201a11 | SIGNOFF PASS |
 | 1.2 | 5875224 | r33 | r29's stages, skew ECO of ba8209d | SIGNOFF PASS |
 | 1.3 | 9ea59bc | r39 | 6c60795 from an empty build folder | SIGNOFF PASS |
+| 1.4 | the commit that records r46 ("Release run r46 signed off") | r46 | c47e738 from an empty build folder | SIGNOFF PASS |
 
 ### Release run r25 and release 1.0
 
@@ -315,9 +308,9 @@ its structure:
   later branches one buffer together, against a bound taken once: 151
   buffers in place of 2,974.
 
-Routed in r44, it read 52.76% utilization, `clk_core` skew 0.323 ns and
-insertion 2.464 ns, and `img_clk` skew 0.137 ns, all within their limits, and
-`img_clk` insertion 1.783 ns against 1.5 ns. That last miss is set by the
+Routed and signed off in release run r46, it reads 52.76% utilization,
+`clk_core` skew 0.324 ns and insertion 2.464 ns, and `img_clk` skew 0.137 ns,
+all within their limits, and `img_clk` insertion 1.782 ns against 1.5 ns. That last miss is set by the
 floorplan: the `img_clk` pad sits at the south end of the west edge and the
 image FIFO beside the middle of the data pads, about 1 mm away, which costs
 0.5 ns at the slow corner before the tree starts. A placement region for the
@@ -351,10 +344,11 @@ within 0.08 V of their levels. The figures rest on the assumed package.
 
 ## Surviving mutants and known weaknesses
 
-The sign-off of r39, whose bench runs all 12 macros on the kit's models,
-passes with 28 of 30 mutants caught in the whole draw (mutant 4 proved
-equivalent) and 17 of 20 in control logic, and 100% of lines and branches
-covered. Five mutants survive there. In r29's and r33's sign-offs one control
+The sign-off of r46, whose bench runs all 12 macros on the kit's models,
+passes with 28 of 30 mutants caught in the whole draw and 18 of 20 in control
+logic (mutants 4 and 106 proved equivalent), and 100% of lines and branches
+covered. Four mutants survive. r39's sign-off counted 17 of 20 and five
+survivors. In r29's and r33's sign-offs one control
 mutant was proved equivalent and 18 of 20 were counted; their reports went
 with their machines. In r39 the proof of mutant 106 stopped at the sign-off's
 20 s CPU limit on a slower machine. The `mutants` check run again at r39's
