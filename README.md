@@ -134,7 +134,7 @@ at 52.9%.
 
 Release run r46 at c47e738 is signed off (SIGNOFF PASS) from a build folder
 that started empty, and is the latest signed-off layout; release 1.4 is taken
-from it (below). Its tree is balanced by its structure (run record r43), with
+from it (commit 853fa19, below). Its tree is balanced by its structure (run record r43), with
 151 subtree delay buffers in place of r39's 2,974 leaf delay buffers, the
 repairs at the tree stage, at global route and in the ECO's setup pass load
 the slow corner alone (run record r42), the ECO's hold passes mend the slew
@@ -214,7 +214,7 @@ release tags, so each release is named here by its commit.
 | 1.1 | 8a9ef1b | r29 | stages of 5201a11 | SIGNOFF PASS |
 | 1.2 | 5875224 | r33 | r29's stages, skew ECO of ba8209d | SIGNOFF PASS |
 | 1.3 | 9ea59bc | r39 | 6c60795 from an empty build folder | SIGNOFF PASS |
-| 1.4 | the commit that records r46 ("Release run r46 signed off") | r46 | c47e738 from an empty build folder | SIGNOFF PASS |
+| 1.4 | 853fa19 | r46 | c47e738 from an empty build folder | SIGNOFF PASS |
 
 ### Release run r25 and release 1.0
 
