@@ -70,7 +70,9 @@ the read-back passed at each corner (103 timing arc sets), and
 ``make checks`` on the final database: ``check-clock-tree`` passes utilization
 (52.76%), the ``clk_core`` skew (0.324 ns) and insertion (2.464 ns) and the
 ``img_clk`` skew (0.137 ns), and fails the ``img_clk`` insertion, 1.782 ns
-against 1.5 ns. The other checks were still running when this record was first written.
+against 1.5 ns. Every other project check passes: scan shift, unknowns after reset,
+supply EM, spare cells, decap in free row sites and the seal ring. ``make
+checklist RUN=r46`` meets 10 of 10 items (``doc/checklist.rst``).
 
 Area
 ----

@@ -66,9 +66,9 @@ still fails: `img_clk` insertion in `make check-clock-tree`.
 | head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | odd `head_data` bits at least 1.25 ns late at the fast corner (r29's routed design): a `head_data` bit held low while the other 32 outputs switch reaches 0.472 V (0.655 V without the stagger), the other domain's outputs within 0.08 V, `head_clk` monotonic; every gating case passes | `make head-link-switching` cases, r30 | closed (estimate) |
 | hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r46_handoff_manifest.sha256`; the read-back passes on each corner's timing model, and its self-test finds all six planted faults | `make handoff`, `make handoff-readback-selftest`, r46 | closed |
 
-The tapeout checklist record of r39 is `doc/checklist.rst` (`make checklist
-RUN=r39`), and the worst paths of each mode are in
-`runs/r39_worst_paths.rpt` (`make worst-paths RUN=r39`).
+The tapeout checklist record of r46 is `doc/checklist.rst` (`make checklist
+RUN=r46`, 10 of 10 items met), and the worst paths of each mode are in
+`runs/r46_worst_paths.rpt` (`make worst-paths RUN=r46`).
 
 ## Documents
 
@@ -261,6 +261,16 @@ leaf net one buffer earlier, a designed offset that the specification
 states, and the full sign-off passed. Release 1.1 is commit 8a9ef1b, which records
 r29, whose flow stages are those of 5201a11, with
 the layout picture, hand-off manifest and checklist record of r29.
+
+### Release run r46 and release 1.4
+
+Run r46 (`runs/r46_release_run.rst`) is `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of c47e738 with an empty build folder, on the Makefile's 12
+threads, in 3 hours on this machine with little else running. Its sign-off
+passed with 30 checks, and every project check but `check-clock-tree`
+passed; that check fails only on the `img_clk` insertion delay. The hand-off
+views pass the read-back and its self-test, and `make checklist RUN=r46`
+meets 10 of 10 items. Release 1.4 is commit 853fa19, which records r46.
 
 ### Release run r39 and release 1.3
 
