@@ -147,4 +147,5 @@ Not finished
 
 No release is taken from r44, since its sign-off failed. Release run r46,
 ``make signoff`` from a clean clone of c47e738 with an empty build folder,
-was started at 02:04 to sign the flow off with the mended ECO.
+was started at 02:04 to sign the flow off with the mended ECO, and ended in
+SIGNOFF PASS (run record r46).

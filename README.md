@@ -266,7 +266,8 @@ the layout picture, hand-off manifest and checklist record of r29.
 
 Run r46 (`runs/r46_release_run.rst`) is `make signoff SIGNOFF_FLAGS=--record`
 from a clean clone of c47e738 with an empty build folder, on the Makefile's 12
-threads, in 3 hours on this machine with little else running. Its sign-off
+threads, in 3 hours on this machine (a CI run and one ECO pass ran beside its
+first hour). Its sign-off
 passed with 30 checks, and every project check but `check-clock-tree`
 passed; that check fails only on the `img_clk` insertion delay. The hand-off
 views pass the read-back and its self-test, and `make checklist RUN=r46`
