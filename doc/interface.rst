@@ -400,12 +400,13 @@ between them.
    * - 63:0
      - data
 
-A chip passes each frame on after a fixed 104 ``ring_clk`` cycles, counted
-from the cycle in which it samples the first bit to the cycle in which it
-drives that bit on ``ring_sout``, with the hop count decreased by 1 (modulo
-256). A chip that receives a frame with hop count 0 executes it, sets the
-status bits and, for a read, puts the value in the data field. So a frame sent
-with hop count ``k`` is executed by chip ``k + 1`` counted from the sender.
+A chip passes each frame on with the hop count decreased by 1 (modulo 256).
+The next controller samples each bit 104 rising edges of ``ring_clk`` after
+this chip sampled it (1 edge in the bypass). A chip that receives a frame with
+hop count 0 executes it, sets status bits 3:1 to its outcome and passes bit 0
+on as received. For a read it also puts the value in the data field. So a
+frame sent with hop count ``k`` is executed by chip ``k + 1`` counted from the
+sender.
 
 .. list-table::
    :header-rows: 1
@@ -489,12 +490,13 @@ value and are cleared only by reset.
      - RW
      - 0
      - bits 15:0 row base (fine time), bits 19:16 row delay in lines, 0 to 10
-       (larger values act as 10)
+       (larger values act as 10 and read back as written)
    * - 0x0110
      - ``STATUS``
      - RO
      - 0
-     - bit 0 standstill, bit 1 reverse, bit 2 overspeed (sticky), bit 3 run
+     - bit 0 standstill, bit 1 reverse (the last edge was a reverse edge),
+       bit 2 overspeed (sticky), bit 3 run (a copy of ``CONTROL.run``)
    * - 0x0111
      - ``POSITION``
      - RO
@@ -546,7 +548,8 @@ value and are cleared only by reset.
      - 0
      - 16 bits
 
-Tables are written by commands 3 and 4. Address bits 8:0 select the word.
+Tables are written by commands 3 and 4. Address bits 8:0 select the word, and
+the bits above are ignored.
 
 .. list-table::
    :header-rows: 1
