@@ -261,39 +261,46 @@ Printing
 Web position
 ~~~~~~~~~~~~
 
-The position is a signed 16-bit line number above a 32-bit phase. One line is
-``2**32`` phase units. The encoder is decoded x4. Each change of ``enc_a`` or
-``enc_b`` that is stable for 4 core cycles is an edge, and a pulse of under 3
-core cycles is ignored. A forward edge (``enc_a`` leads ``enc_b``) adds
-``EDGE_SCALE`` to the edge position, and a reverse edge subtracts it. A change
-of both inputs at once is an encoder error, counted in ``ENCODER_ERRORS``, and
-moves nothing. The position is set to the edge position at most 8 core cycles
-after the input change at the pad.
+The position is a 16-bit line number above a 32-bit phase. One line is
+``2**32`` phase units, and line numbers count modulo ``2**16``. The encoder is
+decoded x4. Each change of ``enc_a`` or ``enc_b`` that is stable for 4 core
+cycles is an edge, and a pulse of under 3 core cycles is ignored. A forward
+edge (``enc_a`` leads ``enc_b``) adds ``EDGE_SCALE`` to the edge position, and
+a reverse edge subtracts it. A change of both inputs in the same ``clk_core``
+sample is an encoder error, counted in ``ENCODER_ERRORS``, and moves nothing.
+Changes in different samples are two edges. The position is set to the edge
+position at most 8 core cycles after the input change at the pad.
 
 Between forward edges the position advances every core cycle by
-``INCREMENT = EDGE_SCALE / PERIOD``, where ``PERIOD`` is the measured number of
-core cycles between the last two edges in the same direction. It does not pass
-``edge position + EDGE_SCALE - 1`` and waits just short of the next edge when
-the web slows or stops. After a reverse edge, after the first edge following
-reset, and once ``PERIOD`` passes ``2**24 - 1`` (standstill),
-``INCREMENT`` is 0. Edges closer than 64 core cycles set
-``STATUS.overspeed``. ``EDGE_SCALE`` must not exceed ``0x8000_0000``.
+``INCREMENT``, which is ``EDGE_SCALE / PERIOD`` rounded down. ``PERIOD`` is the
+measured number of core cycles between the last two edges in the same
+direction. The position does not pass ``edge position + EDGE_SCALE - 1`` and
+waits just short of the next edge when the web slows or stops. After a reverse
+edge, after the first edge following reset, and once ``PERIOD`` passes
+``2**24 - 1`` (standstill), ``INCREMENT`` is 0. Edges closer than 64 core
+cycles set ``STATUS.overspeed``. ``EDGE_SCALE`` must not exceed
+``0x8000_0000``.
 
 After reset the position is line -1, phase 0, and the tick line is -1. Each
-time the position's line number exceeds the tick line, the tick line advances
-by one and a line tick is issued, one per core cycle at most. So a line that
-the web crosses twice gives one tick, and a jump made by an edge gives a tick
+time the position's line number exceeds the tick line, which means that their
+16-bit difference taken as signed is positive, the tick line advances by one
+and a line tick is issued, one per core cycle at most. So a line that the
+web crosses twice gives one tick, and a jump made by an edge gives a tick
 as well as one made by counting. The release time is the highest phase
 reached in the tick line, which is cleared at each tick and never falls. The
 current bin is the top 5 bits of the release time. While ``CONTROL.run`` is
-0, the position and tick line stay at their reset values.
+0, the position and tick line stay at their reset values. ``PERIOD`` and
+``INCREMENT`` are measured while ``run`` is 0 as well. Once ``run`` is set, the
+position advances from line -1, phase 0 by ``INCREMENT``, up to
+``EDGE_SCALE - 1`` before the next edge.
 
 Strobe time
 ~~~~~~~~~~~
 
 The print line ``P`` is the line of the tick that opens it. For row ``r`` and
 column ``c`` of print line ``P`` the chip prints image line
-``P - ROW_CONFIG[r].delay``, and a negative line number prints blank. The
+``P - ROW_CONFIG[r].delay``. Row ``r`` prints blank in the first
+``ROW_CONFIG[r].delay`` print lines after ``rst_n`` or the core soft reset. The
 strobe time is the 16-bit fine time
 
 ``t = ROW_CONFIG[r].base + 16 * stretch[P mod (REPEAT_LENGTH + 1)][r] + offset[c][r]``
@@ -341,8 +348,8 @@ rising edge of ``head_clk`` at which the head samples its command takes at most
 waiting event of its row and no other eligible event goes before it. After a
 row has released an event, its next event of the same line waits within 8 core
 cycles. A line of 2,048 events leaves at one event per core cycle while events
-are eligible, and a full line therefore leaves within 2,304 core cycles of its
-tick.
+are eligible, and a full line therefore leaves within 2,304 core cycles from
+its first release to its last.
 
 Head link
 ---------
