@@ -565,7 +565,8 @@ Memory BIST through the TAP
 3. Shift the instruction ``1001`` (``BIST_STATUS``) and read its 32 bits in
    each Capture-DR and Shift-DR pass until ``running`` (bit 1) is 0 and
    ``done`` (bit 0) is 1, after about 5,200 core cycles (44 us). A ``refused``
-   bit (bit 2) means the soft reset was not set.
+   bit (bit 2) means that the soft reset was not set or that a BIST run was in
+   progress.
 4. Bits 14:3 flag a failing macro each (index 0 at bit 3), bit 28 is set on
    any fail, and bits 18:15 and 27:19 give the first failing macro and
    address. The macro indices are listed in the interface document,

@@ -236,9 +236,12 @@ and 1 to 3 are the drop sizes.
    * - a word without ``img_sol`` after a complete line
      - the word is dropped and ``IMAGE_ERRORS`` counts 1; words are dropped
        until the next ``img_sol``
+   * - a word without ``img_sol`` after a reset, before the first ``img_sol``
+     - the word is dropped and not counted
    * - a line is complete
-     - it becomes image line ``N``, counted from 0 after reset, and
-       ``LINES_RECEIVED`` counts 1
+     - it becomes image line ``N`` and ``LINES_RECEIVED`` counts 1. Lines are
+       counted from 0 after ``rst_n`` or the core soft reset, and an image
+       soft reset does not restart the count
 
 An image soft reset empties the image FIFO, and the errors of the words that
 are still in it are dropped with them. The cut is the first rising edge of
@@ -329,7 +332,10 @@ Sort and skip rules
        lines stay registered
    * - tick ``P`` arrives while events of line ``P - 2`` are still waiting
      - Those events are dropped and counted in ``LATE_DROPS``. No event
-       leaves more than one line after its own
+       leaves more than one line after its own. Events already in a row's
+       merge queue (up to 8 a row) are dropped one per core cycle ahead of any
+       release, and each takes the release slot of that cycle. The rest are
+       dropped at once
 
 Release
 ~~~~~~~
@@ -611,8 +617,9 @@ states, since the pad has no high-impedance state.
 Memory BIST
 -----------
 
-A start is accepted only while ``SOFT_RESET.core`` is 1. A start at any other
-time is refused and sets ``refused``. From an accepted start until the collars
+A start is accepted only while ``SOFT_RESET.core`` is 1 and no BIST run is in
+progress. A start at any other time is refused and sets ``refused``, and a BIST
+run in progress goes on to its end. From an accepted start until the collars
 give the macros back, the functional core logic is held in reset, whatever
 ``SOFT_RESET`` says, and every ``head_data`` valid bit is 0. BIST runs March C-
 (10 operations a word) on all 12 macros at once, with all-zero and all-one
