@@ -236,9 +236,12 @@ and 1 to 3 are the drop sizes.
    * - a word without ``img_sol`` after a complete line
      - the word is dropped and ``IMAGE_ERRORS`` counts 1; words are dropped
        until the next ``img_sol``
+   * - a word without ``img_sol`` after a reset, before the first ``img_sol``
+     - the word is dropped and not counted
    * - a line is complete
-     - it becomes image line ``N``, counted from 0 after reset, and
-       ``LINES_RECEIVED`` counts 1
+     - it becomes image line ``N`` and ``LINES_RECEIVED`` counts 1. Lines are
+       counted from 0 after ``rst_n`` or the core soft reset, and an image
+       soft reset does not restart the count
 
 An image soft reset empties the image FIFO, and the errors of the words that
 are still in it are dropped with them. The cut is the first rising edge of
@@ -261,39 +264,46 @@ Printing
 Web position
 ~~~~~~~~~~~~
 
-The position is a signed 16-bit line number above a 32-bit phase. One line is
-``2**32`` phase units. The encoder is decoded x4. Each change of ``enc_a`` or
-``enc_b`` that is stable for 4 core cycles is an edge, and a pulse of under 3
-core cycles is ignored. A forward edge (``enc_a`` leads ``enc_b``) adds
-``EDGE_SCALE`` to the edge position, and a reverse edge subtracts it. A change
-of both inputs at once is an encoder error, counted in ``ENCODER_ERRORS``, and
-moves nothing. The position is set to the edge position at most 8 core cycles
-after the input change at the pad.
+The position is a 16-bit line number above a 32-bit phase. One line is
+``2**32`` phase units, and line numbers count modulo ``2**16``. The encoder is
+decoded x4. Each change of ``enc_a`` or ``enc_b`` that is stable for 4 core
+cycles is an edge, and a pulse of under 3 core cycles is ignored. A forward
+edge (``enc_a`` leads ``enc_b``) adds ``EDGE_SCALE`` to the edge position, and
+a reverse edge subtracts it. A change of both inputs in the same ``clk_core``
+sample is an encoder error, counted in ``ENCODER_ERRORS``, and moves nothing.
+Changes in different samples are two edges. The position is set to the edge
+position at most 8 core cycles after the input change at the pad.
 
 Between forward edges the position advances every core cycle by
-``INCREMENT = EDGE_SCALE / PERIOD``, where ``PERIOD`` is the measured number of
-core cycles between the last two edges in the same direction. It does not pass
-``edge position + EDGE_SCALE - 1`` and waits just short of the next edge when
-the web slows or stops. After a reverse edge, after the first edge following
-reset, and once ``PERIOD`` passes ``2**24 - 1`` (standstill),
-``INCREMENT`` is 0. Edges closer than 64 core cycles set
-``STATUS.overspeed``. ``EDGE_SCALE`` must not exceed ``0x8000_0000``.
+``INCREMENT``, which is ``EDGE_SCALE / PERIOD`` rounded down. ``PERIOD`` is the
+measured number of core cycles between the last two edges in the same
+direction. The position does not pass ``edge position + EDGE_SCALE - 1`` and
+waits just short of the next edge when the web slows or stops. After a reverse
+edge, after the first edge following reset, and once ``PERIOD`` passes
+``2**24 - 1`` (standstill), ``INCREMENT`` is 0. Edges closer than 64 core
+cycles set ``STATUS.overspeed``. ``EDGE_SCALE`` must not exceed
+``0x8000_0000``.
 
 After reset the position is line -1, phase 0, and the tick line is -1. Each
-time the position's line number exceeds the tick line, the tick line advances
-by one and a line tick is issued, one per core cycle at most. So a line that
-the web crosses twice gives one tick, and a jump made by an edge gives a tick
+time the position's line number exceeds the tick line, which means that their
+16-bit difference taken as signed is positive, the tick line advances by one
+and a line tick is issued, one per core cycle at most. So a line that the
+web crosses twice gives one tick, and a jump made by an edge gives a tick
 as well as one made by counting. The release time is the highest phase
 reached in the tick line, which is cleared at each tick and never falls. The
 current bin is the top 5 bits of the release time. While ``CONTROL.run`` is
-0, the position and tick line stay at their reset values.
+0, the position and tick line stay at their reset values. ``PERIOD`` and
+``INCREMENT`` are measured while ``run`` is 0 as well. Once ``run`` is set, the
+position advances from line -1, phase 0 by ``INCREMENT``, up to
+``EDGE_SCALE - 1`` before the next edge.
 
 Strobe time
 ~~~~~~~~~~~
 
 The print line ``P`` is the line of the tick that opens it. For row ``r`` and
 column ``c`` of print line ``P`` the chip prints image line
-``P - ROW_CONFIG[r].delay``, and a negative line number prints blank. The
+``P - ROW_CONFIG[r].delay``. Row ``r`` prints blank in the first
+``ROW_CONFIG[r].delay`` print lines after ``rst_n`` or the core soft reset. The
 strobe time is the 16-bit fine time
 
 ``t = ROW_CONFIG[r].base + 16 * stretch[P mod (REPEAT_LENGTH + 1)][r] + offset[c][r]``
@@ -322,7 +332,10 @@ Sort and skip rules
        lines stay registered
    * - tick ``P`` arrives while events of line ``P - 2`` are still waiting
      - Those events are dropped and counted in ``LATE_DROPS``. No event
-       leaves more than one line after its own
+       leaves more than one line after its own. Events already in a row's
+       merge queue (up to 8 a row) are dropped one per core cycle ahead of any
+       release, and each takes the release slot of that cycle. The rest are
+       dropped at once
 
 Release
 ~~~~~~~
@@ -341,8 +354,8 @@ rising edge of ``head_clk`` at which the head samples its command takes at most
 waiting event of its row and no other eligible event goes before it. After a
 row has released an event, its next event of the same line waits within 8 core
 cycles. A line of 2,048 events leaves at one event per core cycle while events
-are eligible, and a full line therefore leaves within 2,304 core cycles of its
-tick.
+are eligible, and a full line therefore leaves within 2,304 core cycles from
+its first release to its last.
 
 Head link
 ---------
@@ -400,12 +413,13 @@ between them.
    * - 63:0
      - data
 
-A chip passes each frame on after a fixed 104 ``ring_clk`` cycles, counted
-from the cycle in which it samples the first bit to the cycle in which it
-drives that bit on ``ring_sout``, with the hop count decreased by 1 (modulo
-256). A chip that receives a frame with hop count 0 executes it, sets the
-status bits and, for a read, puts the value in the data field. So a frame sent
-with hop count ``k`` is executed by chip ``k + 1`` counted from the sender.
+A chip passes each frame on with the hop count decreased by 1 (modulo 256).
+The next controller samples each bit 104 rising edges of ``ring_clk`` after
+this chip sampled it (1 edge in the bypass). A chip that receives a frame with
+hop count 0 executes it, sets status bits 3:1 to its outcome and passes bit 0
+on as received. For a read it also puts the value in the data field. So a
+frame sent with hop count ``k`` is executed by chip ``k + 1`` counted from the
+sender.
 
 .. list-table::
    :header-rows: 1
@@ -489,12 +503,13 @@ value and are cleared only by reset.
      - RW
      - 0
      - bits 15:0 row base (fine time), bits 19:16 row delay in lines, 0 to 10
-       (larger values act as 10)
+       (larger values act as 10 and read back as written)
    * - 0x0110
      - ``STATUS``
      - RO
      - 0
-     - bit 0 standstill, bit 1 reverse, bit 2 overspeed (sticky), bit 3 run
+     - bit 0 standstill, bit 1 reverse (the last edge was a reverse edge),
+       bit 2 overspeed (sticky), bit 3 run (a copy of ``CONTROL.run``)
    * - 0x0111
      - ``POSITION``
      - RO
@@ -546,7 +561,8 @@ value and are cleared only by reset.
      - 0
      - 16 bits
 
-Tables are written by commands 3 and 4. Address bits 8:0 select the word.
+Tables are written by commands 3 and 4. Address bits 8:0 select the word, and
+the bits above are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -601,8 +617,9 @@ states, since the pad has no high-impedance state.
 Memory BIST
 -----------
 
-A start is accepted only while ``SOFT_RESET.core`` is 1. A start at any other
-time is refused and sets ``refused``. From an accepted start until the collars
+A start is accepted only while ``SOFT_RESET.core`` is 1 and no BIST run is in
+progress. A start at any other time is refused and sets ``refused``, and a BIST
+run in progress goes on to its end. From an accepted start until the collars
 give the macros back, the functional core logic is held in reset, whatever
 ``SOFT_RESET`` says, and every ``head_data`` valid bit is 0. BIST runs March C-
 (10 operations a word) on all 12 macros at once, with all-zero and all-one
