@@ -181,6 +181,21 @@ module fsc_tb;
 
   always @(negedge rst_n or test_mode) head_level_judged = 0;
 
+  // head_data may change only in the time step of a rising edge of head_clk.
+  // rst_n clears it at once, and in test mode the pads carry scan-out.
+  realtime head_rise_time = -1.0;
+  int head_data_faults = 0;
+
+  always @(posedge head_clk) head_rise_time = $realtime;
+
+  always @(head_data) begin
+    if (monitors_on && rst_n && !test_mode && $realtime != head_rise_time) begin
+      head_data_faults++;
+      fail($sformatf("head_data changed to %h at %0.3f ns, %0.3f ns after the last rising edge of head_clk",
+                     head_data, $realtime, $realtime - head_rise_time));
+    end
+  end
+
   // Ring driver and monitor. The bench is the previous and the next
   // controller: it drives on the falling edge and samples on the rising edge.
 
@@ -1784,6 +1799,107 @@ module fsc_tb;
     end
   endtask
 
+
+  // Core soft reset at random moments while full lines leave at the top line
+  // rate. The head_data monitor judges every change at the pads.
+  task automatic run_head_soft_reset();
+    int rows [4];
+    int moment_random;
+    logic [31:0] value;
+    if (!$value$plusargs("seed=%d", moment_random)) moment_random = 1;
+    power_up();
+    rows = '{32'h0_0400, 32'h0_4400, 32'h0_8800, 32'h0_CC00};
+    for (int round = 0; round < 6; round++) begin
+      int delay;
+      int serial;
+      longint end_cycle;
+      longint rises;
+      int faults_before;
+      bit reset_sent;
+      start_session(0);
+      configure(rows, 64'h0020_0040_0060_0080, 32'h0204_0608, 1, 32'h4000_0000);
+      image_kind = FULL;
+      image_stream = {};
+      queue_image_lines(4);
+      image_paused = 0;
+      start_run();
+      moment_random = moment_random * 1103515245 + 12345;
+      delay = ((moment_random >>> 8) & 32'h7FFF) % 2000;
+      faults_before = head_data_faults;
+      reset_sent = 0;
+      fork
+        web_move(4 * 4, TOP_RATE_EDGE, 1);
+        begin
+          wait (observations.size() > 0);
+          if (round == 1) begin
+            note("BIST request while commands leave");
+            bist_request();
+            bist_status(value);
+            if (value[2:0] != 3'b100) fail($sformatf("BIST_STATUS %h after a request while printing, expected refused", value));
+          end
+          wait_cycles(delay);
+          note($sformatf("round %0d: SOFT_RESET.core set %0d cycles after the first command, head_data %h",
+                         round, delay, head_data));
+          end_cycle = cycle;
+          serial = ring_post(make_frame(0, WRITE, SOFT_RESET, 1));
+          ring_wait(serial);
+          void'(reply_ok(serial, DONE, HOP_CYCLES));
+          reset_sent = 1;
+        end
+      join_any
+      disable fork;
+      if (!reset_sent) fail($sformatf("round %0d: the web stopped before the core soft reset was sent", round));
+      wait_cycles(16);
+      check_session(end_cycle, $sformatf("round %0d before the core soft reset", round));
+      if (observations.size() == 0) fail($sformatf("round %0d: no command left before the core soft reset", round));
+      quiet = 2;
+      quiet_reason = "the core is in soft reset";
+      image_paused = 1;
+      rises = head_rises;
+      wait_cycles(40);
+      if (head_rises < rises + 15) fail("head_clk stopped during the core soft reset");
+      note($sformatf("round %0d: %0d head_data changes off a rising edge of head_clk", round, head_data_faults - faults_before));
+
+      // run the memory BIST under the last soft reset
+      if (round == 5) begin
+        longint bist_started;
+        note("memory BIST under the core soft reset");
+        bist_request();
+        bist_started = cycle;
+        rises = head_rises;
+        while (cycle < bist_started + 5200) @(negedge clk_core);
+        if (head_rises < rises + 2500) fail("head_clk stopped during the memory BIST");
+        bist_status(value);
+        for (int polls = 0; polls < 20 && !value[0]; polls++) bist_status(value);
+        if (value != 32'h0000_0001) fail($sformatf("BIST_STATUS %h after the BIST under the core soft reset, expected 00000001", value));
+      end
+      ring_write(SOFT_RESET, 0);
+      quiet = 0;
+    end
+    if (head_data_faults > 0) fail($sformatf("%0d head_data changes off a rising edge of head_clk", head_data_faults));
+  endtask
+
+  // trst_n released 12.5 ns before a rising edge of tck with tms at 1, and
+  // an IDCODE read that starts at that edge
+  task automatic run_tap_reset();
+    logic [63:0] value;
+    power_up();
+    for (int low_periods = 1; low_periods <= 3; low_periods++) begin
+      tap_instruction(BYPASS);
+      @(negedge tck);
+      tms = 1;
+      #(12.5);
+      trst_n = 0;
+      repeat (low_periods) @(negedge tck);
+      #(12.5);
+      trst_n = 1;
+      tap_walk({"0100", repeat_mode("0", 31), "1", "10"}, 0, value);
+      note($sformatf("trst_n low for %0d tck periods: IDCODE reads %h", low_periods, value[31:0]));
+      if (value[31:0] != IDCODE_VALUE)
+        fail($sformatf("trst_n low for %0d tck periods: IDCODE reads %h in the first scan, expected %h", low_periods, value[31:0], IDCODE_VALUE));
+    end
+  endtask
+
   // main
   initial begin
     wait_cycles(1);
@@ -1799,6 +1915,8 @@ module fsc_tb;
       "image": run_image();
       "clamp_latency": run_clamp_latency();
       "clock_stops": run_clock_stops();
+      "head_soft_reset": run_head_soft_reset();
+      "tap_reset": run_tap_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (cut_frames > 0) fail($sformatf("%0d ring frames were cut", cut_frames));
