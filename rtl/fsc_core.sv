@@ -480,6 +480,7 @@ module fsc_core
   fsc_head_link u_head_link (
     .clk(clk_core),
     .rst_n(head_rst_n),
+    .board_rst_n(core_board_rst_n),
     .head_clk_div(head_clk_div),
     .head_toggle(head_toggle),
     .release_valid(release_valid),

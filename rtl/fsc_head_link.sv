@@ -5,6 +5,7 @@ module fsc_head_link
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic board_rst_n,
   input  logic head_clk_div,
   input  logic head_toggle,
   input  logic release_valid,
@@ -32,9 +33,12 @@ module fsc_head_link
     end
   end
 
-  // present both slots for one head clock cycle
-  always_ff @(posedge head_clk_div or negedge rst_n) begin
-    if (!rst_n) begin
+  // Clear head_data at once only from the board reset. A soft reset or the
+  // BIST hold clears the pair instead, which reaches the pads at the next
+  // rising edge of head_clk_div, so head_data never changes while the head
+  // samples it.
+  always_ff @(posedge head_clk_div or negedge board_rst_n) begin
+    if (!board_rst_n) begin
       head_data <= '0;
     end else begin
       head_data <= slot_pair;

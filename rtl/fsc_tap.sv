@@ -51,16 +51,11 @@ module fsc_tap
   logic status_live;
   logic [28:0] status_copy;
 
-  // assert at once, release on tck
-  fsc_sync #(
-    .WIDTH(1),
-    .RESET_VALUE(1'b0)
-  ) u_reset_sync (
-    .clk(tck),
-    .rst_n(trst_n),
-    .data_in(1'b1),
-    .data_out(tap_rst_n)
-  );
+  // Take trst_n without a synchronizer, so that the controller follows tms
+  // from the first rising edge of tck after trst_n rises. tms must be 1 at
+  // that edge, where every register but the status synchronizers loads its
+  // reset value, so a release close to the edge does no harm.
+  assign tap_rst_n = trst_n;
 
   // step the controller
   always_comb begin
