@@ -28,10 +28,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no clock to hold against.
 set_false_path -hold -from [get_ports ring_rst_n]
-# trst_n asserts at once and the TAP releases it through its own synchronizer.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports trst_n]
-# trst_n has no clock to hold against.
-set_false_path -hold -from [get_ports trst_n]
 
 # soft resets from the ring
 # The soft reset bits cross into the core and image domains through synchronizers.

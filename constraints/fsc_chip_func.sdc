@@ -70,5 +70,14 @@ set_input_delay -clock tck -max 15.0 [get_ports {tms tdi}]
 set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
 set_output_delay -clock tck -max 15.0 [get_ports tdo]
 set_output_delay -clock tck -min 0.0 [get_ports tdo]
+# trst_n is the TAP's asynchronous reset without a synchronizer, so its release is
+# timed against tck. It rises at least 12.5 ns before a rising edge of tck.
+set_input_delay -clock tck -max 37.5 [get_ports trst_n]
+set_input_delay -clock tck -min 0.0 [get_ports trst_n]
+# The release can meet a falling edge of tck at the tdo register, which loads 0, its
+# reset value, while the controller is in Test-Logic-Reset. Its recovery is therefore
+# timed to the falling edge a cycle later, and its removal to the one before.
+set_multicycle_path -setup 2 -from [get_ports trst_n] -to [get_cells {u_core.u_tap.tdo$*}]
+set_multicycle_path -hold 1 -from [get_ports trst_n] -to [get_cells {u_core.u_tap.tdo$*}]
 
 source constraints/fsc_chip_async.sdc
