@@ -116,6 +116,9 @@ Port timing
      - inputs change up to 15 ns after the ``tck`` edge that launches them.
        ``tdo`` is launched on the falling edge and settles 15 ns before the
        tester's sampling edge
+   * - ``trst_n``
+     - falls at any time. It rises after a rising edge of ``tck`` and at
+       least 12.5 ns before the next one, at which ``tms`` must be 1
    * - scan pads
      - inputs change up to 10 ns after the rising edge of the 40 ns shift
        clock, and outputs settle 10 ns before the next one
@@ -143,7 +146,8 @@ reset, to avoid an address or enable change at an SRAM within a clock edge.
    * - core soft reset (``SOFT_RESET.core``)
      - core logic and core registers (not the head clock divider, not the
        memory BIST)
-     - ``head_clk`` keeps running with ``head_data`` 0. The image FIFO is
+     - ``head_clk`` keeps running, and ``head_data`` goes to 0 at a rising
+       edge of ``head_clk``. The image FIFO is
        emptied and ``img_ready`` is low. Frames to core registers are
        refused, and the tables keep their contents
    * - image soft reset (``SOFT_RESET.image``)
@@ -573,7 +577,9 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-``0001``. Test-Logic-Reset selects ``IDCODE``. There is no boundary-scan
+``0001``. Test-Logic-Reset selects ``IDCODE``. After ``trst_n`` rises, the
+controller follows ``tms`` from the next rising edge of ``tck``, so a scan can
+start at that edge. There is no boundary-scan
 register, so ``EXTEST``, ``SAMPLE`` and ``PRELOAD`` are not offered, and every
 code not listed selects ``BYPASS``. ``tdo`` is driven low outside the Shift
 states, since the pad has no high-impedance state.

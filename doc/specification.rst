@@ -473,10 +473,13 @@ Resets
 The pads ``rst_n``, ``ring_rst_n`` and ``trst_n`` assert their resets
 asynchronously. The release of ``rst_n`` and ``ring_rst_n`` passes a
 synchronizer of each domain. The TAP takes ``trst_n`` directly, as IEEE 1149.1
-intends, which is safe because the controller stays in Test-Logic-Reset while
-``tms`` is high. The soft resets from ``SOFT_RESET`` assert and release
-synchronously to avoid an address or enable change at a macro within a clock
-edge, and the tables survive them.
+intends, so the controller follows ``tms`` from the first rising edge of
+``tck`` after ``trst_n`` rises. This is safe because ``tms`` must be high at
+that edge, where every TAP register but the status synchronizers loads its
+reset value. The release of ``trst_n`` is timed against ``tck`` like ``tms``.
+The soft resets from ``SOFT_RESET`` assert and release synchronously to avoid
+an address or enable change at a macro within a clock edge, and the tables
+survive them.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +492,7 @@ edge, and the tables survive them.
      - ``clk_core``
      - ``rst_n``
      - memory BIST sequencer, collars and SRAM wrappers, head clock divider,
-       core side of the ring handshake
+       ``head_data`` register, core side of the ring handshake
    * - ``core_rst_n``
      - ``clk_core``
      - ``rst_n``, and the core soft reset and BIST hold (synchronous)
@@ -498,7 +501,8 @@ edge, and the tables survive them.
    * - ``lane_rst_n[3:0]``, ``merge_rst_n``, ``head_rst_n``
      - ``clk_core``
      - as ``core_rst_n``
-     - one row lane each, the merge queues, the head link
+     - one row lane each, the merge queues, the head link's pairing
+       registers
    * - ``img_rst_n``
      - ``img_clk``
      - ``rst_n``, and the image soft reset (synchronous), held until the
@@ -528,19 +532,21 @@ FIFO through the read side and, synchronized, through the write side, and
 ``img_ready`` stays low until both domains are out of reset. The read side
 stays in reset until it has seen the write side's reset, and the image domain
 until it has seen the read side's. A reset that a stopped clock misses
-therefore still empties the FIFO once that clock runs. The head clock divider
-and the core side of the ring handshake are reset by ``core_board_rst_n``. As a
-result, a soft reset keeps ``head_clk`` running and cannot hang the ring. A
-ring reset clears ``SOFT_RESET`` and ``PMON_CONTROL``, which releases the soft
-resets and stops the process monitor with its count held. An image soft reset
-alone empties the FIFO the same way, and the core goes on printing the lines
-that are complete in the line buffer, while a line that is missing when its
-sort is due prints blank under the skip rule. ``rst_n`` also resets the BIST
-sequencer and the collars, which ends a run in progress. The ring keeps running
-and refuses core frames through its synchronized view of the core reset.
-``trst_n`` alone resets only the TAP, and a BIST run goes on to its end. While
-``test_mode`` is 1, every scanned domain takes its reset straight from
-``rst_n``.
+therefore still empties the FIFO once that clock runs. The head clock divider,
+the ``head_data`` register and the core side of the ring handshake are reset by
+``core_board_rst_n``. As a result, a soft reset keeps ``head_clk`` running and
+cannot hang the ring. It clears the pairing registers, and ``head_data`` takes
+the cleared pair at the next rising edge of ``head_clk_div``, so the pads never
+change while the head samples them. A ring reset clears ``SOFT_RESET`` and
+``PMON_CONTROL``, which releases the soft resets and stops the process monitor
+with its count held. An image soft reset alone empties the FIFO the same way,
+and the core goes on printing the lines that are complete in the line buffer,
+while a line that is missing when its sort is due prints blank under the skip
+rule. ``rst_n`` also resets the BIST sequencer and the collars, which ends a
+run in progress. The ring keeps running and refuses core frames through its
+synchronized view of the core reset. ``trst_n`` alone resets only the TAP, and
+a BIST run goes on to its end. While ``test_mode`` is 1, every scanned domain
+takes its reset straight from ``rst_n``.
 
 The functional core reset is released by seven copies of one register in
 ``u_clock_reset``. Each is loaded from the same term, which is low while the
@@ -563,7 +569,7 @@ domains, which synchronize it, and drives no reset pin.
      - 781
    * - ``g_region[5].release_q``
      - ``head_rst_n``
-     - 80, of which 32 on ``head_clk_div``
+     - 48
    * - ``g_region[6].release_q``
      - ``core_rst_n``
      - 1,669
