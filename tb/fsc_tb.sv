@@ -1799,7 +1799,6 @@ module fsc_tb;
     end
   endtask
 
-
   // Core soft reset at random moments while full lines leave at the top line
   // rate. The head_data monitor judges every change at the pads.
   task automatic run_head_soft_reset();
