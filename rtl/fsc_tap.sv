@@ -293,4 +293,10 @@ module fsc_tap
     end
   end
 
+  // The release of trst_n is timed to the falling edge of tck a cycle after
+  // the nearest one at the tdo register. Both values it can take there are 0,
+  // since the controller is in Test-Logic-Reset and that state loads 0.
+  tdo_low_in_reset_state: assert property (@(posedge tck) disable iff (!tap_rst_n)
+    !(state == TEST_LOGIC_RESET) || !tdo);
+
 endmodule
