@@ -76,7 +76,8 @@ set_input_delay -clock tck -max 27.5 [get_ports trst_n]
 set_input_delay -clock tck -min 0.0 [get_ports trst_n]
 # The release can meet a falling edge of tck at the tdo register, which loads 0, its
 # reset value, while the controller is in Test-Logic-Reset. Its recovery is therefore
-# timed to the falling edge a cycle later, and its removal to the one before.
+# timed to the falling edge a cycle later, and its removal to the one before. The TAP's
+# assertion tdo_low_in_reset_state checks that tdo loads 0 in Test-Logic-Reset.
 set_multicycle_path -setup 2 -from [get_ports trst_n] -to [get_cells {u_core.u_tap.tdo$*}]
 set_multicycle_path -hold 1 -from [get_ports trst_n] -to [get_cells {u_core.u_tap.tdo$*}]
 
