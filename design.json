@@ -50,7 +50,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=late_bases", "+test=web", "+test=writes", "+test=bist",
                  "+test=resets_side", "+test=resets_core", "+test=image", "+test=clamp_latency",
-                 "+test=clock_stops"]
+                 "+test=clock_stops", "+test=image_clock_stop"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fsc_model_pkg.sv",

@@ -1784,6 +1784,84 @@ module fsc_tb;
     end
   endtask
 
+  // send queued words, then stop img_clk low after the edge that transfers
+  // the last of them, or after a few more edges
+  task automatic send_and_stop(longint words, int extra_edges);
+    longint target;
+    target = image_words_accepted + words;
+    image_paused = 0;
+    while (image_words_accepted < target) begin
+      @(posedge img_clk);
+      #(0.5);
+    end
+    image_paused = 1;
+    repeat (extra_edges) begin
+      @(posedge img_clk);
+      #(0.5);
+    end
+    image_clock_stopped = 1;
+    note($sformatf("img_clk stopped %0d edges after the transfer of word %0d", extra_edges, image_words_accepted));
+  endtask
+
+  task automatic restart_image_clock();
+    image_clock_stopped = 0;
+    repeat (4) @(posedge img_clk);
+  endtask
+
+  // lines, a stray word and a cut, each followed by a stop of img_clk
+  task automatic run_image_clock_stop();
+    int rows [4];
+    power_up();
+    start_session(0);
+    rows = '{32'h0_0400, 32'h0_4400, 32'h0_8800, 32'h0_CC00};
+    configure(rows, 64'h0020_0040_0060_0080, 32'h0204_0608, 1, 32'h4000_0000);
+    image_kind = RANDOM;
+    image_seed = 23;
+    image_paused = 1;
+
+    note("line 0, then img_clk stopped at the edge of its last word");
+    queue_image_lines(1);
+    send_and_stop(256, 0);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 0, 1, "stopped after line 0");
+
+    note("a stray word after line 0, then img_clk stopped at its edge");
+    restart_image_clock();
+    image_stream.push_back({1'b0, 16'h5555});
+    send_and_stop(1, 0);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 1, 1, "stopped after a stray word");
+
+    note("100 words of a line, cut by the first word of line 1, then img_clk stopped at the cut");
+    restart_image_clock();
+    for (int k = 0; k < 100; k++) image_stream.push_back({k == 0, 16'hFFFF});
+    queue_image_lines(1);
+    send_and_stop(101, 0);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 2, 1, "stopped at a cut");
+
+    note("the rest of line 1, then img_clk stopped one edge after its last word");
+    restart_image_clock();
+    send_and_stop(255, 1);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 2, 2, "stopped one edge after line 1");
+
+    note("lines 2 and 3, then img_clk stopped at the edge of the last word");
+    restart_image_clock();
+    queue_image_lines(2);
+    send_and_stop(512, 0);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 2, 4, "stopped after line 3");
+
+    note("printing lines 0 to 3 with img_clk stopped");
+    start_run();
+    web_move(4 * 4 + 3, TOP_RATE_EDGE, 1);
+    // Wait until the checker requires every event of line 3.
+    wait_cycles(5200);
+    check_session(cycle, "image_clock_stop");
+    check_counters(0, 0, session_clamp_low, session_clamp_high, 2, 4, "image_clock_stop");
+  endtask
+
   // main
   initial begin
     wait_cycles(1);
@@ -1799,6 +1877,7 @@ module fsc_tb;
       "image": run_image();
       "clamp_latency": run_clamp_latency();
       "clock_stops": run_clock_stops();
+      "image_clock_stop": run_image_clock_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (cut_frames > 0) fail($sformatf("%0d ring frames were cut", cut_frames));
