@@ -1,14 +1,20 @@
 // Asynchronous FIFO with Gray pointers
 
 module fsc_cdc_fifo #(
-  parameter int WIDTH = 66,
-  parameter int DEPTH = 16
+  parameter int LANE_WIDTH = 16,
+  parameter int LANES = 4,
+  parameter int STATUS_WIDTH = 2,
+  parameter int DEPTH = 16,
+  parameter int WIDTH = STATUS_WIDTH + LANES * LANE_WIDTH
 ) (
   input  logic write_clk,
   input  logic write_rst_n,
   input  logic scan_en,
+  input  logic [LANES-1:0] lane_write,
+  input  logic next_lane_write,
   input  logic write,
-  input  logic [WIDTH-1:0] write_data,
+  input  logic [STATUS_WIDTH-1:0] write_status,
+  input  logic [LANE_WIDTH-1:0] write_word,
   output logic full,
   output logic [$clog2(DEPTH):0] free_count,
   output logic write_restart,
@@ -34,7 +40,9 @@ module fsc_cdc_fifo #(
   logic [POINTER_BITS-1:0] read_gray_late;
   logic [POINTER_BITS-1:0] read_pointer_seen;
   logic [POINTER_BITS-1:0] write_used;
-  logic [DEPTH-1:0] row_enable;
+  logic room_next;
+  logic [ADDRESS_BITS-1:0] write_row;
+  logic [ADDRESS_BITS-1:0] next_row;
   logic [WIDTH-1:0] storage [DEPTH];
 
   logic read_active;
@@ -120,29 +128,59 @@ module fsc_cdc_fifo #(
     end
   end
 
-  // store one row per gated write clock
+  // Each lane and the status of a row have their own gated clock, so that
+  // a word goes from the pads straight into its row. The current row is
+  // filled lane by lane and is behind the write pointer only from the edge
+  // that writes its status. A cut writes the first word of the new line into
+  // the next row, which needs one more free row.
+  assign room_next = (write_used != POINTER_BITS'(DEPTH - 1));
+  assign write_row = write_pointer[ADDRESS_BITS-1:0];
+  assign next_row = write_pointer_next[ADDRESS_BITS-1:0];
+
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
-    logic row_clk;
-    logic [WIDTH-1:0] row_data;
+    logic current_row;
+    logic cut_row;
 
-    assign row_enable[row] = write_accept && (write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(row));
+    assign current_row = (write_row == ADDRESS_BITS'(row));
+    assign cut_row = next_lane_write && room_next && (next_row == ADDRESS_BITS'(row));
 
-    fsc_clock_gate u_row_gate (
-      .clk(write_clk),
-      .enable(row_enable[row]),
-      .test_enable(scan_en),
-      .gated_clk(row_clk)
-    );
+    for (genvar field = 0; field <= LANES; field++) begin : g_field
+      localparam int FIELD_WIDTH = (field < LANES) ? LANE_WIDTH : STATUS_WIDTH;
 
-    always_ff @(posedge row_clk or negedge write_rst_n) begin
-      if (!write_rst_n) begin
-        row_data <= '0;
-      end else begin
-        row_data <= write_data;
+      logic field_enable;
+      logic field_clk;
+      logic [FIELD_WIDTH-1:0] field_data;
+      logic [FIELD_WIDTH-1:0] row_data;
+
+      // select the field
+      if (field == 0) begin : g_first
+        assign field_enable = !full && ((lane_write[field] && current_row) || cut_row);
+        assign field_data = write_word;
+      end else if (field < LANES) begin : g_lane
+        assign field_enable = !full && lane_write[field] && current_row;
+        assign field_data = write_word;
+      end else begin : g_status
+        assign field_enable = write_accept && current_row;
+        assign field_data = write_status;
       end
-    end
 
-    assign storage[row] = row_data;
+      fsc_clock_gate u_gate (
+        .clk(write_clk),
+        .enable(field_enable),
+        .test_enable(scan_en),
+        .gated_clk(field_clk)
+      );
+
+      always_ff @(posedge field_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+          row_data <= '0;
+        end else begin
+          row_data <= field_data;
+        end
+      end
+
+      assign storage[row][LANE_WIDTH*field +: FIELD_WIDTH] = row_data;
+    end
   end
 
   // open the read side after its reset

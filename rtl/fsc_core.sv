@@ -69,8 +69,11 @@ module fsc_core
   logic [PHASE_BITS-1:0] active_increment;
 
   // image path
+  logic [3:0] fifo_lane_write;
+  logic fifo_next_lane_write;
   logic fifo_write;
-  logic [65:0] fifo_write_data;
+  logic [1:0] fifo_write_status;
+  logic [15:0] fifo_write_word;
   logic fifo_full;
   logic [4:0] fifo_free_count;
   logic fifo_write_restart;
@@ -236,21 +239,29 @@ module fsc_core
     .img_sol(img_sol),
     .img_data(img_data),
     .img_ready(img_ready),
+    .fifo_lane_write(fifo_lane_write),
+    .fifo_next_lane_write(fifo_next_lane_write),
     .fifo_write(fifo_write),
-    .fifo_write_data(fifo_write_data),
+    .fifo_write_status(fifo_write_status),
+    .fifo_write_word(fifo_write_word),
     .fifo_free_count(fifo_free_count),
     .fifo_restart(fifo_write_restart)
   );
 
   fsc_cdc_fifo #(
-    .WIDTH(66),
+    .LANE_WIDTH(16),
+    .LANES(4),
+    .STATUS_WIDTH(2),
     .DEPTH(FIFO_DEPTH)
   ) u_image_fifo (
     .write_clk(img_clk),
     .write_rst_n(fifo_write_rst_n),
     .scan_en(scan_en),
+    .lane_write(fifo_lane_write),
+    .next_lane_write(fifo_next_lane_write),
     .write(fifo_write),
-    .write_data(fifo_write_data),
+    .write_status(fifo_write_status),
+    .write_word(fifo_write_word),
     .full(fifo_full),
     .free_count(fifo_free_count),
     .write_restart(fifo_write_restart),

@@ -1666,6 +1666,9 @@ module fsc_tb;
   // Each img_sol word after the first cuts a line of one word, so each is an
   // image error. An image soft reset lands in the middle of the burst, and
   // its cut is the first img_clk edge with img_ready low.
+  localparam int CUT_DROPPED_EDGES = 4;
+  localparam int CUT_COUNTED_EDGES = 6;
+
   task automatic image_errors_at_cut(int start, int burst, string label);
     logic [63:0] errors_before;
     logic [63:0] errors_after;
@@ -1706,12 +1709,12 @@ module fsc_tb;
     allowed = 0;
     for (int i = 1; i < transfer_edges.size(); i++) begin
       offsets = {offsets, $sformatf(" %0d", cut_edge - transfer_edges[i])};
-      if (cut_edge - transfer_edges[i] > 6) allowed++;
+      if (cut_edge - transfer_edges[i] > CUT_DROPPED_EDGES) allowed++;
     end
     note($sformatf("%s: %0d errors counted, transferred this many img_clk edges before the cut:%s", label, errors_after - errors_before, offsets));
     if (errors_after - errors_before > 64'(allowed))
-      fail($sformatf("%s: %0d errors counted, but only %0d were transferred more than 6 edges before the cut", label, errors_after - errors_before, allowed));
-    if (transfer_edges.size() == 2 && cut_edge - transfer_edges[1] >= 8 && errors_after - errors_before != 1)
+      fail($sformatf("%s: %0d errors counted, but only %0d were transferred more than %0d edges before the cut", label, errors_after - errors_before, allowed, CUT_DROPPED_EDGES));
+    if (transfer_edges.size() == 2 && cut_edge - transfer_edges[1] >= CUT_COUNTED_EDGES && errors_after - errors_before != 1)
       fail($sformatf("%s: a lone error %0d edges before the cut was not counted", label, cut_edge - transfer_edges[1]));
   endtask
 
