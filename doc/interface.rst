@@ -219,6 +219,11 @@ image FIFO is nearly full, while the line buffer has no free line slot, and
 while the core or the image domain is in reset. It stays low until both
 domains are out of reset.
 
+A transferred word reaches the core without any later rising edge of
+``img_clk``. You can therefore stop ``img_clk`` right after the edge that
+transfers the last word of a job, and a line completed, a stray word or a cut
+at that edge is still received and counted.
+
 Word ``k`` of a line (0 to 255) fills bits ``16*(k%4)+15`` to ``16*(k%4)`` of
 line word ``w = k/4``. Line word ``w`` holds row ``w/16`` and the 32 columns
 from ``32*(w%16)``. Nozzle ``j`` of the word (0 to 31) has its 2-bit drop code
@@ -242,11 +247,12 @@ and 1 to 3 are the drop sizes.
 
 An image soft reset empties the image FIFO, and the errors of the words that
 are still in it are dropped with them. The cut is the first rising edge of
-``img_clk`` at which ``img_ready`` is low for the reset. An error whose word is
-transferred within 6 cycles before the cut is not counted. An error whose word
-is transferred 8 or more cycles before the cut is counted if, since the image
+``img_clk`` at which ``img_ready`` is low for the reset. At the rated clocks
+(``img_clk`` 100 MHz, ``clk_core`` 117.5 MHz), an error whose word is
+transferred within 4 cycles before the cut is not counted. An error whose word
+is transferred 6 or more cycles before the cut is counted if, since the image
 domain's last reset, only the first word of a line came before it. An error
-behind other words waits for their entries, so it can be dropped up to about 12
+behind other words waits for their entries, so it can be dropped up to about 10
 cycles before the cut, depending on how many entries wait.
 
 The line buffer holds 16 lines. Image line ``N`` is written only once print

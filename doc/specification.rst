@@ -71,13 +71,14 @@ overspeed (edges closer than 64 cycles).
    * - image input
      - ``fsc_image_in``
      - image
-     - input registers, 16-to-64-bit packing, start-of-line check,
+     - start-of-line check, lane and row selects of the FIFO writes,
        ``img_ready``
      - 400
    * - image FIFO
      - ``fsc_cdc_fifo``
      - image to core
-     - Gray-pointer asynchronous FIFO, 16 entries
+     - Gray-pointer asynchronous FIFO, 16 entries written one 16-bit lane
+       at a time
      - 1,400
    * - line buffer
      - ``fsc_line_buffer``
@@ -459,6 +460,25 @@ of at most 8 ns, with no other exception on it.
      - FIFO resets
      - each side's reset synchronized into the other domain
 
+The image input writes each word from the pads straight into its 16-bit lane
+of the FIFO row at the write pointer. The row's error and first bits and the
+pointer are written at the edge of the row's fourth word or of an error mark,
+so an entry is complete behind the pointer at the edge that transfers its last
+word and needs no later ``img_clk`` edge. A cut writes its error mark into the
+current row and the first word of the new line into the next row at the same
+edge. The read side only reads rows behind the synchronized pointer, so it
+never sees a row that is being filled.
+
+``img_ready`` is registered from the free count, which does not yet include
+the entries committed at the edge that loads ``img_ready`` and at the next one.
+With the extra row of a cut, ``img_ready`` therefore needs 3 free entries. At
+full rate the host fills an entry every 40 ns. A new entry reaches the read
+side 3 core edges after its pointer moves and is popped within 2 more core
+cycles, and the read pointer takes 3 ``img_clk`` edges and the ``img_ready``
+register to come back, about 80 ns or 2 entries in all. Five entries keep the
+host at full rate, and the other 11 of the 16 cover the core cycles in which
+the line buffer takes no FIFO write.
+
 A reset of one side alone must neither create nor lose a request in the ring
 and TAP handshakes. With toggle signalling, a side that is reset while the
 other is not returns its toggle to 0 and can look like a new request, for
@@ -755,10 +775,14 @@ estimates until the first placement.
      - margin
    * - image inputs
      - 10 - 4.5 (input delay) - 0.3 (uncertainty) = 5.2 ns from the pad to
-       the first register, plus the ``img_clk`` insertion delay
-     - about 4.5 ns. Hold needs the data path within 0.95 ns of the clock
-       insertion delay, and the input registers are therefore placed beside
-       the west pads
+       the FIFO lane registers and the enables of their clock gates, plus the
+       ``img_clk`` insertion delay at the capturing cell
+     - about 2.4 ns (estimate from a synthesis of the image input and FIFO
+       alone, with ideal clocks and no repair). The worst paths run five
+       gates from ``img_valid`` to the line state and the clock-gate
+       enables. Hold needs the data path within 0.95 ns of the clock
+       insertion delay, and the FIFO rows are therefore placed beside the
+       west pads
    * - ``img_ready``
      - 10 - 2.0 - 0.3 = 7.7 ns for clock insertion (1.0), clock-to-output
        (0.5), wire (0.2) and output pad (4.2)
