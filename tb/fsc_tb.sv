@@ -1856,13 +1856,26 @@ module fsc_tb;
     wait_cycles(300);
     check_counters(0, 0, 0, 0, 2, 4, "stopped after line 3");
 
-    note("printing lines 0 to 3 with img_clk stopped");
+    // The 283 entries so far leave the write pointer at row 11. Three more
+    // entries and a mark put the last entry of line 4 in row 14, and a cut
+    // two edges after it writes the next row while row 14 is still unread.
+    note("12 words cut by line 4, then a line of one word cut by line 5 right after line 4");
+    restart_image_clock();
+    for (int k = 0; k < 12; k++) image_stream.push_back({k == 0, 16'hFFFF});
+    queue_image_lines(1);
+    image_stream.push_back({1'b1, 16'h0F0F});
+    queue_image_lines(1);
+    send_and_stop(12 + 256 + 1 + 256, 0);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 4, 6, "stopped after line 5");
+
+    note("printing lines 0 to 5 with img_clk stopped");
     start_run();
-    web_move(4 * 4 + 3, TOP_RATE_EDGE, 1);
-    // Wait until the checker requires every event of line 3.
+    web_move(4 * 6 + 3, TOP_RATE_EDGE, 1);
+    // Wait until the checker requires every event of line 5.
     wait_cycles(5200);
     check_session(cycle, "image_clock_stop");
-    check_counters(0, 0, session_clamp_low, session_clamp_high, 2, 4, "image_clock_stop");
+    check_counters(0, 0, session_clamp_low, session_clamp_high, 4, 6, "image_clock_stop");
   endtask
 
   // main
