@@ -401,5 +401,5 @@ These weaknesses remain. None has a test in the bench:
   run r35 ended with -0.057 ns of shift-mode hold at `img_data[1]`. The
   release runs r29 and r33 ended their fast pass at -0.000 ns and passed.
 - The `IMAGE_ERRORS` rule at the cut of an image soft reset leaves errors
-  transferred 7 to about 12 `img_clk` cycles before the cut open, because the
+  transferred 5 to about 10 `img_clk` cycles before the cut open, because the
   result depends on how many entries wait in the image FIFO.
