@@ -1681,6 +1681,9 @@ module fsc_tb;
   // Each img_sol word after the first cuts a line of one word, so each is an
   // image error. An image soft reset lands in the middle of the burst, and
   // its cut is the first img_clk edge with img_ready low.
+  localparam int CUT_DROPPED_EDGES = 4;
+  localparam int CUT_COUNTED_EDGES = 6;
+
   task automatic image_errors_at_cut(int start, int burst, string label);
     logic [63:0] errors_before;
     logic [63:0] errors_after;
@@ -1721,12 +1724,12 @@ module fsc_tb;
     allowed = 0;
     for (int i = 1; i < transfer_edges.size(); i++) begin
       offsets = {offsets, $sformatf(" %0d", cut_edge - transfer_edges[i])};
-      if (cut_edge - transfer_edges[i] > 6) allowed++;
+      if (cut_edge - transfer_edges[i] > CUT_DROPPED_EDGES) allowed++;
     end
     note($sformatf("%s: %0d errors counted, transferred this many img_clk edges before the cut:%s", label, errors_after - errors_before, offsets));
     if (errors_after - errors_before > 64'(allowed))
-      fail($sformatf("%s: %0d errors counted, but only %0d were transferred more than 6 edges before the cut", label, errors_after - errors_before, allowed));
-    if (transfer_edges.size() == 2 && cut_edge - transfer_edges[1] >= 8 && errors_after - errors_before != 1)
+      fail($sformatf("%s: %0d errors counted, but only %0d were transferred more than %0d edges before the cut", label, errors_after - errors_before, allowed, CUT_DROPPED_EDGES));
+    if (transfer_edges.size() == 2 && cut_edge - transfer_edges[1] >= CUT_COUNTED_EDGES && errors_after - errors_before != 1)
       fail($sformatf("%s: a lone error %0d edges before the cut was not counted", label, cut_edge - transfer_edges[1]));
   endtask
 
@@ -1899,6 +1902,97 @@ module fsc_tb;
     end
   endtask
 
+  // send queued words, then stop img_clk low after the edge that transfers
+  // the last of them, or after a few more edges
+  task automatic send_and_stop(longint words, int extra_edges);
+    longint target;
+    target = image_words_accepted + words;
+    image_paused = 0;
+    while (image_words_accepted < target) begin
+      @(posedge img_clk);
+      #(0.5);
+    end
+    image_paused = 1;
+    repeat (extra_edges) begin
+      @(posedge img_clk);
+      #(0.5);
+    end
+    image_clock_stopped = 1;
+    note($sformatf("img_clk stopped %0d edges after the transfer of word %0d", extra_edges, image_words_accepted));
+  endtask
+
+  task automatic restart_image_clock();
+    image_clock_stopped = 0;
+    repeat (4) @(posedge img_clk);
+  endtask
+
+  // lines, a stray word and a cut, each followed by a stop of img_clk
+  task automatic run_image_clock_stop();
+    int rows [4];
+    power_up();
+    start_session(0);
+    rows = '{32'h0_0400, 32'h0_4400, 32'h0_8800, 32'h0_CC00};
+    configure(rows, 64'h0020_0040_0060_0080, 32'h0204_0608, 1, 32'h4000_0000);
+    image_kind = RANDOM;
+    image_seed = 23;
+    image_paused = 1;
+
+    note("line 0, then img_clk stopped at the edge of its last word");
+    queue_image_lines(1);
+    send_and_stop(256, 0);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 0, 1, "stopped after line 0");
+
+    note("a stray word after line 0, then img_clk stopped at its edge");
+    restart_image_clock();
+    image_stream.push_back({1'b0, 16'h5555});
+    send_and_stop(1, 0);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 1, 1, "stopped after a stray word");
+
+    note("100 words of a line, cut by the first word of line 1, then img_clk stopped at the cut");
+    restart_image_clock();
+    for (int k = 0; k < 100; k++) image_stream.push_back({k == 0, 16'hFFFF});
+    queue_image_lines(1);
+    send_and_stop(101, 0);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 2, 1, "stopped at a cut");
+
+    note("the rest of line 1, then img_clk stopped one edge after its last word");
+    restart_image_clock();
+    send_and_stop(255, 1);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 2, 2, "stopped one edge after line 1");
+
+    note("lines 2 and 3, then img_clk stopped at the edge of the last word");
+    restart_image_clock();
+    queue_image_lines(2);
+    send_and_stop(512, 0);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 2, 4, "stopped after line 3");
+
+    // The 283 entries so far leave the write pointer at row 11. Three more
+    // entries and a mark put the last entry of line 4 in row 14, and a cut
+    // two edges after it writes the next row while row 14 is still unread.
+    note("12 words cut by line 4, then a line of one word cut by line 5 right after line 4");
+    restart_image_clock();
+    for (int k = 0; k < 12; k++) image_stream.push_back({k == 0, 16'hFFFF});
+    queue_image_lines(1);
+    image_stream.push_back({1'b1, 16'h0F0F});
+    queue_image_lines(1);
+    send_and_stop(12 + 256 + 1 + 256, 0);
+    wait_cycles(300);
+    check_counters(0, 0, 0, 0, 4, 6, "stopped after line 5");
+
+    note("printing lines 0 to 5 with img_clk stopped");
+    start_run();
+    web_move(4 * 6 + 3, TOP_RATE_EDGE, 1);
+    // Wait until the checker requires every event of line 5.
+    wait_cycles(5200);
+    check_session(cycle, "image_clock_stop");
+    check_counters(0, 0, session_clamp_low, session_clamp_high, 4, 6, "image_clock_stop");
+  endtask
+
   // main
   initial begin
     wait_cycles(1);
@@ -1916,6 +2010,11 @@ module fsc_tb;
       "clock_stops": run_clock_stops();
       "head_soft_reset": run_head_soft_reset();
       "tap_reset": run_tap_reset();
+      "reset_edges": begin
+        run_head_soft_reset();
+        run_tap_reset();
+      end
+      "image_clock_stop": run_image_clock_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (cut_frames > 0) fail($sformatf("%0d ring frames were cut", cut_frames));
