@@ -45,6 +45,7 @@ module fsc_ring
   logic fin_q;
   logic sin_q;
   logic bypass;
+  logic bypass_open;
   logic frame_active;
   logic [6:0] bit_count;
   logic hop_patch;
@@ -104,6 +105,14 @@ module fsc_ring
     end
   end
 
+  // Enter the bypass with ring_fout low, and pass frames only after ring_fin
+  // has been low, so that the frame leaving when the reset is asserted is cut
+  // and the one arriving is dropped, never joined. This flop has no reset
+  // because it must move while the ring logic is held in reset.
+  always_ff @(posedge ring_clk) begin
+    bypass_open <= bypass && (bypass_open || !ring_fin);
+  end
+
   // count the bits of the frame being received
   assign frame_active = fin_q && !bypass;
 
@@ -151,7 +160,7 @@ module fsc_ring
   // the ring logic is held in reset.
   always_ff @(posedge ring_clk) begin
     ring_sout <= bypass ? ring_sin : data_line[DELAY_STAGES-1];
-    ring_fout <= bypass ? ring_fin : frame_line[DELAY_STAGES-1];
+    ring_fout <= bypass ? (bypass_open && ring_fin) : frame_line[DELAY_STAGES-1];
   end
 
   // split the received frame
@@ -212,16 +221,20 @@ module fsc_ring
   always_ff @(posedge ring_clk or negedge ring_rst_sync_n) begin
     if (!ring_rst_sync_n) begin
       request_level <= 1'b0;
-      request_command <= '0;
-      request_address <= '0;
-      request_data <= '0;
     end else if (launch) begin
       request_level <= 1'b1;
+    end else if (acknowledge_sync) begin
+      request_level <= 1'b0;
+    end
+  end
+
+  // The request words have no reset. The core may be copying them when the
+  // ring reset is asserted, and the request level already qualifies them.
+  always_ff @(posedge ring_clk) begin
+    if (launch) begin
       request_command <= frame_command;
       request_address <= frame_address;
       request_data <= frame_data;
-    end else if (acknowledge_sync) begin
-      request_level <= 1'b0;
     end
   end
 
