@@ -44,6 +44,7 @@ module fsc_mbist
   logic accept;
   logic status_ack_sync;
   logic status_request_sync;
+  logic publish;
   logic [3:0] wait_count;
   logic [2:0] element;
   logic operation;
@@ -304,15 +305,23 @@ module fsc_mbist
     .data_out(status_request_sync)
   );
 
+  assign publish = primed && (status_ack_sync == bist_status_toggle) && (publish_pending || status_request_sync || (live_status != bist_status));
+
   always_ff @(posedge clk_core or negedge core_board_rst_n) begin
     if (!core_board_rst_n) begin
-      bist_status <= '0;
       bist_status_toggle <= 1'b0;
       publish_pending <= 1'b1;
-    end else if (primed && (status_ack_sync == bist_status_toggle) && (publish_pending || status_request_sync || (live_status != bist_status))) begin
-      bist_status <= live_status;
+    end else if (publish) begin
       bist_status_toggle <= !bist_status_toggle;
       publish_pending <= 1'b0;
+    end
+  end
+
+  // The published word has no reset, because the TAP can be copying it when
+  // rst_n is asserted. The toggle and the live flag qualify it.
+  always_ff @(posedge clk_core) begin
+    if (publish) begin
+      bist_status <= live_status;
     end
   end
 

@@ -164,39 +164,54 @@ module fsc_registers
   assign table_data = data_q;
 
   // Answer with the data field for the frame, the request data unless a
-  // read returns a value, then raise the acknowledge a cycle later with the
-  // answer held. The acknowledge falls once the request has fallen.
-  always_ff @(posedge clk_core or negedge core_board_rst_n) begin
-    if (!core_board_rst_n) begin
-      acknowledge_level <= 1'b0;
-      acknowledge_status <= '0;
-      acknowledge_data <= '0;
-    end else begin
-      if (state == EXECUTE) begin
-        acknowledge_data <= data_q;
-        if (!admit || !core_running) begin
-          acknowledge_status <= STATUS_REFUSED;
-        end else if (command_table) begin
-          acknowledge_status <= table_accept ? STATUS_DONE : STATUS_REFUSED;
-        end else if (command_read && known) begin
-          acknowledge_status <= STATUS_DONE;
-          acknowledge_data <= read_value;
-        end else if (command_write && writable) begin
-          acknowledge_status <= STATUS_DONE;
-        end else begin
-          acknowledge_status <= STATUS_ERROR;
-          if (command_read) begin
-            acknowledge_data <= '0;
-          end
+  // read returns a value. The answer words have no reset, because the ring
+  // takes them at its status patch, which can come after rst_n is asserted.
+  always_ff @(posedge clk_core) begin
+    if (state == EXECUTE) begin
+      acknowledge_data <= data_q;
+      if (!admit || !core_running) begin
+        acknowledge_status <= STATUS_REFUSED;
+      end else if (command_table) begin
+        acknowledge_status <= table_accept ? STATUS_DONE : STATUS_REFUSED;
+      end else if (command_read && known) begin
+        acknowledge_status <= STATUS_DONE;
+        acknowledge_data <= read_value;
+      end else if (command_write && writable) begin
+        acknowledge_status <= STATUS_DONE;
+      end else begin
+        acknowledge_status <= STATUS_ERROR;
+        if (command_read) begin
+          acknowledge_data <= '0;
         end
-      end
-      if (state == ANSWER) begin
-        acknowledge_level <= 1'b1;
-      end else if (!request_sync) begin
-        acknowledge_level <= 1'b0;
       end
     end
   end
+
+  // Raise the acknowledge a cycle after the answer, and drop it once the
+  // request has fallen.
+  always_ff @(posedge clk_core or negedge core_board_rst_n) begin
+    if (!core_board_rst_n) begin
+      acknowledge_level <= 1'b0;
+    end else if (state == ANSWER) begin
+      acknowledge_level <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge_level <= 1'b0;
+    end
+  end
+
+  // Keep the request words of the last core edge for the check below.
+  // Nothing else reads them, so synthesis removes them with the assertion.
+  logic request_level_seen;
+  logic [83:0] request_words_seen;
+
+  always_ff @(posedge clk_core) begin
+    request_level_seen <= request_level;
+    request_words_seen <= {request_command, request_address, request_data};
+  end
+
+  // the ring holds the request words while this side can copy them
+  request_words_held: assert property (@(posedge clk_core) disable iff (!core_board_rst_n)
+    !(request_level_seen || request_sync) || (request_words_seen == {request_command, request_address, request_data}));
 
   // write the control registers
   always_ff @(posedge clk_core or negedge core_rst_n) begin
