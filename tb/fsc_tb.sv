@@ -1899,6 +1899,209 @@ module fsc_tb;
     end
   endtask
 
+  // Ring resets against traffic. These sections drive the ring and collect
+  // what leaves it on their own, because frames cut by a reset never come
+  // back and would stall the shared sender and monitor.
+
+  bit piece_collect = 0;
+  bit piece_active = 0;
+  int piece_length = 0;
+  logic [127:0] piece_bits;
+  logic [127:0] pieces[$];
+  int piece_lengths[$];
+
+  always @(posedge ring_clk) begin
+    if (piece_collect && ring_fout) begin
+      if (!piece_active) begin
+        piece_active = 1;
+        piece_length = 0;
+        piece_bits = 0;
+      end
+      piece_bits = {piece_bits[126:0], ring_sout};
+      piece_length++;
+    end
+    else if (piece_active) begin
+      piece_active = 0;
+      pieces.push_back(piece_bits);
+      piece_lengths.push_back(piece_length);
+    end
+  end
+
+  // send one frame from the next falling edge, then idle cycles
+  task automatic drive_frame(logic [95:0] frame, int idle);
+    for (int i = 95; i >= 0; i--) begin
+      @(negedge ring_clk);
+      ring_fin = 1;
+      ring_sin = frame[i];
+    end
+    repeat (idle) begin
+      @(negedge ring_clk);
+      ring_fin = 0;
+      ring_sin = 0;
+    end
+  endtask
+
+  // A piece must be one sent frame, passed on with its hop count decreased
+  // or passed unchanged in the bypass, or the first bits of one. Return 1
+  // for a whole frame.
+  function automatic bit judge_piece(logic [127:0] bits, int length, logic [95:0] sent[$], string label);
+    logic [95:0] forms[$];
+    foreach (sent[i]) begin
+      forms.push_back({sent[i][95:88] - 8'd1, sent[i][87:0]});
+      forms.push_back(sent[i]);
+    end
+    if (length > 96) begin
+      fail($sformatf("%s: a piece of %0d bits left on ring_sout, longer than a frame", label, length));
+      return 0;
+    end
+    foreach (forms[i]) begin
+      if ((bits & ((128'd1 << length) - 1)) == 128'(forms[i] >> (96 - length))) return length == 96;
+    end
+    fail($sformatf("%s: a piece of %0d bits (%h) left on ring_sout that no sent frame starts with",
+                   label, length, bits[95:0]));
+    return 0;
+  endfunction
+
+  task automatic run_ring_resets();
+    logic [95:0] sent[$];
+    int whole;
+    int cut;
+    int done_count;
+    int refused_count;
+    monitors_on = 0;
+    piece_collect = 1;
+
+    // The tracker case: frames for the next chip start 103 cycles apart, and
+    // ring_rst_n falls while the first leaves and the second arrives.
+    note("ring_rst_n while a frame leaves and the next arrives");
+    whole = 0;
+    cut = 0;
+    for (int k = 0; k <= 22; k++) begin
+      int delay;
+      int low;
+      bit found;
+      delay = (k == 22) ? 91 : 4 + 4 * k + k % 4;
+      low = 20 + (k * 37) % 101;
+      sent = {};
+      for (int f = 0; f < 3; f++) sent.push_back(make_frame(1, WRITE, (f == 1) ? 16'h0104 : 16'h0101, {$urandom, $urandom}));
+      pieces = {};
+      piece_lengths = {};
+      fork
+        begin
+          drive_frame(sent[0], 7);
+          drive_frame(sent[1], 7);
+          drive_frame(sent[2], 1);
+        end
+        begin
+          @(posedge ring_fin);
+          @(posedge ring_clk);
+          repeat (104 + delay) @(posedge ring_clk);
+          #(ring_period / 4.0);
+          ring_rst_n = 0;
+          repeat (low) @(posedge ring_clk);
+          #(ring_period / 4.0);
+          ring_rst_n = 1;
+        end
+      join
+      repeat (130) @(posedge ring_clk);
+      found = 0;
+      foreach (pieces[i]) begin
+        bit complete;
+        complete = judge_piece(pieces[i], piece_lengths[i], sent, $sformatf("reset %0d cycles into the leaving frame", delay));
+        if (complete) whole++;
+        else cut++;
+        if (complete && (pieces[i][95:0] == sent[2] || pieces[i][95:0] == {8'd0, sent[2][87:0]})) found = 1;
+      end
+      if (!found) fail($sformatf("reset %0d cycles into the leaving frame: the third frame, sent after the reset, never left", delay));
+    end
+    note($sformatf("%0d whole frames and %0d cut frames left the chip", whole, cut));
+
+    // A core access whose status patch comes while rst_n is low, or just
+    // after it, must come back done or refused as the interface lists.
+    note("rst_n from the last bit of a core frame to its status patch");
+    done_count = 0;
+    refused_count = 0;
+    pieces = {};
+    piece_lengths = {};
+    sent = {};
+    for (int step = 0; step < 38; step++) begin
+      for (int access = 0; access < 2; access++) begin
+        logic [95:0] frame;
+        real offset;
+        int low;
+        offset = 2.5 + 10.0 * step;
+        low = 2 + (step * 7) % 20;
+        if (access == 0) frame = make_frame(0, READ, EDGE_SCALE, 64'hA500_0000_0000_0000 | 64'(step));
+        else frame = make_frame(0, WRITE, REPEAT_LENGTH, 64'h1B0);
+        sent.push_back(frame);
+        fork
+          drive_frame(frame, 1);
+          begin
+            @(negedge ring_clk);
+            repeat (96) @(posedge ring_clk);
+            #(offset);
+            rst_n = 0;
+            repeat (low) @(posedge ring_clk);
+            rst_n = 1;
+          end
+        join
+      end
+    end
+    repeat (240) @(posedge ring_clk);
+    if (pieces.size() != sent.size()) fail($sformatf("%0d core frames sent into rst_n, %0d came back", sent.size(), pieces.size()));
+    foreach (pieces[i]) begin
+      logic [95:0] reply;
+      if (i >= sent.size()) break;
+      reply = pieces[i][95:0];
+      if (piece_lengths[i] != 96 || reply[95:88] != 8'hFF || reply[87:84] != sent[i][87:84] || reply[79:64] != sent[i][79:64]) begin
+        fail($sformatf("core frame %h came back as %0d bits %h", sent[i], piece_lengths[i], reply));
+      end
+      else if (status_of(reply) == DONE && sent[i][87:84] == 4'(READ) && reply[63:0] != 64'h4000_0000) begin
+        fail($sformatf("read of EDGE_SCALE done with %h, expected 4000_0000", reply[63:0]));
+      end
+      else if (status_of(reply) == DONE && sent[i][87:84] == 4'(WRITE) && reply[63:0] != sent[i][63:0]) begin
+        fail($sformatf("write of REPEAT_LENGTH done with data %h, expected the data sent", reply[63:0]));
+      end
+      else if (status_of(reply) == REFUSED && reply[63:0] != sent[i][63:0]) begin
+        fail($sformatf("refused frame %h changed its data to %h", sent[i], reply[63:0]));
+      end
+      else if (status_of(reply) != DONE && status_of(reply) != REFUSED) begin
+        fail($sformatf("core frame %h came back with status %b and data %h", sent[i], reply[83:80], reply[63:0]));
+      end
+      if (status_of(reply) == DONE) done_count++;
+      if (status_of(reply) == REFUSED) refused_count++;
+    end
+    note($sformatf("%0d core frames done and %0d refused around rst_n", done_count, refused_count));
+
+    // The request words must hold while the core can copy them. The check
+    // is the assertion on them in the register file.
+    note("ring_rst_n while the core takes a request");
+    for (int step = 0; step < 15; step++) begin
+      fork
+        drive_frame(make_frame(0, OFFSET_WORD, 16'h0105, {$urandom, $urandom}), 1);
+        begin
+          @(negedge ring_clk);
+          repeat (98) @(posedge ring_clk);
+          #(1.0 + 4.0 * step);
+          ring_rst_n = 0;
+          repeat (5) @(posedge ring_clk);
+          ring_rst_n = 1;
+        end
+      join
+      repeat (110) @(posedge ring_clk);
+    end
+
+    // the ring and the core still answer
+    note("a read after the resets");
+    pieces = {};
+    piece_lengths = {};
+    drive_frame(make_frame(0, READ, RING_ID, 0), 1);
+    repeat (120) @(posedge ring_clk);
+    if (pieces.size() != 1 || piece_lengths[0] != 96 || status_of(pieces[0][95:0]) != DONE || pieces[0][15:0] != 16'hF5C1)
+      fail($sformatf("RING_ID read after the resets came back as %0d pieces", pieces.size()));
+    piece_collect = 0;
+  endtask
+
   // main
   initial begin
     wait_cycles(1);
@@ -1909,7 +2112,10 @@ module fsc_tb;
       "web": run_web();
       "writes": run_writes();
       "bist": run_bist();
-      "resets_side": run_resets_side();
+      "resets_side": begin
+        run_resets_side();
+        run_ring_resets();
+      end
       "resets_core": run_resets_core();
       "image": run_image();
       "clamp_latency": run_clamp_latency();
