@@ -442,8 +442,12 @@ sender.
        read returns 0
    * - ring logic in reset (``ring_rst_n`` low or just released)
      - The frame passes unchanged one cycle later, with hop count and status
-       untouched. The chip leaves this bypass at the first cycle with
-       ``ring_fin`` at 0 after its reset ends, so that a frame is not cut
+       untouched. A frame that is passing when the reset is asserted can be
+       cut and is then lost, so repeat it. From the reset, ``ring_fout``
+       stays at 0 until ``ring_fin`` has been 0 for a cycle, so parts of two
+       frames are never joined. The chip leaves this bypass at the first
+       cycle with ``ring_fin`` at 0 after its reset ends, so that a frame is
+       not cut
 
 A table write is accepted into a holding register and written to the table when
 the lanes do not read it. An offset write waits until the sort in progress has
