@@ -707,15 +707,17 @@ Side assignment
        ``head_data[10]`` to ``[0]`` in the east half
    * - west (25.5 slots)
      - 20 image pads, VDD, VSS, IOVDD, IOVSS, 1.5 slots of filler
-     - from the south: ``img_clk``, ``img_valid``, ``img_sol``,
-       ``img_data[0]`` to ``[15]`` with IOVDD and IOVSS among them and the
-       VDD/VSS pair facing the line-buffer row, then ``img_ready``
+     - from the south: ``img_valid``, ``img_sol``, ``img_data[0]`` to
+       ``[15]`` with ``img_clk`` between ``img_data[7]`` and ``[8]``, IOVDD
+       and IOVSS among them and the VDD/VSS pair facing the line-buffer row,
+       then ``img_ready``
 
 The east side carries no core supply pad. An I/O supply pair sits in the
 middle of the east head pads, with the south pair beside the south head pads
 and the north pair next to the north-east corner, so that no head link output
 is more than 11 pads from an I/O supply pair. ``head_clk`` sits at the south-east corner,
-central to the 33 head pads. The head pads at the north end of the east side
+central to the 33 head pads, and ``img_clk`` in the middle of the image data
+pads, beside the image FIFO, whose clock paths it keeps short. The head pads at the north end of the east side
 face the keep-out, whose obstruction covers Metal1 to Metal5. Their wires run
 south in the 40 um ring band to the head registers below it. The scan ports
 share the image and head pads (``scan_in[7:0]`` on ``img_data[7:0]`` and
@@ -964,7 +966,7 @@ placement.
      - between the two rows: ring, register file, encoder, reciprocal, phase
        accumulator, table controller
    * - image input and FIFO
-     - west edge, y 200 to 1,300, between the image pads and the lanes
+     - west edge, y 1,200 to 1,700, beside the ``img_clk`` pad
    * - lanes 0 to 3
      - four bands of 300 um below a 110 um channel under the line-buffer
        row, lane 0 at the top. Each lane's event RAM pair is at the top of its

@@ -77,10 +77,10 @@ place_pads_between IO_SOUTH $row_start [expr {$die_width - $row_start}] {
 
 # West, south to north: image interface, with the core supply pair beside the line buffer row.
 place_pads_between IO_WEST $row_start [expr {$die_height - $row_start}] {
-  u_pad_img_clk u_pad_img_valid u_pad_img_sol
+  u_pad_img_valid u_pad_img_sol
   u_pad_img_data0 u_pad_img_data1 u_pad_img_data2 u_pad_img_data3 u_pad_img_data4
   u_pad_iovdd3
-  u_pad_img_data5 u_pad_img_data6 u_pad_img_data7 u_pad_img_data8 u_pad_img_data9 u_pad_img_data10
+  u_pad_img_data5 u_pad_img_data6 u_pad_img_data7 u_pad_img_clk u_pad_img_data8 u_pad_img_data9 u_pad_img_data10
   u_pad_iovss3
   u_pad_img_data11
   u_pad_vdd4 u_pad_vss4

@@ -100,8 +100,8 @@ set sides {
   south {tck tms tdi trst_n test_mode scan_en tdo vdd3 vss3 iovdd2 iovss2 head_data10
          head_data9 head_data8 head_data7 head_data6 head_data5 head_data4 head_data3
          head_data2 head_data1 head_data0}
-  west {img_clk img_valid img_sol img_data0 img_data1 img_data2 img_data3 img_data4 iovdd3
-        img_data5 img_data6 img_data7 img_data8 img_data9 img_data10 iovss3 img_data11
+  west {img_valid img_sol img_data0 img_data1 img_data2 img_data3 img_data4 iovdd3
+        img_data5 img_data6 img_data7 img_clk img_data8 img_data9 img_data10 iovss3 img_data11
         vdd4 vss4 img_data12 img_data13 img_data14 img_data15 img_ready}
 }
 proc side_of {box core} {
