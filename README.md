@@ -165,6 +165,10 @@ report, review finding or failing test that calls for it.
 | 78e793b | the core reset is released by seven copies of the release register, one per region, each moved into its region after global placement | r13's slack report, recovery -0.330 ns at the merge queue's reset pins through one shared tree |
 | 3b7ed0b | the BIST sequencer's live register is kept apart from an equal register, with which synthesis had merged it | run r21's placement, -1.63 ns on the crossing to `tck`, and the `crossings` check, which listed it as unlisted |
 | 0a97ca6 | `u_phase` forms both directions' edge sums and both spare sums and selects after the adders; `scripts/equiv_module.sh` proves the module equivalent to 67ee2fb's | r24's slack report, -0.978 ns from `u_encoder.edge_forward` through its fanout tree into two 32-bit carry chains |
+| 9e77a4d | the image input writes each word from the pads into its lane of the FIFO row at the edge that transfers it, and the write pointer moves at the same edge (80 lane gates in place of 16 row gates, `img_ready` at 3 free entries) | the bench run image_clock_stop, which read `LINES_RECEIVED` one short and the last line blank with `img_clk` stopped after the last word |
+| e519fa3 | a ring reset ends the leaving frame and keeps `ring_fout` low until `ring_fin` has been low, so the bypass never joins two frames | resets_side, where a reset while one frame left and the next arrived sent on a 96-bit piece of both (hop 0, `EDGE_SCALE`, data no host sent) |
+| 32b701c | the handshake words of the ring request, the core's answer and the BIST status have no reset, only their levels | resets_side, where `rst_n` between the core's answer and the ring's patch returned status 0000 and data 0, and the assertion `request_words_held`, which a ring reset in the copy window failed |
+| 6461d3d | `head_data` is cleared at once only by the board reset, and a soft reset or BIST hold reaches it at the next `head_clk` rising edge; the TAP takes `trst_n` without a synchronizer | reset_edges, where a core soft reset cleared `head_data` 8.5 ns before the head sampled and IDCODE read 00000000 after `trst_n` |
 
 ### Flow changes after r13
 
