@@ -1261,6 +1261,40 @@ module fsc_tb;
     web_move(4 * 2 + 3, TOP_RATE_EDGE, 1);
     wait_cycles(2400);
     check_session(cycle, "bist after");
+
+    note("refused start, then rst_n under trst_n with clk_core paused at the TAP release");
+    quiet = 1;
+    quiet_reason = "the core is held in reset";
+    bist_request();
+    expect_bist_status(32'h0000_0004, "start while printing");
+
+    // Pulse trst_n first, so that the status handshake settles with its
+    // toggle high before rst_n and the old word stays in the sequencer.
+    trst_n = 0;
+    repeat (2) @(posedge tck);
+    #(5.0);
+    trst_n = 1;
+    tap_idle();
+    wait_cycles(300);
+    expect_bist_status(32'h0000_0004, "after trst_n alone");
+
+    // reset the core under trst_n, then release the TAP with no core clock
+    trst_n = 0;
+    @(negedge clk_core);
+    rst_n = 0;
+    wait_cycles(30);
+    rst_n = 1;
+    wait_cycles(40);
+    core_paused = 1;
+    repeat (2) @(posedge tck);
+    #(5.0);
+    trst_n = 1;
+    tap_idle();
+    expect_bist_status(32'h0000_0000, "rst_n under trst_n, clk_core paused");
+    core_paused = 0;
+    wait_cycles(300);
+    expect_bist_status(32'h0000_0000, "rst_n under trst_n, clk_core running");
+    quiet = 0;
   endtask
 
   // offset words of every eighth column that spread each row over its bins
