@@ -407,3 +407,26 @@ These weaknesses remain. None has a test in the bench:
 - The `IMAGE_ERRORS` rule at the cut of an image soft reset leaves errors
   transferred 5 to about 10 `img_clk` cycles before the cut open, because the
   result depends on how many entries wait in the image FIFO.
+  The figures 4 and 6 come from timing the new image input and one sweep of
+  offsets at one clock phase each; the grey cycle was not swept over phases.
+- `BIST_STATUS` can read the status from before an `rst_n` pulse shorter than
+  about one `tck` period until about the 8th rising edge of `tck` after the
+  fall, against the interface's 4th (found by a bench outside the repository
+  after the layout of run r47, pulses of 2 to 25 ns read 00000001 after a
+  BIST run, pulses of 35 ns and more read 0). The status word lost its reset
+  with the handshake words, and a pulse that short does not reach the TAP's
+  synchronized live flag, so the TAP copies the old word again when the
+  toggle's reset looks like a new publication. The interface gives no
+  minimum `rst_n` width. The mend (the status word cleared with `rst_n`, as
+  before) needs an RTL change and a new layout, and is open.
+- The BIST start handshake keeps its reset: the TAP's one-bit start request
+  is what keeps the toggle flip of a TAP reset from counting as a start. A
+  `trst_n` within a few core cycles of a start gives a start or none, never
+  a mix, but the flop that reads it can go metastable.
+- A ring reset asserted within a setup time of a `ring_clk` edge can still
+  send on a piece of one bit, since `bypass` is set asynchronously and feeds
+  flops without reset. Zero-delay simulation cannot show it, and the design
+  before the mend had the same exposure.
+- The bench's `head_clk` monitor counts reset cycles on `clk_core` falling
+  edges, so an `rst_n` pulse shorter than one core cycle would read as
+  `head_clk` stopped. No run pulses `rst_n` that short.
