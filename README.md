@@ -140,8 +140,16 @@ the slow corner alone (run record r42), the ECO's hold passes mend the slew
 and capacitance that earlier routing broke (run record r44), and no clock
 offset is designed. Utilization is 52.76%, and four of the five clock limits
 are met; `img_clk` insertion (1.782 ns against 1.5 ns) is the one open item.
-Main's flow is r46's: after c47e738 only records, the README and the area
-report changed, none of them a stage input.
+Main's design is no longer r46's. After release 1.4 the RTL took the
+image input, ring reset, handshake, head link and TAP reset mends (below,
+"RTL changes after the freeze"), the `img_clk` pad moved between
+`img_data[7]` and `img_data[8]`, beside the image FIFO, the sign-off gained
+the `trst_n` port budget, and its power, IR and supply EM are taken over the
+workload's full-coverage lines. Run r47 lays these out from synthesis. Until
+its record lands, the layout rows of the table are r46's and describe the
+design before these changes; the bench, coverage and mutants of main pass in
+`make ci` at 71a0e9f (18 of 18 bench items, 99.87% of lines and 99.70% of
+branches, 28 of 30 and 20 of 20 mutants, survivors 19 and 31).
 
 Run r44, the same flow before the ECO's mend, failed its sign-off on three
 slew and capacitance pins (`runs/r44_release_run.rst`). Releases 1.1 to 1.3
