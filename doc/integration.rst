@@ -429,7 +429,7 @@ the limit:
 
    * - level
      - drop at 1.25 times full-coverage power
-     - at the workload's power
+     - at full-coverage power
    * - chip grid, at the monitor's Metal5 stripes
      - 1.6% (19.2 mV of 1.2 V)
      - 1.28%
@@ -443,14 +443,18 @@ the limit:
 The monitor's share is what its delivered layout may drop between the Metal5
 stripes and its devices at its Liberty power (at most 0.75 mW), and the test
 group shows it with an IR run of the block. The sign-off IR check reads the
-monitor's LEF and Liberty with the other macros. On r13's layout, at an older
-outline and with the source points of c63b0ba, it read 0.274% on VDD and 0.213%
-on VSS at 53.07 mW (typical corner, the workload's power), the worst over the
-whole grid, which is below the chip grid's 1.28% at the monitor's stripes. The
-drop at the stripes themselves was not read out, and whether that run counted
-the monitor's power was not checked, so repeat the IR check on the merged
-layout with the delivered block's power. Electromigration is checked at the
-same power, with straps and vias under 70% of the technology LEF's DC limit.
+monitor's LEF and Liberty with the other macros. It takes the power over the
+workload's full-coverage lines, where every nozzle fires its largest drop at
+2,304 core cycles a line (the bench's figures ``full_coverage_start_ns`` to
+``full_coverage_end_ns``). On r13's layout, at an older outline, it read
+0.274% on VDD and 0.213% on VSS at 53.07 mW, but that power was the average
+of the whole workload run, most of which is set-up and sparse lines, so the
+figure at full-coverage power is still to be measured on the current layout.
+The drop at the monitor's stripes themselves was not read out, and whether
+that run counted the monitor's power was not checked, so repeat the IR check
+on the merged layout with the delivered block's power. Supply
+electromigration is checked at 1.25 times the IR check's power, with straps
+and vias under 70% of the technology LEF's DC limit.
 
 Board rules
 -----------

@@ -551,3 +551,12 @@ decided.
      - 0 DRC violations; LVS clean
      - 931,250
      - r46
+   * - r47: clean clone, stages at f354e01 (reset and image input repairs, ``img_clk`` pad among its data pads), 12 threads
+     - ECO (stopped in the slow pass)
+     - -0.714 (ECO slow pass, before repair)
+     - -23.863
+     - -0.034 (ECO fast pass, after its route)
+     - 0
+     -
+     -
+     - r47

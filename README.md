@@ -30,17 +30,22 @@ sign-off and the project's checks ran at one commit. Its full `signoff run`
 ended in **SIGNOFF PASS** with 30 checks passed (`runs/r46_signoff.txt`). The
 rows that name r46 were read from it; the others name release run r39
 (`runs/r39_release_run.rst`, SIGNOFF PASS at 6c60795), whose RTL, bench and
-pads r46 shares and whose figures there were not read again. One limit
-still fails: `img_clk` insertion in `make check-clock-tree`.
+pads r46 shares and whose figures there were not read again. The rows that
+name `make ci` at 71a0e9f were read from the bench, coverage and mutants of
+main's RTL. The layout rows describe r46's design, before the reset and image
+input repairs and the `img_clk` pad move, which run r47 has not yet laid out
+to a sign-off (`runs/r47_reset_repairs_run.rst`). Open: `img_clk` insertion
+in `make check-clock-tree`, and the IR drop and supply EM at the power of the
+full-coverage lines, which the sign-off now takes and no run has measured.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | cells | about 32,000 (sign-off bar 64,000) | 30,503 cells, buffers and ties aside (37,112 in the synthesized netlist) | `size`, r39 | closed |
-| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r39 | closed |
-| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r39 | closed |
-| testbench on RTL | every run passes | 16 of 16 items | `bench`, r39 | closed |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%); mutants 4 and 106 proved equivalent; four survivors, listed under "Surviving mutants and known weaknesses" (r39: 17 of 20, the proof of 106 stopped at the CPU limit) | `mutants`, r46 | closed |
-| coverage | 90% of lines and branches | 100% and 100% after the listed exclusions | `coverage`, r39 | closed |
+| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, `make ci` at 71a0e9f | closed |
+| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, `make ci` at 71a0e9f | closed |
+| testbench on RTL | every run passes | 18 of 18 items in 12 runs | `bench`, `make ci` at 71a0e9f | closed |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 20 of 20 (100%); survivors 19 and 31, listed under "Surviving mutants and known weaknesses" | `mutants`, `make ci` at 71a0e9f | closed |
+| coverage | 90% of lines and branches | 99.87% of lines and 99.70% of branches after the listed exclusions; the register file's exclusion covers only the error answer | `coverage`, `make ci` at 71a0e9f | closed |
 | testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r39 | closed |
 | equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r39 | closed |
 | clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r39 | closed |
@@ -50,7 +55,7 @@ still fails: `img_clk` insertion in `make check-clock-tree`.
 | clock pin slew | 150 ps at typical | worst 122.6 ps | `clocks`, r39 | closed |
 | utilization | 53% | 52.76% (r39: 53.93%) | `make check-clock-tree`, r46 final database | closed |
 | die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r39 | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.324 ns and 2.464 ns, `img_clk` 0.137 ns and 1.782 ns (routed, extracted at 1.12 x C): `img_clk` insertion is 0.282 ns over, set by the distance from its pad to the image FIFO (r39: 0.280 / 2.516 ns and 0.177 / 2.030 ns) | `make check-clock-tree`, r46 final database | open (pending) |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.324 ns and 2.464 ns, `img_clk` 0.137 ns and 1.782 ns (routed, extracted at 1.12 x C): `img_clk` insertion is 0.282 ns over, set by the distance from its pad to the image FIFO (r39: 0.280 / 2.516 ns and 0.177 / 2.030 ns). Run r47, with the `img_clk` pad among its data pads and the new RTL, read `img_clk` 1.619 ns and `clk_core` 2.662 ns at global route on placement estimates, where r44 read 2.197 and 2.725 ns; not routed | `make check-clock-tree`, r46 final database; r47 global route | open (pending) |
 | spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r39 final database | closed |
 | scan shift through every chain | every chain flushes | all eight chains flush | `make check-scan-shift`, r39 final netlist | closed |
 | no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r39 final netlist | closed |
@@ -61,8 +66,8 @@ still fails: `img_clk` insertion in `make check-clock-tree`.
 | decap in free row sites | every free site under decap, fill only where no decap fits | 95.67% of 770,936 free sites under decap, 0 empty, 0 sites without decap where a decap cell fits | `make check-decap-sites`, r39 final database | closed |
 | fill on every layer | the kit's density limits | density deck clean | `drc`, r39 | closed |
 | seal ring | the kit's ring in the final GDS | closed on all 18 layers | `make check-seal-ring`, r39 final GDS | closed |
-| static IR drop | at most 1.6% at the workload's power | 0.331% at 58.73 mW | `power`, `ir`, r39 | closed |
-| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the power | passes | `make check-supply-em`, r39 | closed |
+| static IR drop | at most 1.6% at the power of the workload's full-coverage lines (2% at 1.25 times it) | 0.331% at 58.73 mW, the average of the whole workload run, most of which is set-up and sparse lines; at full-coverage power not measured yet (run r47 stopped before its sign-off) | `power`, `ir`, r39 | open |
+| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the full-coverage power | passed at 1.25 times r39's whole-run average; at full-coverage power not measured yet | `make check-supply-em`, r39 | open |
 | head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | odd `head_data` bits at least 1.25 ns late at the fast corner (r29's routed design): a `head_data` bit held low while the other 32 outputs switch reaches 0.472 V (0.655 V without the stagger), the other domain's outputs within 0.08 V, `head_clk` monotonic; every gating case passes | `make head-link-switching` cases, r30 | closed (estimate) |
 | hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r46_handoff_manifest.sha256`; the read-back passes on each corner's timing model, and its self-test finds all six planted faults | `make handoff`, `make handoff-readback-selftest`, r46 | closed |
 
@@ -145,9 +150,10 @@ image input, ring reset, handshake, head link and TAP reset mends (below,
 "RTL changes after the freeze"), the `img_clk` pad moved between
 `img_data[7]` and `img_data[8]`, beside the image FIFO, the sign-off gained
 the `trst_n` port budget, and its power, IR and supply EM are taken over the
-workload's full-coverage lines. Run r47 lays these out from synthesis. Until
-its record lands, the layout rows of the table are r46's and describe the
-design before these changes; the bench, coverage and mutants of main pass in
+workload's full-coverage lines. Run r47 laid these out from synthesis and
+was stopped in its ECO before the GDS and the sign-off
+(`runs/r47_reset_repairs_run.rst`), so the layout rows of the table are
+r46's and describe the design before these changes; the bench, coverage and mutants of main pass in
 `make ci` at 71a0e9f (18 of 18 bench items, 99.87% of lines and 99.70% of
 branches, 28 of 30 and 20 of 20 mutants, survivors 19 and 31).
 
@@ -343,6 +349,13 @@ name the trial): the timing-driven global placer stopped twice with RSZ-2008
 global route. Gate feed buffers for late gates with no room were tried and
 dropped (run record r43).
 
+Run r47 moves the `img_clk` pad between `img_data[7]` and `img_data[8]`,
+inside the span of the image cells, as `head_clk` sits central to its head
+pads. On the same netlist the tree stage's latest `img_clk` sink came 0.32
+to 0.46 ns earlier, and at global route r47 read 1.619 ns on placement
+estimates against r44's 2.197 ns (run record r47). r47 has not been routed
+to a sign-off, so the limit stays open.
+
 Earlier attempts on r29's tree: run r28 (a fixed leaf delay bound and gate
 lifts, `clk_core` skew 0.351 ns), run r32 (lift buffers, 52.96% at global
 route) and run r35 (that tree routed with `img_clk`'s pad moved beside the
@@ -366,29 +379,16 @@ within 0.08 V of their levels. The figures rest on the assumed package.
 
 ## Surviving mutants and known weaknesses
 
-The sign-off of r46, whose bench runs all 12 macros on the kit's models,
-passes with 28 of 30 mutants caught in the whole draw and 18 of 20 in control
-logic (mutants 4 and 106 proved equivalent), and 100% of lines and branches
-covered. Four mutants survive. r39's sign-off counted 17 of 20 and five
-survivors. In r29's and r33's sign-offs one control
-mutant was proved equivalent and 18 of 20 were counted; their reports went
-with their machines. In r39 the proof of mutant 106 stopped at the sign-off's
-20 s CPU limit on a slower machine. The `mutants` check run again at r39's
-RTL (run record r41) and r44's sign-off both proved mutant 106 equivalent and
-counted 18 of 20, so it is the control mutant that r29 and r33 most likely
-proved, and four survivors remain in those runs. The replicated release added lines ahead of the old mutant
-17 (`fifo_read_release_q` stuck at 1), which left the draw. At cf5eb12, where
-it was in the draw, the clock_stops run caught it. Mutant 4 (bit 0 of merge
-queue 1's read pointer stuck at 0 in one entry's compare), whose proof had
-stopped at the time limit at cf5eb12, was proved equivalent at 879cdc2.
+The mutants of main's RTL (`make ci` at 71a0e9f) are caught 28 of 30 in the
+whole draw and 20 of 20 in control logic. The RTL changes after release 1.4
+moved the draw, so its numbers are not those of r46's sign-off, which left
+survivors 3, 19, 92 and 94 and proved 4 and 106 equivalent (run record r46).
+Two mutants survive:
 
 | mutant | change | why no test catches it |
 |---|---|---|
-| 3 | bit 0 of the ring's patch status stuck at 0 for a core answer | bit 0 is the error bit, and the core never answers with an error: the ring answers unknown commands and addresses itself, and the four-phase handshake makes no request on a reset. It is the former survivor 25 on the changed expression. Its proof stopped at the time limit |
-| 19 | `u_core_active_sync.stage1` never reset | the image write side is released one `img_clk` cycle earlier after `rst_n`, and `img_ready` waits for the read side anyway. The interface does not bound `img_ready` after `rst_n` to the cycle |
-| 92 | the image FIFO's `read_open` stuck at 1 in the error pipe | it counts an error whose entry the core read within 3 core cycles of the read side closing. In clock_stops it counts one more error in 6 of the 12 bursts, each transferred 7 or more `img_clk` cycles before the cut, which the interface leaves open |
-| 94 | `u_mbist.bist_status_toggle` never reset | `BIST_STATUS` reads 0 while `rst_n` is low whatever the toggle, and the toggle's reset value only sets the phase of the first status handshake after `rst_n`, so every status read is the same |
-| 106 | `u_lane3.c_pass` never reset | survivor in r39 only: its equivalence proof (the sign-off's `prlimit --cpu=20`) stopped at the CPU limit there and left an empty log. The rerun of run record r41 and r44's sign-off proved it equivalent |
+| 19 | `u_core_active_sync.stage1` never reset | in function mode the stage samples the core side's release, which is 0 throughout, at every `img_clk` edge, including the two before the second stage leaves reset, so it reads as if reset. Only `test_mode` at 1, where the reset bypasses the synchronizer, could show it, and the interface defines `test_mode` only for scan shift. No proof was run |
+| 31 | `u_lane1.g_fill[30].count` never reset | the count is loaded only through its gated clock, `sort_start` forces it to 0, and everything that reads it (pass 1, the prefix sum, the copy at the swap) comes after `sort_start`. Every reset that reaches the lane resets the sort control too, so the next sort after any reset starts from 0. With `scan_en` at 1 the gates open, which the interface allows only for shift. No proof was run |
 
 These weaknesses remain. None has a test in the bench:
 
