@@ -107,8 +107,8 @@ placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
 `HOME` it passed at commit 71a0e9f in 19 minutes 50 seconds, beside a layout
 run (8 minutes 20 seconds at 7fa9f03 with no other run). The bench's runs
-take about 36 s together on a quiet machine, under the sign-off's 40 s, and
-58 s beside the layout run.
+took 35.8 s together at b6c6855, under the sign-off's 40 s, and 58 s beside
+the layout run at 71a0e9f.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `report-grt-corners` (setup and hold on the global routes, one corner a session; the stage's own two-corner figures read false `head_data` misses, run record r40), `report-area` (the cell area of `AREA_STAGE`, by default `6_final`, by class and by the stage that added it, read from the stage databases in `AREA_RESULTS` and the tree stage's hold logs; it stops when a database is missing, a cell falls in no class or the classes miss the total of `check-clock-tree`, and `report-area-selftest` requires it to stop on a missing database and on a planted cell), `report-gds` (the SHA-256 of the final GDS with the date of each record cleared, since every write stamps the file anew, run record r41), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
