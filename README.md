@@ -105,8 +105,9 @@ its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
-`HOME` it passed at commit 71a0e9f in 19 minutes 50 seconds, beside a layout
-run (8 minutes 20 seconds at 7fa9f03 with no other run). The bench's runs
+`HOME` it passed at commit df2d86d in 13 minutes 54 seconds with no other
+run, and at 71a0e9f in 19 minutes 50 seconds beside a layout run; the
+commits after df2d86d change only this file. The bench's runs
 took 35.8 s together at b6c6855, under the sign-off's 40 s, and 58 s beside
 the layout run at 71a0e9f.
 
