@@ -270,14 +270,18 @@ module fsc_mbist
     end
   end
 
-  // Show the TAP that the sequencer is out of reset. The keep stops synthesis from
-  // merging this register with an equal one of the register file, whose net the
-  // crossing's bound to tck would then not name.
+  // Show the TAP that the sequencer is out of reset and that the TAP has
+  // acknowledged the status published after the reset. The flag is low from
+  // rst_n until then, which is longer than two tck periods whatever the width
+  // of the rst_n pulse, so the TAP's synchronizer always sees it and clears
+  // the TAP's copy. The keep stops synthesis from merging this register with
+  // a register of equal function, whose net the crossing's bound to tck would
+  // then not name.
   (* keep *)
   always_ff @(posedge clk_core or negedge core_board_rst_n) begin
     if (!core_board_rst_n) begin
       bist_status_live <= 1'b0;
-    end else begin
+    end else if (!publish_pending && (status_ack_sync == bist_status_toggle)) begin
       bist_status_live <= 1'b1;
     end
   end
@@ -305,7 +309,11 @@ module fsc_mbist
     .data_out(status_request_sync)
   );
 
-  assign publish = primed && (status_ack_sync == bist_status_toggle) && (publish_pending || status_request_sync || (live_status != bist_status));
+  // After a reset the first publication goes out with the live flag low. Every
+  // later one waits for the flag, so that the TAP never sees a toggle change
+  // before the rise of the flag and discards that word.
+  assign publish = primed && (status_ack_sync == bist_status_toggle) &&
+                   (publish_pending || (bist_status_live && (status_request_sync || (live_status != bist_status))));
 
   always_ff @(posedge clk_core or negedge core_board_rst_n) begin
     if (!core_board_rst_n) begin
@@ -318,7 +326,8 @@ module fsc_mbist
   end
 
   // The published word has no reset, because the TAP can be copying it when
-  // rst_n is asserted. The toggle and the live flag qualify it.
+  // rst_n is asserted. The toggle and the live flag qualify it: the TAP clears
+  // its copy while the flag is low.
   always_ff @(posedge clk_core) begin
     if (publish) begin
       bist_status <= live_status;

@@ -53,6 +53,20 @@ module fsc_tb;
   real image_period = 10.0;
   real ring_period = 20.0;
   real tap_period = 50.0;
+  real short_pulse_ns[] = '{2.0, 12.0, 25.0, 40.0};
+  real short_pulse_phase_ns[] = '{5.0, 30.0, 47.0};
+  real short_pulse_width = 0.0;
+  event short_pulse_start;
+
+  // an rst_n pulse of short_pulse_width, started by short_pulse_start
+  initial begin : short_pulse_driver
+    forever begin
+      @(short_pulse_start);
+      rst_n = 0;
+      #(short_pulse_width);
+      rst_n = 1;
+    end
+  end
   bit core_paused = 0;
   bit image_clock_stopped = 0;
 
@@ -149,6 +163,9 @@ module fsc_tb;
     observations.push_back(item);
   endfunction
 
+  bit rst_n_fell = 0;
+  always @(negedge rst_n) rst_n_fell = 1;
+
   always @(negedge clk_core) begin
     if (monitors_on && head_clk && !head_previous) begin
       head_rises++;
@@ -159,8 +176,10 @@ module fsc_tb;
     if (reset_low_check && (head_clk !== 0 || head_data !== 0))
       fail($sformatf("head_clk %b head_data %h while rst_n is low", head_clk, head_data));
 
-    // head_clk is clk_core divided by 2 from a few cycles after rst_n rises
-    cycles_out_of_reset = rst_n ? cycles_out_of_reset + 1 : 0;
+    // head_clk is clk_core divided by 2 from a few cycles after rst_n rises,
+    // also after a pulse that falls and rises between two of these samples
+    cycles_out_of_reset = (rst_n && !rst_n_fell) ? cycles_out_of_reset + 1 : 0;
+    rst_n_fell = 0;
     if (monitors_on && !test_mode && cycles_out_of_reset > 8 && head_clk === head_previous)
       fail($sformatf("head_clk stayed %b for two core cycles", head_clk));
     head_previous = head_clk;
@@ -396,6 +415,8 @@ module fsc_tb;
 
   tap_state_t tap_state = TEST_LOGIC_RESET;
   longint capture_cycle = 0;
+  longint tck_rises = 0;
+  longint capture_tck = 0;
 
   function automatic tap_state_t tap_next(tap_state_t state, bit mode);
     case (state)
@@ -425,9 +446,13 @@ module fsc_tb;
       tap_state <= TEST_LOGIC_RESET;
     end
     else begin
+      tck_rises++;
       if (monitors_on && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
         fail($sformatf("tdo is %b in TAP state %s", tdo, tap_state.name()));
-      if (tap_state == CAPTURE_DR) capture_cycle = cycle;
+      if (tap_state == CAPTURE_DR) begin
+        capture_cycle = cycle;
+        capture_tck = tck_rises;
+      end
       tap_state <= tap_next(tap_state, tms);
     end
   end
@@ -1250,6 +1275,46 @@ module fsc_tb;
     fsc_tb_pkg::stretch_fault = 0;
     ring_write(SOFT_RESET, 0);
     wait_cycles(100);
+
+    // The interface: BIST_STATUS reads 0 when it is captured from the fourth
+    // rising edge of tck after rst_n falls. Each pulse follows a refused
+    // start, so the TAP holds 00000004. A trst_n pulse before every second
+    // pulse makes the sequencer publish once more, so that both values of the
+    // status toggle meet the rst_n pulse.
+    note("short rst_n pulses after a refused start, captured at the fourth tck edge");
+    for (int w = 0; w < $size(short_pulse_ns); w++) begin
+      for (int p = 0; p < $size(short_pulse_phase_ns); p++) begin
+        for (int extra = 0; extra < 2; extra++) begin
+          logic [63:0] captured;
+          longint fall_tck;
+          bist_request();
+          wait_cycles(100);
+          if (extra) begin
+            trst_n = 0;
+            repeat (2) @(posedge tck);
+            #(5.0);
+            trst_n = 1;
+            tap_idle();
+            wait_cycles(100);
+          end
+          expect_bist_status(32'h0000_0004, "refused start before a short rst_n pulse");
+          @(posedge tck);
+          #(short_pulse_phase_ns[p]);
+          short_pulse_width = short_pulse_ns[w];
+          -> short_pulse_start;
+          fall_tck = tck_rises;
+          @(posedge tck);
+          tap_scan(0, 32, 0, captured);
+          if (capture_tck != fall_tck + 4)
+            fail($sformatf("BIST_STATUS captured at tck edge %0d after the rst_n fall, expected the fourth", capture_tck - fall_tck));
+          if (captured[31:0] != 0)
+            fail($sformatf("BIST_STATUS %h captured at the fourth tck edge after a %0.1f ns rst_n pulse %0.1f ns after a tck edge (extra publication %0d), expected 0",
+                           captured[31:0], short_pulse_ns[w], short_pulse_phase_ns[p], extra));
+          wait_cycles(300);
+          expect_bist_status(32'h0000_0000, "after a short rst_n pulse");
+        end
+      end
+    end
     quiet = 0;
 
     note("printing again with tables written after BIST");
