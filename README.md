@@ -185,6 +185,7 @@ report, review finding or failing test that calls for it.
 | 9e77a4d | the image input writes each word from the pads into its lane of the FIFO row at the edge that transfers it, and the write pointer moves at the same edge (80 lane gates in place of 16 row gates, `img_ready` at 3 free entries) | the bench run image_clock_stop, which read `LINES_RECEIVED` one short and the last line blank with `img_clk` stopped after the last word |
 | e519fa3 | a ring reset ends the leaving frame and keeps `ring_fout` low until `ring_fin` has been low, so the bypass never joins two frames | resets_side, where a reset while one frame left and the next arrived sent on a 96-bit piece of both (hop 0, `EDGE_SCALE`, data no host sent) |
 | 32b701c | the handshake words of the ring request, the core's answer and the BIST status have no reset, only their levels | resets_side, where `rst_n` between the core's answer and the ring's patch returned status 0000 and data 0, and the assertion `request_words_held`, which a ring reset in the copy window failed |
+| e5c171c | the BIST sequencer's live flag stays low from `rst_n` until the TAP has acknowledged the status published after it, and later publications wait for the flag | bist, where `BIST_STATUS` captured at the fourth `tck` edge after `rst_n` pulses of 2 and 12 ns read 00000004 |
 | 6461d3d | `head_data` is cleared at once only by the board reset, and a soft reset or BIST hold reaches it at the next `head_clk` rising edge; the TAP takes `trst_n` without a synchronizer | reset_edges, where a core soft reset cleared `head_data` 8.5 ns before the head sampled and IDCODE read 00000000 after `trst_n` |
 
 ### Flow changes after r13
@@ -420,16 +421,6 @@ These weaknesses remain. None has a test in the bench:
   result depends on how many entries wait in the image FIFO.
   The figures 4 and 6 come from timing the new image input and one sweep of
   offsets at one clock phase each; the grey cycle was not swept over phases.
-- `BIST_STATUS` can read the status from before an `rst_n` pulse shorter than
-  about one `tck` period until about the 8th rising edge of `tck` after the
-  fall, against the interface's 4th (found by a bench outside the repository
-  after the layout of run r47, pulses of 2 to 25 ns read 00000001 after a
-  BIST run, pulses of 35 ns and more read 0). The status word lost its reset
-  with the handshake words, and a pulse that short does not reach the TAP's
-  synchronized live flag, so the TAP copies the old word again when the
-  toggle's reset looks like a new publication. The interface gives no
-  minimum `rst_n` width. The mend (the status word cleared with `rst_n`, as
-  before) needs an RTL change and a new layout, and is open.
 - The BIST start handshake keeps its reset: the TAP's one-bit start request
   is what keeps the toggle flip of a TAP reset from counting as a start. A
   `trst_n` within a few core cycles of a start gives a start or none, never
