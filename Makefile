@@ -105,7 +105,10 @@ route: global-route
 # fails at its corner, and routes every changed net. A pass with nothing to repair copies
 # its input. A second slow pass repairs what the first one's route took back: in r24 the
 # slow pass's setup repair, judged on placement estimates of the nets it changed, left
-# -0.978 ns once those nets were routed and extracted. The stage writes
+# -0.978 ns once those nets were routed and extracted. A second fast pass repairs the
+# hold that a route took back at the fast corner: in r47 the fast pass repaired hold to
+# +0.050 ns on the unrouted nets and read -0.034 ns once they were routed. Each pass
+# that finds nothing to repair costs one extraction. The stage writes
 # 5_route.odb in place of the route stage's copy, so the route stage's stamp is one of
 # its inputs.
 ECO_RC_SCALE = slow $(HANDOFF_SCALE_slow_1p08V_125C) fast $(HANDOFF_SCALE_fast_1p32V_m40C)
@@ -119,7 +122,7 @@ ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/set_rc.tcl flow/antenna_guard.
   flow/decap.tcl flow/fastroute.tcl
 
 eco: route
-	$(call stage,eco,$(STAMPS)/route $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_SCRIPTS),run,$(RESULTS)/5_route.odb,$(ECO_SETUP),$(call ECO_HOLD,fast,5_4_eco_setup,5_4_eco_fast,fast); $(call ECO_HOLD,slow,5_4_eco_fast,5_4_eco_slow,slow); $(call ECO_HOLD,slow,5_4_eco_slow,5_route,slow_again))
+	$(call stage,eco,$(STAMPS)/route $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_SCRIPTS),run,$(RESULTS)/5_route.odb,$(ECO_SETUP),$(call ECO_HOLD,fast,5_4_eco_setup,5_4_eco_fast,fast); $(call ECO_HOLD,slow,5_4_eco_fast,5_4_eco_slow,slow); $(call ECO_HOLD,slow,5_4_eco_slow,5_4_eco_slow_again,slow_again); $(call ECO_HOLD,fast,5_4_eco_slow_again,5_route,fast_again))
 
 # The process monitor is a black box with no layout, so its cell stays empty in the GDS.
 # The platform sets GDS_ALLOW_EMPTY itself, so it goes on the command line.

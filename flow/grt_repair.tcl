@@ -23,36 +23,63 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Repair slew, capacitance and fanout, then setup
+# Repair slew, capacitance and fanout, then setup, in rounds on the routes
 # Hold is left to the tree stage before and the ECO after: its repair here took 14
 # minutes on the global-route parasitics for 53 buffers.
-repair_design_helper
+# A repair times the nets it changes from placement, as straight Steiner trees. Nets that
+# cross the wall of line buffer macros detour round its ends once routed, up to about
+# 1,600 um, when the 80 um channel between the two line buffers is full: in run r47 the
+# repair read -0.236 ns, and the route after it -1.263 ns at u_phase.position[30],
+# whose flop drove 0.409 pF round u_line_buffer1. On r47's database a second repair on
+# those routes, routed again in full, read -5.025 ns, since the new route sent other
+# nets round the wall. So the nets that a round changes, and only those, are routed
+# again incrementally, and the next round repairs on their routes, until setup is met
+# or a round gains less than 10 ps. On r47's database the first such round read
+# -0.652 ns, the second -1.244 ns, and the stage ended at -0.576 ns.
+set max_rounds 4
+if {[info exists ::env(GRT_REPAIR_ROUNDS)]} {
+  set max_rounds $::env(GRT_REPAIR_ROUNDS)
+}
 source flow/repair.tcl
-repair_setup_in_two_passes -global_routing
+set previous_wns [sta::worst_slack -max]
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  repair_design_helper
+  repair_setup_in_two_passes -global_routing
 
-# Legalize the new cells
-detailed_placement
-check_placement -verbose
-
-# Route the repaired netlist again
-# This route only rates the gates for the antenna guard. The route after the guard
-# routes the whole design once more and must end without overflow, so this one may
-# leave some: in run r21 it left one gcell over the corner of u_line_buffer0, which the
-# route after the guard cleared.
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+  # Legalize the new cells and route the changed nets
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  estimate_parasitics -global_routing
+  set wns [sta::worst_slack -max]
+  puts [format "grt_repair: round %d routed, worst setup slack %.3f ns (%.3f ns before the round)" \
+    $round $wns $previous_wns]
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  if {$wns >= 0.0 || $wns < $previous_wns + 0.010} {
+    break
+  }
+  set previous_wns $wns
+}
 
 # Guard the gates that the router can leave exposed
 # r13's 15 antenna nets after detailed routing were all within the limit on their
 # global routes, where the driver's diffusion counted. Rated without it, each was
 # over 178 against the limit of 200, so every gate over 140 gets a diode beside it.
+# The nets of the new diodes are routed incrementally too, and this route must end
+# without overflow. If it cannot, the whole design is routed again.
 source flow/antenna_guard.tcl
 check_antennas -verbose -report_file $::env(REPORTS_DIR)/grt_antennas_guides.log
+global_route -start_incremental
 antenna_guard $::env(REPORTS_DIR)/grt_antennas_guides.log 30 antenna_guard
 file delete $::env(REPORTS_DIR)/grt_antennas_guides.log
-source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guard.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guard.rpt} message]} {
+  puts "grt_repair: the incremental route after the guard stopped ($message), so the whole design is routed again"
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_guard.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 
 # Repair the antennas left on the new routes
 # Diodes only, since r13's router undid the layer changes that the repair had made on

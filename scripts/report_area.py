@@ -27,15 +27,17 @@ STAGES = [
     ("5_4_eco_setup", "ECO setup"),
     ("5_4_eco_fast", "ECO fast hold"),
     ("5_4_eco_slow", "ECO slow hold"),
-    ("5_4_eco_final", "ECO second slow hold"),
+    ("5_4_eco_slow_again", "ECO second slow hold"),
+    ("5_4_eco_final", "ECO second fast hold"),
     ("5_route", "skew ECO"),
     ("6_final", "finish"),
 ]
 STAGE_ORDER = ["synthesis", "floorplan", "global placement", "placement repair", "placement setup", "tree",
                "tree hold, fast", "tree hold, slow", "tree hold", "global route", "route", "ECO setup",
-               "ECO fast hold", "ECO slow hold", "ECO second slow hold", "skew ECO", "finish"]
+               "ECO fast hold", "ECO slow hold", "ECO second slow hold", "ECO second fast hold", "skew ECO",
+               "finish"]
 TREE_HOLD = {"tree hold, fast", "tree hold, slow"}
-ECO_HOLD = {"ECO fast hold", "ECO slow hold", "ECO second slow hold"}
+ECO_HOLD = {"ECO fast hold", "ECO slow hold", "ECO second slow hold", "ECO second fast hold"}
 ECO = ECO_HOLD | {"ECO setup"}
 REPAIR = {"global placement", "placement repair", "placement setup", "tree", "tree hold", "global route"} | ECO
 
