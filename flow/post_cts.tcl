@@ -304,7 +304,7 @@ foreach clock_name {clk_core img_clk} {
     get_property $pin arrival_max_rise
   }]]
   set median [lindex $values [expr {[llength $values] / 2}]]
-  set moved 0
+  set late {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
       continue
@@ -322,12 +322,26 @@ foreach clock_name {clk_core img_clk} {
       set latest [expr {max($latest, [arrival $sink])}]
     }
     set excess [expr {$latest - $median}]
-    if {$excess < 0.08} {
-      continue
+    if {$excess >= 0.08} {
+      lappend late [list $inst $excess]
     }
+  }
+
+  # The latest gates take the room first. A gate whose nearest ancestor with room
+  # takes back more than 0.1 ns over its excess still moves when its excess is 0.25 ns
+  # or more: its registers then arrive early, and the subtree delay pass below puts
+  # them back in the window. In r48's tree such gates (a merge queue entry and lane
+  # fill groups, whose leaf nets had no room) set the latest sink, 2.895 ns before the
+  # subtree delay pass and 2.923 ns after it; on r48's placement this rule took both
+  # to 2.569 and 2.587 ns.
+  set moved 0
+  foreach entry [lsort -real -decreasing -index 1 $late] {
+    lassign $entry inst excess
+    set gate_pin "[$inst getName]/CLK"
     set here [arrival $gate_pin]
     set best ""
     set best_error $excess
+    set overshoot ""
     set net [[$inst findITerm CLK] getNet]
     while 1 {
       set driver ""
@@ -342,13 +356,23 @@ foreach clock_name {clk_core img_clk} {
       }
       set net [[$driver findITerm A] getNet]
       set gain [expr {$here - [arrival "[$driver getName]/A"]}]
-      if {$gain > $excess + 0.1} {
-        break
+      if {[load_count $net] >= $fanout_limit} {
+        continue
       }
-      if {[load_count $net] < $fanout_limit && abs($gain - $excess) < $best_error} {
+      if {$gain > $excess + 0.1} {
+        if {$overshoot eq ""} {
+          set overshoot [list $net $gain]
+        }
+        continue
+      }
+      if {abs($gain - $excess) < $best_error} {
         set best $net
+        set best_gain $gain
         set best_error [expr {abs($gain - $excess)}]
       }
+    }
+    if {$best eq "" && $overshoot ne "" && $excess >= 0.25} {
+      lassign $overshoot best best_gain
     }
     if {$best eq ""} {
       continue
@@ -357,10 +381,9 @@ foreach clock_name {clk_core img_clk} {
     $clk disconnect
     $clk connect $best
     incr moved
-    puts [format "post_cts: %s moved to %s for %.3f ns of %.3f" [$inst getName] [$best getName] \
-      [expr {$excess - $best_error}] $excess]
+    puts [format "post_cts: %s moved to %s, %.3f ns earlier for %.3f ns past the median" \
+      [$inst getName] [$best getName] $best_gain $excess]
   }
-
   puts "post_cts: $clock_name median arrival [format %.3f $median] ns, $moved clock gates moved up"
 }
 
