@@ -219,6 +219,16 @@ report, review finding or failing test that calls for it.
   points only after a stop with DRT-1010, which has not come (524e7fe). Its
   detailed routes now take 11 to 12 minutes instead of 35. A second slow pass
   repairs what the first slow pass's route took back (55323ac, r25).
+- The global-route repair works in rounds: each round routes only the nets
+  it changed, incrementally, and the next repairs on those routes, since
+  nets that cross the wall of line buffer macros detour round its ends once
+  routed (21c6116). The ECO has a second fast pass after the second slow
+  pass, for hold that a route takes back at the fast corner (21c6116).
+- The tree step that pulls late clock gates up takes the latest gates first,
+  and moves a gate 0.25 ns or more past the median even where the nearest
+  net with room overshoots, leaving its registers to the subtree delay pass
+  (75ba7ec; on r48's placement the latest `clk_core` sink at the tree stage
+  went from 2.923 to 2.587 ns).
 - `make check-clock-tree` times a routed tree on its extracted wires at the
   sign-off's 1.12 times the capacitance (81ef743). Before, the wires never
   reached the timer, so r13's skew of 0.655 ns and insertion of 1.771 ns
