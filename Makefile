@@ -90,7 +90,7 @@ cts: place
 GRT_REPAIR := $(ORFS) CORNERS=slow RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
 
 global-route: cts
-	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS) flow/set_rc.tcl flow/grt_repair.tcl flow/antenna_guard.tcl flow/repair.tcl flow/fastroute.tcl,do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1,$(GRT_REPAIR))
+	$(call stage,global-route,$(RESULTS)/4_cts.odb $(SETTINGS) flow/set_rc.tcl flow/grt_repair.tcl flow/tie_share.tcl flow/antenna_guard.tcl flow/repair.tcl flow/fastroute.tcl,do-5_1_grt,$(RESULTS)/5_1_grt.odb,SKIP_INCREMENTAL_REPAIR=1,$(GRT_REPAIR))
 
 # Antennas are guarded with diodes at global route, and what the router still leaves is
 # repaired in the ECO stage, with the decap taken out first: the router's own repair after
