@@ -224,6 +224,9 @@ report, review finding or failing test that calls for it.
   nets that cross the wall of line buffer macros detour round its ends once
   routed (21c6116). The ECO has a second fast pass after the second slow
   pass, for hold that a route takes back at the fast corner (21c6116).
+- Before the repair rounds, a single-load tie cell within 20 um of another
+  of its kind hands its load to it and is removed, up to 8 loads a tie
+  (b4514f0; on r48's global routes 617 of 905 ties, 4,478 um2).
 - The tree step that pulls late clock gates up takes the latest gates first,
   and moves a gate 0.25 ns or more past the median even where the nearest
   net with room overshoots, leaving its registers to the subtree delay pass
