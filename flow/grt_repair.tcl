@@ -12,6 +12,17 @@ if {[llength $::env(CORNERS)] != 1} {
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(FASTROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Share tie cells
+# On r48's global routes 617 of 905 single-load ties had another of their kind within
+# 20 um, 4,478 um2 in all (0.12 points of utilization). This comes before the first
+# estimate of parasitics: after one, the removed nets stopped repair_design with
+# EST-0104.
+source flow/tie_share.tcl
+global_route -start_incremental
+share_ties 20 8
+global_route -end_incremental -allow_congestion
+
 source $::env(FSC_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -41,16 +52,6 @@ if {[info exists ::env(GRT_REPAIR_ROUNDS)]} {
   set max_rounds $::env(GRT_REPAIR_ROUNDS)
 }
 source flow/repair.tcl
-
-# Share tie cells
-# On r48's global routes 617 of 905 single-load ties had another of their kind within
-# 20 um, 4,478 um2 in all (0.12 points of utilization).
-source flow/tie_share.tcl
-global_route -start_incremental
-share_ties 20 8
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-
 set previous_wns [sta::worst_slack -max]
 for {set round 1} {$round <= $max_rounds} {incr round} {
   repair_design_helper
