@@ -31,7 +31,7 @@ ended in **SIGNOFF PASS** with 30 checks passed (`runs/r46_signoff.txt`). The
 rows that name r46 were read from it; the others name release run r39
 (`runs/r39_release_run.rst`, SIGNOFF PASS at 6c60795), whose RTL, bench and
 pads r46 shares and whose figures there were not read again. The rows that
-name `make ci` at 71a0e9f were read from the bench, coverage and mutants of
+name `make ci` at 413d82c were read from the bench, coverage and mutants of
 main's RTL. The layout rows describe r46's design, before the reset and image
 input repairs and the `img_clk` pad move, which run r47 has not yet laid out
 to a sign-off (`runs/r47_reset_repairs_run.rst`). Open: `img_clk` insertion
@@ -41,11 +41,11 @@ full-coverage lines, which the sign-off now takes and no run has measured.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | cells | about 32,000 (sign-off bar 64,000) | 30,503 cells, buffers and ties aside (37,112 in the synthesized netlist) | `size`, r39 | closed |
-| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, `make ci` at 71a0e9f | closed |
-| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, `make ci` at 71a0e9f | closed |
-| testbench on RTL | every run passes | 18 of 18 items in 12 runs | `bench`, `make ci` at 71a0e9f | closed |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 20 of 20 (100%); survivors 19 and 31, listed under "Surviving mutants and known weaknesses" | `mutants`, `make ci` at 71a0e9f | closed |
-| coverage | 90% of lines and branches | 99.87% of lines and 99.70% of branches after the listed exclusions; the register file's exclusion covers only the error answer | `coverage`, `make ci` at 71a0e9f | closed |
+| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, `make ci` at 413d82c | closed |
+| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, `make ci` at 413d82c | closed |
+| testbench on RTL | every run passes | 18 of 18 items in 12 runs | `bench`, `make ci` at 413d82c | closed |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) with 3 and 5 proved equivalent, 19 of 20 (95%) with 106 proved equivalent; survivors 19 and 95, listed under "Surviving mutants and known weaknesses" | `mutants`, `make ci` at 413d82c | closed |
+| coverage | 90% of lines and branches | 99.87% of lines and 99.70% of branches after the listed exclusions; the register file's exclusion covers only the error answer | `coverage`, `make ci` at 413d82c | closed |
 | testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r39 | closed |
 | equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r39 | closed |
 | clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r39 | closed |
@@ -105,11 +105,9 @@ its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
-`HOME` it passed at commit df2d86d in 13 minutes 54 seconds with no other
-run, and at 71a0e9f in 19 minutes 50 seconds beside a layout run; the
-commits after df2d86d change only this file. The bench's runs
-took 35.8 s together at b6c6855, under the sign-off's 40 s, and 58 s beside
-the layout run at 71a0e9f.
+`HOME` it passed at commit 413d82c in 15 minutes 34 seconds beside a layout
+run's ECO. The bench's runs took 35.8 s together at b6c6855, under the
+sign-off's 40 s, and 45 s beside the layout run at 413d82c.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `report-grt-corners` (setup and hold on the global routes, one corner a session; the stage's own two-corner figures read false `head_data` misses, run record r40), `report-area` (the cell area of `AREA_STAGE`, by default `6_final`, by class and by the stage that added it, read from the stage databases in `AREA_RESULTS` and the tree stage's hold logs; it stops when a database is missing, a cell falls in no class or the classes miss the total of `check-clock-tree`, and `report-area-selftest` requires it to stop on a missing database and on a planted cell), `report-gds` (the SHA-256 of the final GDS with the date of each record cleared, since every write stamps the file anew, run record r41), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
@@ -396,8 +394,9 @@ within 0.08 V of their levels. The figures rest on the assumed package.
 
 ## Surviving mutants and known weaknesses
 
-The mutants of main's RTL (`make ci` at 71a0e9f) are caught 28 of 30 in the
-whole draw and 20 of 20 in control logic. The RTL changes after release 1.4
+The mutants of main's RTL (`make ci` at 413d82c) are caught 29 of 30 in the
+whole draw, with 3 and 5 proved equivalent, and 19 of 20 in control logic,
+with 106 proved equivalent. The RTL changes after release 1.4
 moved the draw, so its numbers are not those of r46's sign-off, which left
 survivors 3, 19, 92 and 94 and proved 4 and 106 equivalent (run record r46).
 Two mutants survive:
@@ -405,7 +404,7 @@ Two mutants survive:
 | mutant | change | why no test catches it |
 |---|---|---|
 | 19 | `u_core_active_sync.stage1` never reset | in function mode the stage samples the core side's release, which is 0 throughout, at every `img_clk` edge, including the two before the second stage leaves reset, so it reads as if reset. Only `test_mode` at 1, where the reset bypasses the synchronizer, could show it, and the interface defines `test_mode` only for scan shift. No proof was run |
-| 31 | `u_lane1.g_fill[30].count` never reset | the count is loaded only through its gated clock, `sort_start` forces it to 0, and everything that reads it (pass 1, the prefix sum, the copy at the swap) comes after `sort_start`. Every reset that reaches the lane resets the sort control too, so the next sort after any reset starts from 0. With `scan_en` at 1 the gates open, which the interface allows only for shift. No proof was run |
+| 95 | `u_mbist.bist_status_toggle` never reset | after `rst_n` the sequencer publishes once with its live flag low, and the TAP clears its copy while the flag is low, so an old toggle value costs at most one more handshake round (a few `tck` and core cycles) before the flag rises, while `BIST_STATUS` reads 0 either way. A status change in that window (a start) is published after the round, later than with the reset, and the interface bounds neither. Before the live-flag mend (e5c171c) the bist run caught it; no proof was run |
 
 These weaknesses remain. None has a test in the bench:
 
