@@ -143,7 +143,14 @@ if {$pass eq "hold"} {
 
   # Mend hold endpoints that repair left
   # repair_timing -hold can end with a few endpoints still short (RSZ-0064). Each of
-  # those gets a delay cell ahead of it when its setup slack can pay for one.
+  # those gets a delay cell ahead of it when its setup slack can pay for one. Once
+  # eco_repair has run, every net is timed from placement, so the extracted wires are
+  # read again first and the mend judges the nets that the repair left alone on them.
+  # In r49 the fast pass's repair read +0.050 ns from placement and its route -0.146 ns
+  # at the scan-in of u_recip.normalized[4] and -0.066 ns at image FIFO clock gates,
+  # the figures that the extracted wires had shown before the pass. On r49's fast-pass
+  # database this mend found 11 such endpoints and left +0.009 ns.
+  eco_read_spefs $spefs
   eco_mend_hold
   eco_step "hold endpoints mended"
 
