@@ -560,3 +560,21 @@ decided.
      -
      -
      - r47
+   * - r48: clean clone, tree at e5c171c, global route and route at 21c6116 (repair rounds at global route), 12 threads
+     - ECO (stopped in the fast pass)
+     - -0.991 (ECO setup pass, before repair)
+     - -8.109
+     - -0.064 (slow, ECO setup pass, before repair)
+     - 0
+     -
+     -
+     - r48_r49
+   * - r49: clean clone, stages to placement from r48's folder, tree at 75ba7ec, global route and route at 413d82c (tie sharing), ECO at 413d82c and again at e06d0a8, 12 threads
+     - ECO (running at e06d0a8 when recorded)
+     - -0.682 (ECO setup pass, before repair)
+     - -1.431
+     - -0.146 (fast, first ECO's fast pass, after its route)
+     - 0
+     -
+     -
+     - r48_r49
