@@ -144,6 +144,13 @@ extracted wires at the slow corner showed the slow pass's sizing taking setup
 from -0.332 ns to +0.091 ns on the extracted wires, so setup needs no such
 change.
 
+``runs/r49_routed.png`` is r49's ``5_route.odb`` before the ECO, drawn by
+the commands of ``make picture`` (``scripts/cell_units.py`` and
+``scripts/layout_picture.py``) into a file of its own. The band of logic
+between the line buffers and the tables reaches the core below only through
+the 80 um channel between the two line buffers or round their ends, which is
+where the global-route repair found its detours.
+
 The clone was then brought to e06d0a8, and ``make signoff
 SIGNOFF_FLAGS=--record`` started the ECO stage again from its setup pass at
 04:41, every earlier stage kept by its stamp.
