@@ -573,7 +573,7 @@ decided.
      - ECO (running at e06d0a8 when recorded)
      - -0.682 (ECO setup pass, before repair)
      - -1.431
-     - -0.146 (fast, first ECO's fast pass, after its route)
+     - -0.146 (fast, first ECO's fast pass, after its route); +0.008 (fast, fast pass at e06d0a8, after its route)
      - 0
      -
      -

@@ -177,3 +177,20 @@ threads unless given, and changed no run.
 - The tree stage alone on r48's ``3_place.odb`` (12 threads): a second pull-up
   after the subtree delay pass moved 3 gates and left the latest sink at
   2.923 ns; the ordered pull-up of 75ba7ec gave the figures of r49 above.
+
+ECO of r49 at e06d0a8
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - figures
+   * - setup, slow
+     - the figures of the first ECO's setup pass, to the same 269 nets
+   * - hold, fast
+     - extracted before: hold -0.256 ns (TNS -2.238 ns). After the repair, on
+       the extracted wires read again, 35 endpoints lay below 0 ns, and each
+       got an ``sg13g2_dlygate4sd3_1``. Detailed route 25 minutes, one
+       antenna round (4 nets), 54 minutes in all. Extracted after: hold
+       +0.008 ns, setup +3.412 ns at fast; setup and hold met at fast

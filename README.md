@@ -164,8 +164,9 @@ route and route: r49, at the tree and global-route steps of main, read
 -0.199 ns at the end of the global-route stage, -0.682 ns once routed, and
 1,943,312 um2 of design area at global route (r46's final database:
 1,946,255.1 um2, 52.76%). Its first ECO, at 413d82c, left -0.146 ns of hold
-at the fast corner after the fast pass, which e06d0a8 mends; r49's ECO stage
-was started again at e06d0a8 and had not finished when this was written.
+at the fast corner after the fast pass, which e06d0a8 mends; started again at
+e06d0a8, r49's ECO met setup and hold at the fast corner after its fast pass
+(+0.008 ns hold) and had not finished its slow passes when this was written.
 The bench, coverage and mutants of main pass in `make ci` at 413d82c (18 of
 18 bench items, 99.87% of lines and 99.70% of branches, 29 of 30 and 19 of
 20 mutants, survivors 19 and 95).
