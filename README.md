@@ -105,9 +105,10 @@ its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
-`HOME` it passed at commit 413d82c in 15 minutes 34 seconds beside a layout
-run's ECO. The bench's runs took 35.8 s together at b6c6855, under the
-sign-off's 40 s, and 45 s beside the layout run at 413d82c.
+`HOME` it passed at commit 413d82c in 15 minutes 34 seconds and at b1344a4 in
+14 minutes 23 seconds, each beside a layout run's ECO; the commits after
+b1344a4 change only documents. The bench's runs took 35.8 s together at
+b6c6855, under the sign-off's 40 s, and 45 s beside the layout run at 413d82c.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (GDS), `report-place`, `report-clock-route` (the `clk_core` skew, trunk routes and setup at global route), `report-grt-corners` (setup and hold on the global routes, one corner a session; the stage's own two-corner figures read false `head_data` misses, run record r40), `report-area` (the cell area of `AREA_STAGE`, by default `6_final`, by class and by the stage that added it, read from the stage databases in `AREA_RESULTS` and the tree stage's hold logs; it stops when a database is missing, a cell falls in no class or the classes miss the total of `check-clock-tree`, and `report-area-selftest` requires it to stop on a missing database and on a planted cell), `report-gds` (the SHA-256 of the final GDS with the date of each record cleared, since every write stamps the file anew, run record r41), `picture`, `worst-paths RUN=rNN` (the least-slack path of each sign-off timing report, into `runs/`), `handoff` (the views that the integration
