@@ -194,3 +194,18 @@ ECO of r49 at e06d0a8
        got an ``sg13g2_dlygate4sd3_1``. Detailed route 25 minutes, one
        antenna round (4 nets), 54 minutes in all. Extracted after: hold
        +0.008 ns, setup +3.412 ns at fast; setup and hold met at fast
+   * - hold, slow
+     - extracted before: setup -0.320 ns (TNS -2.601 ns), hold +0.142 ns.
+       Sizing and 4 drivers sized up for slew and
+       capacitance, 16 nets changed, detailed route 26 minutes, no antenna
+       net after it, 29 minutes in all. Extracted after: setup +0.072 ns,
+       hold +0.142 ns; met at slow
+   * - second hold, slow
+     - nothing to repair (setup +0.072 ns, hold +0.142 ns), copied
+   * - second hold, fast
+     - nothing to repair (setup +3.411 ns, hold +0.008 ns), copied
+
+The ECO stage ended at 06:33, 112 minutes after its start, and the skew ECO
+found no designed clock offset and kept the ECO's database. Its
+``5_route.odb`` holds 1,946,092 um2 of design area (``report_design_area``),
+against release 1.4's 1,946,255.1 um2 (52.76%).

@@ -166,8 +166,10 @@ route and route: r49, at the tree and global-route steps of main, read
 1,943,312 um2 of design area at global route (r46's final database:
 1,946,255.1 um2, 52.76%). Its first ECO, at 413d82c, left -0.146 ns of hold
 at the fast corner after the fast pass, which e06d0a8 mends; started again at
-e06d0a8, r49's ECO met setup and hold at the fast corner after its fast pass
-(+0.008 ns hold) and had not finished its slow passes when this was written.
+e06d0a8, r49's ECO met setup and hold at both corners (slow: setup +0.072 ns,
+hold +0.142 ns; fast: hold +0.008 ns, on its own extraction) with 1,946,092
+um2 of design area, and its finish and sign-off had not ended when this was
+written.
 The bench, coverage and mutants of main pass in `make ci` at 413d82c (18 of
 18 bench items, 99.87% of lines and 99.70% of branches, 29 of 30 and 19 of
 20 mutants, survivors 19 and 95).
