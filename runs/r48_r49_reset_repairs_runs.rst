@@ -209,3 +209,27 @@ The ECO stage ended at 06:33, 112 minutes after its start, and the skew ECO
 found no designed clock offset and kept the ECO's database. Its
 ``5_route.odb`` holds 1,946,092 um2 of design area (``report_design_area``),
 against release 1.4's 1,946,255.1 um2 (52.76%).
+
+Finish, sign-off and checks of r49
+----------------------------------
+
+The finish ran at e06d0a8. A first ``signoff run`` failed its crossings check
+on a name that matched nothing (``u_core.u_image_fifo.read_pointer``, whose
+top Gray bit is a register of its own in this netlist); 7d2356e drops the
+name, ``signoff run --only crossings`` then passed, and the full sign-off was
+run again at 7d2356e (``make signoff SIGNOFF_FLAGS=--record``, every stage
+kept by its stamp). When this record was written it had passed every check up
+to its DRC: slack 63 of 63, electrical 28 of 28, lvs 26 of 26, routing 5 of
+5, power 6 of 6, ir 2 of 2, gatesim 24 of 24, equiv, rtl, crossings,
+mutants, bench and coverage. Its worst path of each timing report is in
+``runs/r49_worst_paths.rpt``: setup +0.072 ns at slow (func, mbist), +0.572
+ns in shift; hold +0.050 ns at fast (func, mbist), +0.009 ns in shift. IR:
+0.23% on VDD, 0.24% on VSS, over the full-coverage lines (the power check's
+instance list sums to 64.95 mW).
+
+``make checks`` on the final database and netlist, run beside the sign-off:
+check-clock-tree fails only on ``img_clk`` insertion (utilization 52.76%,
+``clk_core`` 0.322 / 2.376 ns, ``img_clk`` 0.141 / 1.531 ns); check-supply-em
+passes, worst VDD Metal1 at 24.1% of 0.70 times the LEF's limit;
+check-spare-cells (768 cells, farthest flop 128.2 um), check-decap-sites,
+check-seal-ring (18 layers), check-scan-shift and check-reset-unknowns pass.

@@ -49,25 +49,25 @@ full-coverage lines, which the sign-off now takes and no run has measured.
 | testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 20 of 20 items, all 12 macros on the kit's models | `gatesim`, r39 | closed |
 | equivalence and RTL match of the final netlist | proved | 6 of 6 and 6 of 6 items | `equiv`, `rtl`, r39 | closed |
 | clock-domain crossings | every crossing listed and of its scheme | 17 of 17 items | `crossings`, r39 | closed |
-| setup and hold, all modes and corners | no violation | setup +0.081 ns at slow in func and mbist (+0.560 ns in shift); hold +0.029 ns at fast in func and mbist, +0.028 ns in shift; recovery and removal met; no designed clock offset | `slack`, r46 | closed |
-| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such (r44 failed on 3 pins, which the ECO now mends) | `electrical`, r46 | closed |
+| setup and hold, all modes and corners | no violation | setup +0.072 ns at slow in func and mbist (+0.572 ns in shift); hold +0.050 ns at fast in func and mbist, +0.009 ns in shift; recovery and removal met; no designed clock offset. Release 1.4 (r46) read +0.081 ns, +0.029 ns and +0.028 ns, so setup and hold are met with less margin than there | `slack`, r49 (`runs/r49_worst_paths.rpt`) | closed |
+| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r49 | closed |
 | port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r39 | closed |
 | clock pin slew | 150 ps at typical | worst 122.6 ps | `clocks`, r39 | closed |
-| utilization | 53% | 52.76% (r39: 53.93%); run r49 on main's flow: 1,943,312 um2 of design area at global route, against r46's final 1,946,255.1 um2, before its ECO | `make check-clock-tree`, r46 final database; r49 `5_1_grt.odb` (`report_design_area`) | closed |
+| utilization | 53% | 52.76% (1,946,092 um2 of cells and macros, against release 1.4's 1,946,255.1 um2; r39: 53.93%) | `make check-clock-tree`, r49 final database | closed |
 | die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r39 | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.324 ns and 2.464 ns, `img_clk` 0.137 ns and 1.782 ns (routed, extracted at 1.12 x C): `img_clk` insertion is 0.282 ns over, set by the distance from its pad to the image FIFO (r39: 0.280 / 2.516 ns and 0.177 / 2.030 ns). Run r47, with the `img_clk` pad among its data pads and the new RTL, read `img_clk` 1.619 ns and `clk_core` 2.662 ns at global route on placement estimates, where r44 read 2.197 and 2.725 ns; run r49, with main's tree step, read `clk_core` 2.383 ns insertion and 0.284 ns skew on its global routes (`make report-clock-route`) and `img_clk` sinks 1.415 to 1.649 ns at the tree stage; neither signed off | `make check-clock-tree`, r46 final database; r47 global route; r49 global route and tree stage | open (pending) |
-| spare cells | about 1% of cell area, within 150 um of every flop | 816 cells; farthest flop 116.9 um | `make check-spare-cells`, r39 final database | closed |
-| scan shift through every chain | every chain flushes | all eight chains flush | `make check-scan-shift`, r39 final netlist | closed |
-| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r39 final netlist | closed |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.322 ns and 2.376 ns, `img_clk` 0.141 ns and 1.531 ns (routed, extracted at 1.12 x C): `img_clk` insertion is 0.031 ns over (release 1.4, r46: 0.324 / 2.464 ns and 0.137 / 1.782 ns) | `make check-clock-tree`, r49 final database | open (pending) |
+| spare cells | about 1% of cell area, within 150 um of every flop | 768 cells (1.01% of the cell area); farthest flop 128.2 um | `make check-spare-cells`, r49 final database | closed |
+| scan shift through every chain | every chain flushes | all eight chains shift their pattern through in exactly their length | `make check-scan-shift`, r49 final netlist | closed |
+| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r49 final netlist | closed |
 | antennas | none | 0 nets | `antenna`, r39 | closed |
 | routing | no open, short or rule marker; no signal wire on TopMetal1 or TopMetal2 | 5 of 5 items, 0 router violations, 0 um on TopMetal1 and TopMetal2 | `routing`, `goals`, r39 | closed |
 | LVS | clean | 26 of 26 items | `lvs`, r39 | closed |
 | DRC | clean, without waivers | 0 violations (3 of 3 items) | `drc`, r39 | closed |
-| decap in free row sites | every free site under decap, fill only where no decap fits | 95.67% of 770,936 free sites under decap, 0 empty, 0 sites without decap where a decap cell fits | `make check-decap-sites`, r39 final database | closed |
+| decap in free row sites | every free site under decap, fill only where no decap fits | 112,259 decap cells, 4.16% of the free sites without decap, 0 empty, 0 sites without decap where a decap cell fits | `make check-decap-sites`, r49 final database | closed |
 | fill on every layer | the kit's density limits | density deck clean | `drc`, r39 | closed |
-| seal ring | the kit's ring in the final GDS | closed on all 18 layers | `make check-seal-ring`, r39 final GDS | closed |
-| static IR drop | at most 1.6% at the power of the workload's full-coverage lines (2% at 1.25 times it) | 0.331% at 58.73 mW, the average of the whole workload run, most of which is set-up and sparse lines; at full-coverage power not measured yet (runs r47 to r49 have not reached a sign-off) | `power`, `ir`, r39 | open |
-| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the full-coverage power | passed at 1.25 times r39's whole-run average; at full-coverage power not measured yet | `make check-supply-em`, r39 | open |
+| seal ring | the kit's ring in the final GDS | closed on all 18 layers | `make check-seal-ring`, r49 final GDS | closed |
+| static IR drop | at most 1.6% at the power of the workload's full-coverage lines (2% at 1.25 times it) | 0.23% on VDD and 0.24% on VSS at the power of the full-coverage lines (389,945 to 468,373 ns of the workload run), 64.95 mW summed over the power check's instance list (r39: 0.331% at 58.73 mW, the whole run's average) | `power`, `ir`, r49 | closed |
+| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the full-coverage power | every strap and via under its limit at 1.25 times the IR run's power; the worst is VDD Metal1 at 24.1% of 0.70 times the LEF's limit | `make check-supply-em`, r49 | closed |
 | head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | odd `head_data` bits at least 1.25 ns late at the fast corner (r29's routed design): a `head_data` bit held low while the other 32 outputs switch reaches 0.472 V (0.655 V without the stagger), the other domain's outputs within 0.08 V, `head_clk` monotonic; every gating case passes | `make head-link-switching` cases, r30 | closed (estimate) |
 | hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r46_handoff_manifest.sha256`; the read-back passes on each corner's timing model, and its self-test finds all six planted faults | `make handoff`, `make handoff-readback-selftest`, r46 | closed |
 
@@ -147,32 +147,23 @@ the slow corner alone (run record r42), the ECO's hold passes mend the slew
 and capacitance that earlier routing broke (run record r44), and no clock
 offset is designed. Utilization is 52.76%, and four of the five clock limits
 are met; `img_clk` insertion (1.782 ns against 1.5 ns) is the one open item.
-Main's design is no longer r46's. After release 1.4 the RTL took the
-image input, ring reset, handshake, head link, TAP reset and BIST live-flag
-mends (below, "RTL changes after the freeze"), the `img_clk` pad moved between
-`img_data[7]` and `img_data[8]`, beside the image FIFO, the sign-off gained
-the `trst_n` port budget, and its power, IR and supply EM are taken over the
-workload's full-coverage lines. The flow gained repair rounds with
-incremental routes and tie sharing at global route, late clock gates moved
-up in order of lateness, a second fast ECO pass, and the ECO's hold mend on
-the extracted wires (below, "Flow changes after r13"). None of this has been
-laid out to a sign-off yet, so the layout rows of the table are r46's and
-describe the design before these changes. Run r47 stopped in its ECO
-(`runs/r47_reset_repairs_run.rst`). Runs r48 and r49
-(`runs/r48_r49_reset_repairs_runs.rst`) took the new RTL through global
-route and route: r49, at the tree and global-route steps of main, read
-`clk_core` insertion 2.383 ns and skew 0.284 ns on the global routes, setup
--0.199 ns at the end of the global-route stage, -0.682 ns once routed, and
-1,943,312 um2 of design area at global route (r46's final database:
-1,946,255.1 um2, 52.76%). Its first ECO, at 413d82c, left -0.146 ns of hold
-at the fast corner after the fast pass, which e06d0a8 mends; started again at
-e06d0a8, r49's ECO met setup and hold at both corners (slow: setup +0.072 ns,
-hold +0.142 ns; fast: hold +0.008 ns, on its own extraction) with 1,946,092
-um2 of design area, and its finish and sign-off had not ended when this was
-written.
-The bench, coverage and mutants of main pass in `make ci` at 413d82c (18 of
-18 bench items, 99.87% of lines and 99.70% of branches, 29 of 30 and 19 of
-20 mutants, survivors 19 and 95).
+Main's design is no longer r46's: after release 1.4 the RTL took the image
+input, ring reset, handshake, head link, TAP reset and BIST live-flag mends
+(below, "RTL changes after the freeze"), the `img_clk` pad moved beside the
+image FIFO, the sign-off gained the `trst_n` port budget and takes power, IR
+and supply EM over the full-coverage lines, and the flow gained the changes
+listed under "Flow changes after r13". Run r49
+(`runs/r48_r49_reset_repairs_runs.rst`) laid out main's design with main's
+flow: its stages' inputs equal main's at 7d2356e in content, and its full
+sign-off at 7d2356e was running when this was written, with every check
+passed up to its DRC (lvs 26 of 26, routing 5 of 5, slack 63 of 63,
+electrical 28 of 28, crossings, power, ir, gatesim, equiv, rtl, mutants).
+The rows that name r49 come from that sign-off and from `make checks` on
+r49's final database, where every check passed but `img_clk` insertion
+(1.531 ns against 1.5 ns). Setup (+0.072 ns) and shift-mode hold
+(+0.009 ns) are met with less margin than release 1.4's +0.081 ns and
++0.028 ns. The hand-off views and the checklist are still r46's. The bench,
+coverage and mutants of main pass in `make ci` at 413d82c and b1344a4.
 
 Run r44, the same flow before the ECO's mend, failed its sign-off on three
 slew and capacitance pins (`runs/r44_release_run.rst`). Releases 1.1 to 1.3
