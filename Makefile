@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan global-place place cts global-route route eco skew-eco finish signoff early ci ci-flow \
+.PHONY: all synth floorplan global-place place cts global-route route eco margin-eco skew-eco finish signoff early ci ci-flow \
   check-floorplan check-floorplan-selftest check-floorplan-run check-floorplan-selftest-run \
   ir-sources check-ir-sources check-ir-sources-selftest report-place report-clock-route report-grt-corners report-area report-gds picture worst-paths head-link-switching clean
 
@@ -124,6 +124,33 @@ ECO_SCRIPTS = flow/eco.tcl flow/eco_util.tcl flow/set_rc.tcl flow/antenna_guard.
 eco: route
 	$(call stage,eco,$(STAMPS)/route $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_SCRIPTS),run,$(RESULTS)/5_route.odb,$(ECO_SETUP),$(call ECO_HOLD,fast,5_4_eco_setup,5_4_eco_fast,fast); $(call ECO_HOLD,slow,5_4_eco_fast,5_4_eco_slow,slow); $(call ECO_HOLD,slow,5_4_eco_slow,5_4_eco_slow_again,slow_again); $(call ECO_HOLD,fast,5_4_eco_slow_again,5_route,fast_again))
 
+# Margins on the routed design. The ECO stage meets setup and hold at 0 ns. This stage
+# sizes the paths below MARGIN_SETUP_TARGET at the slow corner with no new buffer and
+# shares the single-load ties within MARGIN_TIE_REACH um to take area back, then delays
+# the endpoints below MARGIN_HOLD_TARGET at the fast corner, each pass on the extracted
+# wires, leaving the changed nets unrouted (flow/eco_margin.tcl). A hold pass of the ECO
+# at the fast corner routes those nets, and a slow and a fast pass check, and repair,
+# what the route took back. In r49 the ECO stage left setup at +0.072 ns and shift-mode
+# hold at +0.009 ns, against +0.081 ns and +0.028 ns at release 1.4; the hold target is
+# the flow's HOLD_SLACK_MARGIN. The stage keeps the ECO stage's database as
+# 5_4_eco_routed.odb and writes over 5_route.odb, so the ECO stage's stamp is its input.
+MARGIN_SETUP_TARGET := 0.2
+MARGIN_HOLD_TARGET := 0.05
+MARGIN_TIE_REACH := 60
+MARGIN_MARKER := $(RESULTS)/5_4_margin.sha256
+MARGIN_PASS = RUN_SCRIPT=flow/eco_margin.tcl RUN_LOG_NAME_STEM=5_4_margin_$(1) MARGIN_PASS=$(1) CORNERS=$(2) \
+  ECO_ODB_IN=$(RESULTS)/$(3).odb ECO_SDC_IN=$(RESULTS)/$(4).sdc \
+  ECO_ODB_OUT=$(RESULTS)/5_4_margin_$(1).odb ECO_SDC_OUT=$(RESULTS)/5_4_margin_$(1).sdc \
+  ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco ECO_RC_SCALE="$(ECO_RC_SCALE)"
+MARGIN_SETUP = $(call MARGIN_PASS,setup,slow,5_4_eco_routed,5_route) MARGIN_ODB=$(RESULTS)/5_route.odb \
+  MARGIN_MARKERS="$(MARGIN_MARKER) $(SKEW_MARKER)" MARGIN_SETUP_TARGET=$(MARGIN_SETUP_TARGET) \
+  MARGIN_TIE_REACH=$(MARGIN_TIE_REACH)
+MARGIN_HOLD = $(ORFS) $(call MARGIN_PASS,hold,fast,5_4_margin_setup,5_4_margin_setup) \
+  MARGIN_HOLD_TARGET=$(MARGIN_HOLD_TARGET) run
+
+margin-eco: eco
+	$(call stage,margin-eco,$(STAMPS)/eco $(SETTINGS) $(ECO_SCRIPTS) flow/eco_margin.tcl flow/tie_share.tcl,run,$(MARGIN_MARKER),$(MARGIN_SETUP),$(MARGIN_HOLD); $(call ECO_HOLD,fast,5_4_margin_hold,5_4_margin_fast,margin_fast); $(call ECO_HOLD,slow,5_4_margin_fast,5_4_margin_slow,margin_slow); $(call ECO_HOLD,fast,5_4_margin_slow,5_route,margin_fast_again); sha256sum $(RESULTS)/5_route.odb | cut -c1-64 > $(MARGIN_MARKER))
+
 # The process monitor is a black box with no layout, so its cell stays empty in the GDS.
 # The platform sets GDS_ALLOW_EMPTY itself, so it goes on the command line.
 GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|fsc_pmon
@@ -145,8 +172,8 @@ FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flo
 # ECO's database.
 SKEW_EARLY :=
 SKEW_MARKER := $(RESULTS)/5_5_skew.sha256
-skew-eco: eco
-	$(call stage,skew-eco,$(STAMPS)/eco $(SETTINGS) flow/eco_skew.tcl flow/eco_util.tcl flow/decap.tcl,run,$(SKEW_MARKER),RUN_SCRIPT=flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_5_skew SKEW_ODB=$(RESULTS)/5_route.odb SKEW_ODB_KEPT=$(RESULTS)/5_4_eco_final.odb SKEW_MARKER=$(SKEW_MARKER) SKEW_EARLY="$(SKEW_EARLY)" ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco)
+skew-eco: margin-eco
+	$(call stage,skew-eco,$(STAMPS)/margin-eco $(SETTINGS) flow/eco_skew.tcl flow/eco_util.tcl flow/decap.tcl,run,$(SKEW_MARKER),RUN_SCRIPT=flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_5_skew SKEW_ODB=$(RESULTS)/5_route.odb SKEW_ODB_KEPT=$(RESULTS)/5_4_eco_final.odb SKEW_MARKER=$(SKEW_MARKER) SKEW_EARLY="$(SKEW_EARLY)" ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco)
 
 finish: skew-eco
 	$(call stage,finish,$(RESULTS)/5_route.odb $(SETTINGS) views/fsc_pmon.lef $(FINISH_SCRIPTS),do-finish,$(RESULTS)/6_final.gds,,$(GRID_MEND); $(ORFS) GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" do-gds; $(SEAL_AND_FILL))
