@@ -570,11 +570,20 @@ decided.
      -
      - r48_r49
    * - r49: clean clone, stages to placement from r48's folder, tree at 75ba7ec, global route and route at 413d82c (tie sharing), ECO at 413d82c and again at e06d0a8, 12 threads
-     - ECO (running at e06d0a8 when recorded)
-     - -0.682 (ECO setup pass, before repair)
-     - -1.431
+     - sign-off at 7d2356e, stopped in its DRC; DRC alone failed the Activ density window AFil.g2
+     - -0.682 (ECO setup pass, before repair); +0.072 after the ECO
+     - -1.431; 0 after the ECO
      - -0.146 (fast, first ECO's fast pass, after its route); +0.008 (fast, fast pass at e06d0a8, after its route)
      - 0
-     -
-     -
-     - r48_r49
+     - 1 (AFil.g2, density deck)
+     - 931,090 (check-clock-tree)
+     - r48_r49, r50
+   * - r50: r49's folder with the margin stage at 6ae6f56 and the second Activ fill at 1ef949a, 12 threads
+     - SIGNOFF PASS, ``make checks`` (``img_clk`` insertion open)
+     - +0.225 (sign-off)
+     - 0
+     - +0.050 (fast, sign-off)
+     - 0
+     - 0
+     - 931,081 (check-clock-tree)
+     - r50
