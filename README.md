@@ -136,7 +136,7 @@ at 52.9%.
 ## State
 
 Release run r50 is signed off (SIGNOFF PASS) and is the latest signed-off
-layout; release 1.5 is to be taken from it (below). It lays out main's design,
+layout; release 1.5 is taken from it (commit 0b92599, below). It lays out main's design,
 with the image input, ring reset, handshake, head link, TAP reset and BIST
 live-flag mends (below, "RTL changes after the freeze") and the `img_clk` pad
 beside the image FIFO, with main's flow. Its stages from synthesis to the ECO
@@ -261,6 +261,7 @@ release tags, so each release is named here by its commit.
 | 1.2 | 5875224 | r33 | r29's stages, skew ECO of ba8209d | SIGNOFF PASS |
 | 1.3 | 9ea59bc | r39 | 6c60795 from an empty build folder | SIGNOFF PASS |
 | 1.4 | 853fa19 | r46 | c47e738 from an empty build folder | SIGNOFF PASS |
+| 1.5 | 0b92599 | r50 | r49's stages to the ECO (inputs of 7d2356e), margin stage of 6ae6f56, finish and sign-off at 1ef949a | SIGNOFF PASS |
 
 ### Release run r25 and release 1.0
 
@@ -320,7 +321,9 @@ project check passes but `check-clock-tree`, which fails only on the
 `img_clk` insertion delay (1.531 ns). `make handoff` wrote the 20 views
 (`runs/r50_handoff_manifest.sha256`), the read-back passed at each corner,
 `make handoff-readback-selftest` found every planted fault, and `make
-checklist RUN=r50` meets 10 of 10 items.
+checklist RUN=r50` meets 10 of 10 items. Release 1.5 is commit 0b92599,
+which records r50; the checklist record was written at it, whose stage
+inputs equal 1ef949a's (the Makefile kept every stage).
 
 ### Release run r46 and release 1.4
 
