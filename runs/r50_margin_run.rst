@@ -138,3 +138,18 @@ RUN=r50`` meets 10 of 10 items (``doc/checklist.rst``).
 
 ``runs/fsc_chip_routed.png`` and ``runs/fsc_chip_placed.png`` are drawn by
 ``make picture`` from r50's databases.
+
+Noted, not changed
+------------------
+
+- The margin stage's hold pass leaves the pad nets it changed without wires,
+  and the ECO's fast pass then times the loads on those nets without them:
+  it read -0.029 ns at two image FIFO write pointer bits and gave each a
+  delay cell, which the routed design may not need (32.7 um2).
+- The north-east Activ window reads 25.505% with the second pass, half a
+  point over the minimum; a larger change of the cells or the monitor's
+  square there can take it under again.
+- The latest ``img_clk`` sinks (1.531 ns, ``g_row[4].g_field[3]``) sit two
+  ``sg13g2_buf_16`` levels behind their field's clock gate; the insertion
+  limit is 0.031 ns away, and no change of the image FIFO's field trees was
+  tried.
