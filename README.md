@@ -102,9 +102,9 @@ its fault-planting self-test, the check that the sign-off's supply feed points
 lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
-`HOME` it passed at commit 413d82c in 15 minutes 34 seconds and at b1344a4 in
-14 minutes 23 seconds, each beside a layout run's ECO; the commits after
-b1344a4 change only documents. The bench's runs took 35.8 s together at
+`HOME` it passed at commit 6ae6f56 in 16 minutes 4 seconds, beside a layout
+run's finish stage, and at 4771256 in 13 minutes 54 seconds; the commits after
+4771256 change only documents. The bench's runs took 35.8 s together at
 b6c6855, under the sign-off's 40 s, and 45 s beside the layout run at 413d82c.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
@@ -155,7 +155,7 @@ latency 5 cycles. `img_clk` insertion stays over its 1.5 ns limit, the one
 open item, in `signoff/pending`. Every project check on r50's final database
 passes but that one, the hand-off views pass the read-back and its
 self-test, and the bench, coverage and mutants of main pass in `make ci`
-(last at 6ae6f56).
+(last at 4771256).
 
 Run r44, the same flow before the ECO's mend, failed its sign-off on three
 slew and capacitance pins (`runs/r44_release_run.rst`). Releases 1.1 to 1.3
