@@ -604,8 +604,9 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 ``0001``. Test-Logic-Reset selects ``IDCODE``. After ``trst_n`` rises, the
-controller follows ``tms`` from the next rising edge of ``tck``, so a scan can
-start at that edge. There is no boundary-scan
+controller follows ``tms`` from the next rising edge of ``tck``, at which
+``tms`` must be 1 (Port timing), so a scan can start at the edge after it.
+There is no boundary-scan
 register, so ``EXTEST``, ``SAMPLE`` and ``PRELOAD`` are not offered, and every
 code not listed selects ``BYPASS``. ``tdo`` is driven low outside the Shift
 states, since the pad has no high-impedance state.
