@@ -164,16 +164,39 @@ GRID_MEND := GRID_ODB=$(RESULTS)/6_final.odb GRID_DEF=$(RESULTS)/6_final.def $(O
 FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flow/fill_keepout.py flow/fill_active.py \
   flow/fill_metal.py
 
-# Designed clock offsets on the routed design (specification, "Designed clock offsets").
-# Each register named here, as base/bit, is clocked one leaf delay buffer earlier, with
-# every register on its leaf net. The stage writes over 5_route.odb, which the finish
-# stage reads, and keeps the ECO's own database as 5_4_eco_final.odb. The tree of run
-# r43 has no leaf delay buffers, and no offset is designed on it, so the stage keeps the
-# ECO's database.
+# Clock tree ECO on the routed design. Each register named in SKEW_EARLY, as base/bit,
+# is clocked one leaf delay buffer earlier, with every register on its leaf net
+# (specification, "Designed clock offsets"); the tree of run r43 has no leaf delay buffers,
+# and no offset is designed on it. SKEW_RESIZE gives tree buffers a new size, as
+# pattern/master, and SKEW_REGROUP rebuilds the level below tree buffers as one buffer for
+# each group of register clock pins, as pattern/master/loads. A fast-corner margin pass
+# and the ECO's hold passes then repair the hold that the tree change took, and route.
+# The image FIFO's field trees: in release run r50 img_clk reached its latest register at
+# 1.531 ns, behind the main tree's sg13g2_buf_4 leaf (4 clock gates, 0.164 ns), the
+# gate, the field tree's sg13g2_buf_16 root (four sg13g2_buf_16 loads, 0.177 ns) and an
+# sg13g2_buf_16 for every 4 registers (0.141 ns). On placement estimates of r50's
+# database, sg13g2_buf_8 leaves, sg13g2_buf_8 field roots and one sg13g2_buf_8 for every
+# 8 registers took the latest field register from 1.615 to 1.502 ns, against 1.575 ns
+# for the leaves alone; routed and extracted in run r51, img_clk read 1.441 ns of
+# insertion and 0.127 ns of skew, with 11,227 um2 of cells less, and the hold passes
+# after it found nothing to repair. The stage keeps the margin stage's database as
+# 5_4_eco_final.odb and writes over 5_route.odb, which the finish stage reads.
 SKEW_EARLY :=
+SKEW_FIELD_ROOTS := clkbuf_0_u_core.u_image_fifo.*.field_clk
+SKEW_RESIZE := clkbuf_leaf_*_img_clk_entry/sg13g2_buf_8 $(SKEW_FIELD_ROOTS)/sg13g2_buf_8
+SKEW_REGROUP := $(SKEW_FIELD_ROOTS)/sg13g2_buf_8/8
 SKEW_MARKER := $(RESULTS)/5_5_skew.sha256
+SKEW_TREE = RUN_SCRIPT=flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_5_skew SKEW_ODB=$(RESULTS)/5_route.odb \
+  SKEW_ODB_KEPT=$(RESULTS)/5_4_eco_final.odb SKEW_ODB_OUT=$(RESULTS)/5_5_skew.odb SKEW_MARKER=$(SKEW_MARKER) \
+  SKEW_EARLY="$(SKEW_EARLY)" SKEW_RESIZE="$(SKEW_RESIZE)" SKEW_REGROUP="$(SKEW_REGROUP)" \
+  ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco
+SKEW_HOLD = $(ORFS) RUN_SCRIPT=flow/eco_margin.tcl RUN_LOG_NAME_STEM=5_5_skew_margin_hold MARGIN_PASS=hold \
+  CORNERS=fast ECO_ODB_IN=$(RESULTS)/5_5_skew.odb ECO_SDC_IN=$(RESULTS)/5_5_skew.sdc \
+  ECO_ODB_OUT=$(RESULTS)/5_5_skew_hold.odb ECO_SDC_OUT=$(RESULTS)/5_5_skew_hold.sdc \
+  ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco ECO_RC_SCALE="$(ECO_RC_SCALE)" \
+  MARGIN_HOLD_TARGET=$(MARGIN_HOLD_TARGET) run
 skew-eco: margin-eco
-	$(call stage,skew-eco,$(STAMPS)/margin-eco $(SETTINGS) flow/eco_skew.tcl flow/eco_util.tcl flow/decap.tcl,run,$(SKEW_MARKER),RUN_SCRIPT=flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_5_skew SKEW_ODB=$(RESULTS)/5_route.odb SKEW_ODB_KEPT=$(RESULTS)/5_4_eco_final.odb SKEW_MARKER=$(SKEW_MARKER) SKEW_EARLY="$(SKEW_EARLY)" ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco)
+	$(call stage,skew-eco,$(STAMPS)/margin-eco $(SETTINGS) $(ECO_SCRIPTS) flow/eco_skew.tcl flow/eco_margin.tcl flow/tie_share.tcl,run,$(SKEW_MARKER),$(SKEW_TREE),$(SKEW_HOLD); $(call ECO_HOLD,fast,5_5_skew_hold,5_5_skew_fast,skew_fast); $(call ECO_HOLD,slow,5_5_skew_fast,5_5_skew_slow,skew_slow); $(call ECO_HOLD,fast,5_5_skew_slow,5_route,skew_fast_again); sha256sum $(RESULTS)/5_route.odb | cut -c1-64 > $(SKEW_MARKER))
 
 finish: skew-eco
 	$(call stage,finish,$(RESULTS)/5_route.odb $(SETTINGS) views/fsc_pmon.lef $(FINISH_SCRIPTS),do-finish,$(RESULTS)/6_final.gds,,$(GRID_MEND); $(ORFS) GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" do-gds; $(SEAL_AND_FILL))

@@ -1102,7 +1102,13 @@ from the same tree as the flip-flops. Each core clock pad drives one
 tree, so that the pad never drives the long wire into the core. The
 ``clk_core`` trunk runs from that buffer down the corridor of the macro rows,
 and a tap buffer in each band between the rows drives that band's own tree.
-The timing budgets of the interfaces assume the insertion delays below, and
+The image FIFO's 80 field clock gates sit together near the middle of the
+FIFO, up to about 200 um from the registers that they clock. On the routed
+design the ``skew-eco`` stage gives each main-tree leaf that drives the gates,
+and the root of each field's tree, an ``sg13g2_buf_8``, and rebuilds the level
+below that root as one ``sg13g2_buf_8`` for every 8 registers in place of the
+tree builder's ``sg13g2_buf_16`` for every 4. The timing budgets of the
+interfaces assume the insertion delays below, and
 the skew limits leave the uncertainty of the constraints (0.25 ns on
 ``clk_core``) for jitter and other effects. Skew is the spread of the clock
 arrival over the flip-flops and macro clock pins of one clock, and insertion
@@ -1134,7 +1140,7 @@ The ``skew-eco`` stage can clock named registers one leaf delay buffer
 earlier on the routed design, after the timing ECO, and the sign-off times
 such an offset with every other path. The tree built since run r43 delays
 early subtrees at their top and has no leaf delay buffers, and no offset is
-designed on it: the stage's list is empty, and it keeps the ECO's database.
+designed on it: the stage's list of offsets is empty.
 Releases 1.1 to 1.3 (runs r29, r33 and r39) carried the one offset below, on
 the tree of r29, inside the skew limit above.
 

@@ -39,7 +39,8 @@ STAGE_ORDER = ["synthesis", "floorplan", "global placement", "placement repair",
 TREE_HOLD = {"tree hold, fast", "tree hold, slow"}
 ECO_HOLD = {"ECO fast hold", "ECO slow hold", "ECO second slow hold", "ECO second fast hold"}
 ECO = ECO_HOLD | {"ECO setup"}
-REPAIR = {"global placement", "placement repair", "placement setup", "tree", "tree hold", "global route"} | ECO
+SKEW = {"skew ECO"}
+REPAIR = {"global placement", "placement repair", "placement setup", "tree", "tree hold", "global route"} | ECO | SKEW
 
 # Cells that the flow's own scripts add, by name, and the stages that add them
 NAMED = [
@@ -55,20 +56,22 @@ NAMED = [
     (r"head_data_delay\d+", "head link delay cells", {"tree"}),
     (r"head_data_stagger\d+_\d+", "head link stagger cells", {"tree"}),
     (r"head_data_hold\d+", "head_data hold delay cells", TREE_HOLD | {"tree hold"}),
-    (r"input_hold_\w+_\d+", "input pad hold delay cells", {"tree"} | ECO_HOLD),
-    (r"eco_hold_delay\d+", "hold mend delay cells", ECO_HOLD),
+    (r"input_hold_\w+_\d+", "input pad hold delay cells", {"tree"} | ECO_HOLD | SKEW),
+    (r"eco_hold_delay\d+", "hold mend delay cells", ECO_HOLD | SKEW),
+    (r"margin_hold_delay\d+", "hold mend delay cells", ECO_HOLD | SKEW),
+    (r"clkbuf_group_\d+_.+", "image field tree buffers", SKEW),
     (r"eco_long_net\d+", "ECO long-net buffers", ECO),
     (r"eco_macro_buffer\d+", "ECO macro output buffers", ECO_HOLD),
     (r"antenna_guard\d+", "antenna guard diodes", {"global route"}),
-    (r"eco_antenna_guard\d+", "antenna guard diodes", ECO_HOLD),
-    (r"ANTENNA_\d+", "router antenna diodes", {"global route"} | ECO),
+    (r"eco_antenna_guard\d+", "antenna guard diodes", ECO_HOLD | SKEW),
+    (r"ANTENNA_\d+", "router antenna diodes", {"global route"} | ECO | SKEW),
 ]
 
 # Cells that OpenROAD names, by prefix
 TOOL_NAMED = [
     (r"(place|fanout|wire|max_cap|load_slew|rebuffer|split|clone)\d+", "repair buffers", REPAIR),
     (r"(input|output)\d+", "port buffers", {"global placement"}),
-    (r"hold\d+", "hold buffers", TREE_HOLD | ECO_HOLD),
+    (r"hold\d+", "hold buffers", TREE_HOLD | ECO_HOLD | SKEW),
     (r"clkbuf_.+", "tree builder buffers", {"tree"}),
     (r"clkload\d+", "tree builder dummy loads", {"tree"}),
 ]
@@ -78,7 +81,7 @@ CLASSES = [
     "logic", "scan flop extra area", "clock gates", "tie cells", "scan-in gates", "SRAM macros",
     "process monitor", "repair buffers", "port buffers", "ECO long-net buffers", "ECO macro output buffers",
     "resizing",
-    "tree builder buffers", "tree builder dummy loads", "clock inverter copies", "clock entry buffers",
+    "tree builder buffers", "image field tree buffers", "tree builder dummy loads", "clock inverter copies", "clock entry buffers",
     "clk_core trunk taps", "clk_core trunk delay buffers", "leaf delay buffers", "subtree delay buffers",
     "SRAM clock buffers",
     "clock split buffers", "hold buffers", "hold mend delay cells", "input pad hold delay cells",
