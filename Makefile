@@ -169,8 +169,11 @@ FINISH_SCRIPTS := flow/grid_eco.tcl flow/grid_util.tcl flow/seal_and_fill.sh flo
 # (specification, "Designed clock offsets"); the tree of run r43 has no leaf delay buffers,
 # and no offset is designed on it. SKEW_RESIZE gives tree buffers a new size, as
 # pattern/master, and SKEW_REGROUP rebuilds the level below tree buffers as one buffer for
-# each group of register clock pins, as pattern/master/loads. A fast-corner margin pass
-# and the ECO's hold passes then repair the hold that the tree change took, and route.
+# each group of register clock pins, as pattern/master/loads. The stage routes the
+# changed nets, and the ECO's hold passes then repair the hold that the tree change took.
+# The margin stage's hold pass is not run here: it takes the decap and fill out and
+# leaves them to the ECO pass after it, which copies its input unchanged, without them,
+# when it finds nothing to repair.
 # The image FIFO's field trees: in release run r50 img_clk reached its latest register at
 # 1.531 ns, behind the main tree's sg13g2_buf_4 leaf (4 clock gates, 0.164 ns), the
 # gate, the field tree's sg13g2_buf_16 root (four sg13g2_buf_16 loads, 0.177 ns) and an
@@ -190,13 +193,8 @@ SKEW_TREE = RUN_SCRIPT=flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_5_skew SKEW_ODB=$(R
   SKEW_ODB_KEPT=$(RESULTS)/5_4_eco_final.odb SKEW_ODB_OUT=$(RESULTS)/5_5_skew.odb SKEW_MARKER=$(SKEW_MARKER) \
   SKEW_EARLY="$(SKEW_EARLY)" SKEW_RESIZE="$(SKEW_RESIZE)" SKEW_REGROUP="$(SKEW_REGROUP)" \
   ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco
-SKEW_HOLD = $(ORFS) RUN_SCRIPT=flow/eco_margin.tcl RUN_LOG_NAME_STEM=5_5_skew_margin_hold MARGIN_PASS=hold \
-  CORNERS=fast ECO_ODB_IN=$(RESULTS)/5_5_skew.odb ECO_SDC_IN=$(RESULTS)/5_5_skew.sdc \
-  ECO_ODB_OUT=$(RESULTS)/5_5_skew_hold.odb ECO_SDC_OUT=$(RESULTS)/5_5_skew_hold.sdc \
-  ECO_WORK=$(WORK)/reports/ihp-sg13g2/fsc_chip/$(VARIANT)/eco ECO_RC_SCALE="$(ECO_RC_SCALE)" \
-  MARGIN_HOLD_TARGET=$(MARGIN_HOLD_TARGET) run
 skew-eco: margin-eco
-	$(call stage,skew-eco,$(STAMPS)/margin-eco $(SETTINGS) $(ECO_SCRIPTS) flow/eco_skew.tcl flow/eco_margin.tcl flow/tie_share.tcl,run,$(SKEW_MARKER),$(SKEW_TREE),$(SKEW_HOLD); $(call ECO_HOLD,fast,5_5_skew_hold,5_5_skew_fast,skew_fast); $(call ECO_HOLD,slow,5_5_skew_fast,5_5_skew_slow,skew_slow); $(call ECO_HOLD,fast,5_5_skew_slow,5_route,skew_fast_again); sha256sum $(RESULTS)/5_route.odb | cut -c1-64 > $(SKEW_MARKER))
+	$(call stage,skew-eco,$(STAMPS)/margin-eco $(SETTINGS) $(ECO_SCRIPTS) flow/eco_skew.tcl,run,$(SKEW_MARKER),$(SKEW_TREE),$(call ECO_HOLD,fast,5_5_skew,5_5_skew_fast,skew_fast); $(call ECO_HOLD,slow,5_5_skew_fast,5_5_skew_slow,skew_slow); $(call ECO_HOLD,fast,5_5_skew_slow,5_route,skew_fast_again); sha256sum $(RESULTS)/5_route.odb | cut -c1-64 > $(SKEW_MARKER))
 
 finish: skew-eco
 	$(call stage,finish,$(RESULTS)/5_route.odb $(SETTINGS) views/fsc_pmon.lef $(FINISH_SCRIPTS),do-finish,$(RESULTS)/6_final.gds,,$(GRID_MEND); $(ORFS) GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" do-gds; $(SEAL_AND_FILL))
