@@ -446,8 +446,8 @@ group shows it with an IR run of the block. The sign-off IR check reads the
 monitor's LEF and Liberty with the other macros. It takes the power over the
 workload's full-coverage lines, where every nozzle fires its largest drop at
 2,304 core cycles a line (the bench's figures ``full_coverage_start_ns`` to
-``full_coverage_end_ns``). On the layout of release run r50 it read 0.23%
-on VDD and 0.24% on VSS at 64.95 mW (the sum of its instance list over 389,945 to
+``full_coverage_end_ns``). On the layout of release run r52 it read 0.23%
+on VDD and 0.24% on VSS at 65.03 mW (the sum of its instance list over 389,945 to
 468,373 ns of the workload run), and supply EM passed at 1.25 times that
 power, the worst strap at 24.1% of 0.70 times the LEF's limit (VDD, Metal1).
 The drop at the monitor's stripes themselves was not read out, and whether

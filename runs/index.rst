@@ -587,3 +587,21 @@ decided.
      - 0
      - 931,081 (check-clock-tree)
      - r50
+   * - r51: r50's folder with the field clock trees in the skew stage at 85fa19a, 12 threads
+     - finish; sign-off stopped in its DRC: the final database held no decap or fill cell
+     - +0.205 (ECO slow pass)
+     - 0
+     - +0.050 (fast, ECO pass)
+     - 0
+     - not read
+     - 919,854 (check-clock-tree on the skew stage's database)
+     - r51_r52
+   * - r52: r51's folder, skew stage at 13fda1b, 12 threads
+     - SIGNOFF PASS, ``make checks`` all pass
+     - +0.225 (sign-off)
+     - 0
+     - +0.0495 (fast, sign-off)
+     - 0
+     - 0
+     - 919,854 (check-clock-tree)
+     - r51_r52

@@ -13,7 +13,7 @@ one flat level with its 88-pad ring, from RTL to a GDS with seal ring and fill.
 
 ![routed layout, cells coloured by unit](runs/fsc_chip_routed.png)
 
-The picture is release run r50's routed layout (`runs/r50_margin_run.rst`),
+The picture is release run r52's routed layout (`runs/r51_r52_field_tree_runs.rst`),
 drawn by `make picture` from its placed and routed databases.
 Registers take the unit of their RTL instance, gates and buffers the unit that
 owns most registers in their fan-out cone (else their fan-in cone), and clock
@@ -23,54 +23,54 @@ the latest placed and routed databases.
 ## Targets and results
 
 The table holds the specification's targets against the latest measured
-figure, with the run that gave it. Release run r50 (`runs/r50_margin_run.rst`)
-is main's design and flow: its stages up to the ECO are run r49's
-(`runs/r48_r49_reset_repairs_runs.rst`), whose inputs equal main's in content
-and which the Makefile's stamps kept, and the margin stage, the finish and
-the full sign-off ran at 1ef949a. Its full `signoff run` ended in **SIGNOFF
-PASS** with 30 checks passed (`runs/r50_signoff.txt`); the rows that name
-r50 were read from it, from `make checks` on its final database and from
-`make handoff`; the bench, coverage and mutants rows read the same figures
-from r50's sign-off and from `make ci` at 413d82c. Open: `img_clk`
-insertion in `make check-clock-tree` (1.531 ns against 1.5 ns; release 1.4
-read 1.782 ns).
+figure, with the run that gave it. Release run r52
+(`runs/r51_r52_field_tree_runs.rst`) is main's design and flow: its stages up
+to the margin stage are runs r49's and r50's (`runs/r48_r49_reset_repairs_runs.rst`,
+`runs/r50_margin_run.rst`), whose inputs equal main's in content and which
+the Makefile's stamps kept, and the skew stage with the image FIFO's field
+clock trees, the finish and the full sign-off ran at 13fda1b. Its full
+`signoff run` ended in **SIGNOFF PASS** with 30 checks passed
+(`runs/r52_signoff.txt`); the rows that name r52 were read from it, from
+`make checks` on its final database and from `make handoff`; the bench,
+coverage and mutants rows read the same figures from r52's sign-off and from
+`make ci` at 413d82c. Every target is met; no item is pending.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| cells | about 32,000 (sign-off bar 64,000) | 30,719 cells, buffers and ties aside (37,379 in the synthesized netlist) | `size`, r50 | closed |
-| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r50 and `make ci` at 413d82c | closed |
-| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r50 and `make ci` at 413d82c | closed |
-| testbench on RTL | every run passes | 18 of 18 items in 12 runs | `bench`, r50 and `make ci` at 413d82c | closed |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) with 3 and 5 proved equivalent, 19 of 20 (95%) with 106 proved equivalent; survivors 19 and 95, listed under "Surviving mutants and known weaknesses" | `mutants`, r50 and `make ci` at 413d82c | closed |
-| coverage | 90% of lines and branches | 99.87% of lines and 99.70% of branches after the listed exclusions; the register file's exclusion covers only the error answer | `coverage`, r50 and `make ci` at 413d82c | closed |
-| testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 24 of 24 items, all 12 macros on the kit's models | `gatesim`, r50 | closed |
-| equivalence and RTL match of the final netlist | proved | 6 of 6 and 7 of 7 items; one of 28,293 compare points (`u_ring.request_command[3]`) rests on 20,000 random cycles, as the `rtl` check notes | `equiv`, `rtl`, r50 | closed |
-| clock-domain crossings | every crossing listed and of its scheme | 16 of 16 items | `crossings`, r50 | closed |
-| setup and hold, all modes and corners | no violation | setup +0.225 ns at slow in func and mbist (+0.590 ns in shift); hold +0.050 ns at fast in func, mbist and shift; recovery and removal met; no designed clock offset. Release 1.4 (r46) read +0.081 ns, +0.029 ns and +0.028 ns | `slack`, r50 (`runs/r50_worst_paths.rpt`) | closed |
-| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r50 | closed |
-| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r50 | closed |
-| clock pin slew | 150 ps at typical | worst 82.8 ps | `clocks`, r50 | closed |
-| utilization | 53% | 52.76% (1,946,083 um2 of cells and macros, against release 1.4's 1,946,255.1 um2; r39: 53.93%) | `make check-clock-tree`, r50 final database | closed |
-| die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r50 | closed |
-| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.322 ns and 2.375 ns, `img_clk` 0.141 ns and 1.531 ns (routed, extracted at 1.12 x C): `img_clk` insertion is 0.031 ns over (release 1.4, r46: 0.324 / 2.464 ns and 0.137 / 1.782 ns) | `make check-clock-tree`, r50 final database | open (pending) |
-| spare cells | about 1% of cell area, within 150 um of every flop | 768 cells (1.01% of the cell area); farthest flop 128.2 um | `make check-spare-cells`, r50 final database | closed |
-| scan shift through every chain | every chain flushes | all eight chains shift their pattern through in exactly their length | `make check-scan-shift`, r50 final netlist | closed |
-| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r50 final netlist | closed |
-| antennas | none | 0 nets | `antenna`, r50 | closed |
-| routing | no open, short or rule marker; no signal wire on TopMetal1 or TopMetal2 | 5 of 5 items, 0 router violations, 0 um on TopMetal1 and TopMetal2, 3,226,309 um of wire | `routing`, `goals`, r50 | closed |
-| LVS | clean | 26 of 26 items | `lvs`, r50 | closed |
-| DRC | clean, without waivers | 0 violations (3 of 3 items, 863 rules and the density deck) | `drc`, r50 | closed |
-| decap in free row sites | every free site under decap, fill only where no decap fits | 112,262 decap cells, 4.16% of the free sites without decap, 0 empty, 0 sites without decap where a decap cell fits | `make check-decap-sites`, r50 final database | closed |
-| fill on every layer | the kit's density limits | density deck clean, the 800 x 800 um Activ windows among it | `drc`, r50 | closed |
-| seal ring | the kit's ring in the final GDS | closed on all 18 layers | `make check-seal-ring`, r50 final GDS | closed |
-| static IR drop | at most 1.6% at the power of the workload's full-coverage lines (2% at 1.25 times it) | 0.23% on VDD and 0.24% on VSS at the power of the full-coverage lines (389,945 to 468,373 ns of the workload run), 64.95 mW summed over the power check's instance list (r39: 0.331% at 58.73 mW, the whole run's average) | `power`, `ir`, r50 | closed |
-| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the full-coverage power | every strap and via under its limit at 1.25 times the IR run's power; the worst is VDD Metal1 at 24.1% of 0.70 times the LEF's limit | `make check-supply-em`, r50 | closed |
+| cells | about 32,000 (sign-off bar 64,000) | 30,719 cells, buffers and ties aside (37,379 in the synthesized netlist) | `size`, r52 | closed |
+| throughput, `bench_line_cycles` | at most 2,304 | 2,239 | `bench`, r52 and `make ci` at 413d82c | closed |
+| release latency, `bench_release_latency_cycles` | at most 8 core cycles from the current bin's reach to the head's sample | 5 (4 in every run but workload); the bench times only commands that waited behind none, see the weaknesses below | `bench`, r52 and `make ci` at 413d82c | closed |
+| testbench on RTL | every run passes | 18 of 18 items in 12 runs | `bench`, r52 and `make ci` at 413d82c | closed |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) with 3 and 5 proved equivalent, 19 of 20 (95%) with 106 proved equivalent; survivors 19 and 95, listed under "Surviving mutants and known weaknesses" | `mutants`, r52 and `make ci` at 413d82c | closed |
+| coverage | 90% of lines and branches | 99.87% of lines and 99.70% of branches after the listed exclusions; the register file's exclusion covers only the error answer | `coverage`, r52 and `make ci` at 413d82c | closed |
+| testbench on the final netlist | every run passes, BIST on all 12 macros included, on the kit's SRAM models | 24 of 24 items, all 12 macros on the kit's models | `gatesim`, r52 | closed |
+| equivalence and RTL match of the final netlist | proved | 6 of 6 and 7 of 7 items; one of 28,293 compare points (`u_ring.request_command[3]`) rests on 20,000 random cycles, as the `rtl` check notes | `equiv`, `rtl`, r52 | closed |
+| clock-domain crossings | every crossing listed and of its scheme | 16 of 16 items | `crossings`, r52 | closed |
+| setup and hold, all modes and corners | no violation | setup +0.225 ns at slow in func and mbist (+0.590 ns in shift); hold +0.0495 ns at fast in func and mbist and +0.050 ns in shift; recovery and removal met; no designed clock offset. Release 1.5 (r50) read +0.225 ns, +0.0495 ns and +0.050 ns | `slack`, r52 (`runs/r52_worst_paths.rpt`) | closed |
+| slew, capacitance, fanout | Liberty's limits | 28 of 28 items; output pads under the board load are listed as such | `electrical`, r52 | closed |
+| port budgets against the pads | the interface's budgets, pin edge | 35 of 35 items, input and output hold met in every mode | `sdc`, `slack`, r52 | closed |
+| clock pin slew | 150 ps at typical | worst 82.8 ps | `clocks`, r52 | closed |
+| utilization | 53% | 52.46% (1,934,855 um2 of cells and macros, against release 1.5's 1,946,083 um2; r39: 53.93%) | `make check-clock-tree`, r52 final database | closed |
+| die area | at most 6,970,000 um2 | 6,968,000 um2 (2,600 x 2,680 um) | `goals`, r52 | closed |
+| clock skew and insertion | `clk_core` 0.35 ns and 2.5 ns, `img_clk` 0.35 ns and 1.5 ns | `clk_core` 0.322 ns and 2.375 ns, `img_clk` 0.127 ns and 1.441 ns (routed, extracted at 1.12 x C); release 1.5 (r50): `img_clk` 0.141 ns and 1.531 ns, 0.031 ns over | `make check-clock-tree`, r52 final database | closed |
+| spare cells | about 1% of cell area, within 150 um of every flop | 768 cells (1.02% of the cell area); farthest flop 128.2 um | `make check-spare-cells`, r52 final database | closed |
+| scan shift through every chain | every chain flushes | all eight chains shift their pattern through in exactly their length | `make check-scan-shift`, r52 final netlist | closed |
+| no unknown control output after reset | none | none unknown | `make check-reset-unknowns`, r52 final netlist | closed |
+| antennas | none | 0 nets | `antenna`, r52 | closed |
+| routing | no open, short or rule marker; no signal wire on TopMetal1 or TopMetal2 | 5 of 5 items, 0 router violations, 0 um on TopMetal1 and TopMetal2, 3,222,495 um of wire | `routing`, `goals`, r52 | closed |
+| LVS | clean | 26 of 26 items | `lvs`, r52 | closed |
+| DRC | clean, without waivers | 0 violations (3 of 3 items, 863 rules and the density deck) | `drc`, r52 | closed |
+| decap in free row sites | every free site under decap, fill only where no decap fits | 113,203 decap cells, 4.14% of the free sites without decap, 0 empty, 0 sites without decap where a decap cell fits | `make check-decap-sites`, r52 final database | closed |
+| fill on every layer | the kit's density limits | density deck clean, the 800 x 800 um Activ windows among it | `drc`, r52 | closed |
+| seal ring | the kit's ring in the final GDS | closed on all 18 layers | `make check-seal-ring`, r52 final GDS | closed |
+| static IR drop | at most 1.6% at the power of the workload's full-coverage lines (2% at 1.25 times it) | 0.23% on VDD and 0.24% on VSS at the power of the full-coverage lines (389,945 to 468,373 ns of the workload run), 65.03 mW summed over the power check's instance list (r39: 0.331% at 58.73 mW, the whole run's average) | `power`, `ir`, r52 | closed |
+| supply electromigration | under 70% of the technology LEF's DC limit at 1.25 times the full-coverage power | every strap and via under its limit at 1.25 times the IR run's power; the worst is VDD Metal1 at 24.1% of 0.70 times the LEF's limit | `make check-supply-em`, r52 | closed |
 | head link switching (estimate) | every quiet output below 0.614 V at its pin, `head_clk` monotonic through 2.0 V | odd `head_data` bits at least 1.25 ns late at the fast corner (r29's routed design): a `head_data` bit held low while the other 32 outputs switch reaches 0.472 V (0.655 V without the stagger), the other domain's outputs within 0.08 V, `head_clk` monotonic; every gating case passes | `make head-link-switching` cases, r30 | closed (estimate) |
-| hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r50_handoff_manifest.sha256`; the read-back passes on each corner's timing model (106 timing arc sets), and its self-test finds all six planted faults | `make handoff`, `make handoff-readback-selftest`, r50 | closed |
+| hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r52_handoff_manifest.sha256`; the read-back passes on each corner's timing model (106 timing arc sets), and its self-test finds all six planted faults | `make handoff`, `make handoff-readback-selftest`, r52 | closed |
 
-The tapeout checklist record of r50 is `doc/checklist.rst` (`make checklist
-RUN=r50`, 10 of 10 items met), and the worst paths of each mode are in
-`runs/r50_worst_paths.rpt` (`make worst-paths RUN=r50`).
+The tapeout checklist record of r52 is `doc/checklist.rst` (`make checklist
+RUN=r52`), and the worst paths of each mode are in
+`runs/r52_worst_paths.rpt` (`make worst-paths RUN=r52`).
 
 ## Documents
 
@@ -80,7 +80,7 @@ RUN=r50`, 10 of 10 items met), and the worst paths of each mode are in
 | `doc/interface.rst` | pads and port timing, image format, head link, ring frames and registers, TAP and BIST status |
 | `doc/design_review.rst` | review findings of the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for the chip team: hand-off views, package, board and monitor merge |
-| `doc/checklist.rst` | tapeout checklist record of release run r50, generated by `make checklist RUN=r50` |
+| `doc/checklist.rst` | tapeout checklist record of release run r52, generated by `make checklist RUN=r52` |
 | `runs/` | run table and the records of runs that decided something |
 
 ## Tools
@@ -135,27 +135,25 @@ at 52.9%.
 
 ## State
 
-Release run r50 is signed off (SIGNOFF PASS) and is the latest signed-off
-layout; release 1.5 is taken from it (commit 0b92599, below). It lays out main's design,
-with the image input, ring reset, handshake, head link, TAP reset and BIST
-live-flag mends (below, "RTL changes after the freeze") and the `img_clk` pad
-beside the image FIFO, with main's flow. Its stages from synthesis to the ECO
-are run r49's, kept by their content stamps; the margin stage
-(6ae6f56), the finish with the second Activ fill (1ef949a) and the full
-sign-off ran in the same build folder. It was not built from an empty build
-folder, as r46 and r39 were. Its tree is balanced by its structure (run
-record r43) and no clock offset is designed; the skew stage
-(`flow/eco_skew.tcl`, which designed the offsets of releases 1.1 and 1.2 at
-5201a11 and ba8209d) keeps the ECO's database. Against release 1.4 (r46)
-every figure holds or improves: setup +0.225 ns (+0.081 ns), hold +0.050 ns
-in func and shift (+0.029 and +0.028 ns), utilization 52.76% on
-1,946,083 um2 (1,946,255.1 um2), `clk_core` 0.322 / 2.375 ns, `img_clk` skew
-0.141 ns and insertion 1.531 ns (1.782 ns), line cycles 2,239 and release
-latency 5 cycles. `img_clk` insertion stays over its 1.5 ns limit, the one
-open item, in `signoff/pending`. Every project check on r50's final database
-passes but that one, the hand-off views pass the read-back and its
-self-test, and the bench, coverage and mutants of main pass in `make ci`
-(last at 4771256).
+Release run r52 is signed off (SIGNOFF PASS) and is the latest signed-off
+layout; release 1.6 is taken from it (below, "Releases"). It lays out main's
+design, with the image input, ring reset, handshake, head link, TAP reset and
+BIST live-flag mends (below, "RTL changes after the freeze") and the
+`img_clk` pad beside the image FIFO, with main's flow. Its stages from
+synthesis to the ECO are run r49's and its margin stage run r50's, kept by
+their content stamps; the skew stage with the image FIFO's field clock trees
+(85fa19a, 13fda1b), the finish and the full sign-off ran in the same build
+folder at 13fda1b. It was not built from an empty build folder, as r46 and
+r39 were. Its tree is balanced by its structure (run record r43) and no
+clock offset is designed. Against release 1.5 (r50): setup +0.225 ns
+(same), hold +0.0495 ns in func and +0.050 ns in shift (+0.0495 and
++0.050 ns), utilization 52.46% on 1,934,855 um2 (52.76%, 1,946,083 um2),
+`clk_core` 0.322 / 2.375 ns (same), `img_clk` skew 0.127 ns (0.141 ns) and
+insertion 1.441 ns (1.531 ns), line cycles 2,239 and release latency 5
+cycles. Every target is met and no item is pending: every project
+check on r52's final database passes, the hand-off views pass the read-back
+and its self-test, and the bench, coverage and mutants of main pass in
+`make ci`.
 
 Run r44, the same flow before the ECO's mend, failed its sign-off on three
 slew and capacitance pins (`runs/r44_release_run.rst`). Releases 1.1 to 1.3
@@ -244,6 +242,13 @@ report, review finding or failing test that calls for it.
   3.4 and 1.6 um where the pattern left room (1ef949a): the north-east
   800 x 800 um window, which holds the monitor's square without fill, read
   24.985% Activ against the 25% minimum without it (run record r50).
+- The skew stage resizes and regroups the image FIFO's field clock trees on
+  the routed design (85fa19a, 13fda1b): `sg13g2_buf_8` for the 20 main-tree
+  leaves that drive the field gates and for the 80 field roots, and one
+  `sg13g2_buf_8` for every 8 registers below each root in place of an
+  `sg13g2_buf_16` for every 4. It routes the changed nets and runs the ECO's
+  hold passes on its own database. `img_clk` insertion went from 1.531 to
+  1.441 ns, with 11,227 um2 of cells less (run record r51/r52).
 - `make check-clock-tree` times a routed tree on its extracted wires at the
   sign-off's 1.12 times the capacitance (81ef743). Before, the wires never
   reached the timer, so r13's skew of 0.655 ns and insertion of 1.771 ns
@@ -262,6 +267,7 @@ release tags, so each release is named here by its commit.
 | 1.3 | 9ea59bc | r39 | 6c60795 from an empty build folder | SIGNOFF PASS |
 | 1.4 | 853fa19 | r46 | c47e738 from an empty build folder | SIGNOFF PASS |
 | 1.5 | 0b92599 | r50 | r49's stages to the ECO (inputs of 7d2356e), margin stage of 6ae6f56, finish and sign-off at 1ef949a | SIGNOFF PASS |
+| 1.6 | the commit that records r52 (next section) | r52 | r50's stages to the margin stage, skew stage, finish and sign-off at 13fda1b | SIGNOFF PASS |
 
 ### Release run r25 and release 1.0
 
@@ -291,7 +297,7 @@ crossings pass. These remain open:
 
 Release 1.0 is commit 50f5d4f, with the layout, the views of `make
 handoff` and the checklist record of run r25. It is **not signed off**: the
-misses above stand in `signoff/pending` and in the table.
+misses above stood in `signoff/pending` and in the table.
 
 ### Release run r29 and release 1.1
 
@@ -308,6 +314,20 @@ leaf net one buffer earlier, a designed offset that the specification
 states, and the full sign-off passed. Release 1.1 is commit 8a9ef1b, which records
 r29, whose flow stages are those of 5201a11, with
 the layout picture, hand-off manifest and checklist record of r29.
+
+### Release run r52 and release 1.6
+
+Run r52 (`runs/r51_r52_field_tree_runs.rst`) is r50's build folder carried on
+at 85fa19a and 13fda1b on the Makefile's 12 threads: `make finish` kept
+every stage up to the margin stage by its stamp and ran the skew stage with
+the field clock trees and the finish, and `make signoff
+SIGNOFF_FLAGS=--record` ran the full sign-off, which passed with 30 checks
+(`runs/r52_signoff.txt`, figures in `runs/signoff.csv`), and every project
+check, `check-clock-tree` among them. `make handoff` wrote the 20 views
+(`runs/r52_handoff_manifest.sha256`), the read-back passed at each corner
+(106 timing arc sets), and `make handoff-readback-selftest` found every
+planted fault. Run r51, the same change before 13fda1b, left its final
+database without decap and fill, and its sign-off was stopped.
 
 ### Release run r50 and release 1.5
 
@@ -402,7 +422,10 @@ to 0.46 ns earlier, and at global route r47 read 1.619 ns on placement
 estimates against r44's 2.197 ns (run record r47). Routed and signed off
 with the moved pad in release run r50, the tree reads `img_clk` insertion
 1.531 ns, still 0.031 ns over the limit, with `clk_core` skew 0.322 ns and
-insertion 2.375 ns and `img_clk` skew 0.141 ns; the limit stays open.
+insertion 2.375 ns and `img_clk` skew 0.141 ns. The image FIFO's field trees
+then took the rest: sized and regrouped on the routed design by the skew
+stage, they read `img_clk` insertion 1.441 ns and skew 0.127 ns in release
+run r52, and `make check-clock-tree` passes every item (run record r51/r52).
 
 Earlier attempts on r29's tree: run r28 (a fixed leaf delay bound and gate
 lifts, `clk_core` skew 0.351 ns), run r32 (lift buffers, 52.96% at global
