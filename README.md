@@ -69,7 +69,7 @@ coverage and mutants rows read the same figures from r52's sign-off and from
 | hand-off views | every view of the integration notes | 20 views, listed with their hashes in `runs/r52_handoff_manifest.sha256`; the read-back passes on each corner's timing model (106 timing arc sets), and its self-test finds all six planted faults | `make handoff`, `make handoff-readback-selftest`, r52 | closed |
 
 The tapeout checklist record of r52 is `doc/checklist.rst` (`make checklist
-RUN=r52`), and the worst paths of each mode are in
+RUN=r52`, 10 of 10 items met), and the worst paths of each mode are in
 `runs/r52_worst_paths.rpt` (`make worst-paths RUN=r52`).
 
 ## Documents
@@ -267,7 +267,7 @@ release tags, so each release is named here by its commit.
 | 1.3 | 9ea59bc | r39 | 6c60795 from an empty build folder | SIGNOFF PASS |
 | 1.4 | 853fa19 | r46 | c47e738 from an empty build folder | SIGNOFF PASS |
 | 1.5 | 0b92599 | r50 | r49's stages to the ECO (inputs of 7d2356e), margin stage of 6ae6f56, finish and sign-off at 1ef949a | SIGNOFF PASS |
-| 1.6 | the commit that records r52 (next section) | r52 | r50's stages to the margin stage, skew stage, finish and sign-off at 13fda1b | SIGNOFF PASS |
+| 1.6 | 514c4d5 | r52 | r50's stages to the margin stage, skew stage, finish and sign-off at 13fda1b | SIGNOFF PASS |
 
 ### Release run r25 and release 1.0
 
@@ -326,8 +326,11 @@ SIGNOFF_FLAGS=--record` ran the full sign-off, which passed with 30 checks
 check, `check-clock-tree` among them. `make handoff` wrote the 20 views
 (`runs/r52_handoff_manifest.sha256`), the read-back passed at each corner
 (106 timing arc sets), and `make handoff-readback-selftest` found every
-planted fault. Run r51, the same change before 13fda1b, left its final
-database without decap and fill, and its sign-off was stopped.
+planted fault. `make checklist RUN=r52` meets 10 of 10 items. Release 1.6
+is commit 514c4d5, which records r52; the checklist record was written at
+it, whose stage inputs equal 13fda1b's (the Makefile kept every stage). Run
+r51, the same change before 13fda1b, left its final database without decap
+and fill, and its sign-off was stopped.
 
 ### Release run r50 and release 1.5
 
