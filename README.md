@@ -103,8 +103,8 @@ lie on the pad straps (also with a self-test), and `signoff run --early` on the
 placed database.
 `.ci/run` installs what it needs and calls it. In a clean clone with an empty
 `HOME` it passed at commit 6ae6f56 in 16 minutes 4 seconds, beside a layout
-run's finish stage, and at 4771256 in 13 minutes 54 seconds; the commits after
-4771256 change only documents. The bench's runs took 35.8 s together at
+run's finish stage, at 4771256 in 13 minutes 54 seconds, and at 514c4d5 in
+13 minutes 26 seconds; the commits after 514c4d5 change only documents. The bench's runs took 35.8 s together at
 b6c6855, under the sign-off's 40 s, and 45 s beside the layout run at 413d82c.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
